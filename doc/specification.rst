@@ -752,17 +752,21 @@ tree buffers to the group of their domain before each legalization.
 -----------
 
 Data flows west to east. Macros stand with their pin edge toward the logic that
-uses them, flush with the core edge or the fence, and are mirrored but never
-rotated by 90 degrees, since their pins are on M4. The rule macros stand in
+uses them, the north row flush with the core edge and the south row 10.8 um
+above the fence, and are mirrored but never rotated by 90 degrees, since their
+pins are on M4. Over a macro only M6 runs horizontally, so the always-on band
+alone carried the bypass, egress and core output buses under a south row that
+stood on the fence, and global routing overflowed there; the 10.8 um channel
+between the fence and the south row takes part of that traffic. The rule macros stand in
 facing pairs, four along the north edge and four along the fence, with their
 lanes between them and the steer stage in the middle. The beat buffer macros
 stand in the eastern half beside the edit unit, two north and two south, and
 the template macro stands north beside them.
 
 At the freeze outline PD_SW is 131.2 um tall. The two rows of rule macros take
-84.0 um of it and leave 47.2 um between them for the steer stage, and the two
-rows of buffer macros take 93.6 um and leave 37.6 um for the edit window. The
-north row of macros is 166.6 um long and the south row 133.4 um, within the
+84.0 um of it and, with the 10.8 um channel, leave 36.4 um between them for the
+steer stage, and the two rows of buffer macros take 93.6 um and leave 26.8 um
+for the edit window. The north row of macros is 166.6 um long and the south row 133.4 um, within the
 278.4 um width of PD_SW.
 
 5.4  Pins

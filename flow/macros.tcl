@@ -75,13 +75,16 @@ set fence_y1 [expr {double([$fence yMax]) / $dbu}]
 # along the south fence, in facing pairs (west one mirrored, pins east) with
 # the two lanes between their pin edges. The steer stage sits between the
 # two rows. With an odd count per row the last macro stands alone, mirrored.
+# The south row stands 10.8 um above the fence. Over a macro only M6 runs
+# horizontally, so without that channel the band alone carried the bypass,
+# egress and core output buses under the south macros and overflowed.
 set rule_width   16.72
 set rule_height  42.0
 set lane_channel 19.98
 set pair_gap     12.96
 set rule_x0      [expr {$fence_x0 + 19.98}]
 set north_rule_y [snap_down [expr {$fence_y1 - $rule_height}]]
-set south_y      $fence_y0
+set south_y      [expr {$fence_y0 + 10.8}]
 set north_count  [expr {($lanes + 1) / 2}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set slot [expr {$lane < $north_count ? $lane : $lane - $north_count}]

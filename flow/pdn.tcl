@@ -36,7 +36,11 @@ foreach {grid domain x_offset y_offset} {aon_grid Core 2.16 2.16 sw_grid SW 7.56
   add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch 8.64 -offset $x_offset
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
-  add_pdn_connect -grid $grid -layers {M5 M8}
+  # The stack's M6 and M7 pads take the via array's size: full height under
+  # a 1.6 um strap they break the kit's M6 width limit (0.64 um) and close
+  # every M6 track under it. Four rows at the V6 cut pitch keep the pads
+  # near 0.3 um and the cuts 45 nm apart.
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
   # Cut pitch from the kit's V8 spacing; the default array fails the GDS
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114

@@ -230,4 +230,5 @@ foreach chain [lsort -index 0 -decreasing $chains] {
   incr chain_index
 }
 close $record
+file copy -force $build/scan_chains.txt $build/scan_chains_placed.txt
 puts "Scan chains: $chain_index, recorded in $build/scan_chains.txt"

@@ -192,12 +192,12 @@ foreach inst $macros {
   if {([$box yMin] - [$core yMin]) % $step != 0 || ([$box xMin] - [$core xMin]) % $site != 0} {
     fail "$name is off the macro grid"
   }
-  if {[$box yMin] == [$fence yMin]} {
+  if {[$box yMin] == [$fence yMin] + 5 * $step} {
     incr south
   } elseif {[$core yMax] - [$box yMax] < $step} {
     incr north
   } else {
-    fail "$name is flush with neither the north edge nor the south fence"
+    fail "$name is neither flush with the north edge nor 10.8 um above the south fence"
   }
   if {$master eq "fakeram7_64x256" && [$box xMin] < $middle_x} {
     fail "$name is not in the eastern half"
@@ -215,9 +215,9 @@ set north_rules [expr {($lanes + 1) / 2}]
 set want_north  [expr {$north_rules + 3}]
 set want_south  [expr {$lanes - $north_rules + 2}]
 if {$lanes < 6 || $lanes > 8 || [llength $macros] != $lanes + 5 || $north != $want_north || $south != $want_south} {
-  fail "[llength $macros] macros ($lanes rule macros), $north along the north edge and $south along the south fence ([expr {$lanes + 5}], $want_north, $want_south expected, 6 to 8 lanes)"
+  fail "[llength $macros] macros ($lanes rule macros), $north along the north edge and $south above the south fence ([expr {$lanes + 5}], $want_north, $want_south expected, 6 to 8 lanes)"
 } else {
-  pass "[llength $macros] macros in R0 or MY, on grid, flush, $north north and $south south"
+  pass "[llength $macros] macros in R0 or MY, on grid, $north north and $south south"
 }
 
 # Rule macros in facing pairs: the west one mirrored, the east one not
