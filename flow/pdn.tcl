@@ -27,13 +27,17 @@ set_voltage_domain -name SW  -power VDD_SW -ground VSS -region PD_SW
 # A stack from a rail cannot pass under an M8 strap of the other net, and
 # pdngen joins macro pins only to the lowest strap layer, so thin M5 straps
 # (the kit's own 0.12 um at 5.4 um) carry the rails and macro pins up to M8.
-foreach {grid domain x_offset y_offset} {aon_grid Core 2.16 2.16 sw_grid SW 7.56 8.64} {
+#
+# Always-on current comes only from the south row of bumps and climbs the side
+# columns on M9, so the always-on grid has its M9 straps at half the pitch;
+# every other one of its VSS straps still lies on a PD_SW VSS line.
+foreach {grid domain x_offset y_offset m9_pitch} {aon_grid Core 2.16 2.16 4.32 sw_grid SW 7.56 8.64 8.64} {
   define_pdn_grid -name $grid -voltage_domains $domain -pins M9
   add_pdn_stripe  -grid $grid -layer M1 -width 0.018 -followpins
   add_pdn_stripe  -grid $grid -layer M2 -width 0.018 -followpins
   add_pdn_stripe  -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe  -grid $grid -layer M8 -width 1.6 -pitch 8.64 -offset $y_offset
-  add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch 8.64 -offset $x_offset
+  add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch $m9_pitch -offset $x_offset
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   # The stack's M6 and M7 pads take the via array's size: full height under
