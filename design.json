@@ -73,7 +73,8 @@
       "+test=options",
       "+test=rules",
       "+test=power",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=bypass_peak"
     ]
   },
   "spec": "doc/specification.rst",

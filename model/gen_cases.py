@@ -953,6 +953,29 @@ def run_power():
     return run
 
 
+def run_bypass_peak():
+    """Peak-load frames back to back through the bypass path with VDD_SW off."""
+    run = Run("bypass_peak", 1212)
+    rng = run.rng
+
+    # Segment 0: no tables, because no frame reaches the core
+    run.apb_end()
+
+    # Frames of the peak-load shape with random contents. The bypass path leaves them
+    # unchanged, so the classes and types need no rules.
+    frames = 800
+    for _ in range(frames):
+        options = [Option(rng.getrandbits(16), rng.getrandbits(8), [rng.getrandbits(32)]) for _ in range(8)]
+        frame = build_frame(rng, False, 0, options, total=192)
+        packet = run.add(frame, random_user(rng), paths=["bypass"])
+        assert len(packet.beats) == 3 and packet.alternatives[0][1] == model.KIND_BYPASS
+
+    # Power-up 50 frames before the last, so that pwr_ack rises under traffic
+    run.parameters[8] = frames - 50
+    run.watchdog = 20000
+    return run
+
+
 def run_resets():
     """Each reset alone in mid-traffic."""
     run = Run("resets", 1010)
@@ -1007,6 +1030,7 @@ RUNS = {
     "rules": run_rules,
     "power": run_power,
     "backpressure": run_backpressure,
+    "bypass_peak": run_bypass_peak,
 }
 
 

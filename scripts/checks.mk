@@ -44,7 +44,7 @@ check-clocks:
 # Activity for the drop check
 # ----------------------------------------------------------------------------
 
-# The testbench's workload and power runs on the RTL, traced to VCD
+# The testbench's workload and bypass_peak runs on the RTL, traced to VCD
 TRACE     := $(CHECKS_BUILD)/trace
 TRACE_RTL := $(shell jq -r '.files[]' design.json)
 TRACE_SIM := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv $(TRACE_RTL) tb/grw_tb.sv
@@ -57,12 +57,14 @@ $(TRACE)/obj/trace: scripts/power_trace.sv $(TRACE_SIM)
 	  --Mdir $(TRACE)/obj -o trace -Itb -Irtl scripts/power_trace.sv $(TRACE_SIM) > $(TRACE)/build.log 2>&1
 
 # Each run must pass; the period is the core clock's
-$(TRACE)/%.vcd: $(TRACE)/obj/trace
+TRACE_CASE := meta in pkt alt exp apb
+
+$(TRACE)/%.vcd: $(TRACE)/obj/trace $(foreach file,$(TRACE_CASE),tests/cases/%/$(file).hex)
 	rm -f $@
 	timeout $(CHECKS_TIMEOUT) $< +test=$* +period_ns=0.853333 +vcd=$@.part > $(TRACE)/$*.log 2>&1
 	grep -q '^BENCH PASS$$' $(TRACE)/$*.log && ! grep -q 'BENCH FAIL' $(TRACE)/$*.log
 	mv $@.part $@
 
-check-ir: $(TRACE)/workload.vcd $(TRACE)/power.vcd
+check-ir: $(TRACE)/workload.vcd $(TRACE)/bypass_peak.vcd
 	$(call CHECKS_TOOL,ir_power,IR_TRACE=$(TRACE) IR_OUT=$(CHECKS_BUILD)/ir)
 	$(call CHECKS_RUN,check_ir,IR_OUT=$(CHECKS_BUILD)/ir $(if $(IR_BUMPS),IR_BUMPS=$(IR_BUMPS)))

@@ -121,11 +121,11 @@ close $stream
 # ----------------------------------------------------------------------------
 
 # Peak: the workload run's steady-state window, with the specification's
-# figures added to each macro. Bypass: the longest stretch of the power run
-# with pwr_ack low, which is VDD_SW off, so the macros draw nothing.
+# figures added to each macro. Bypass: the bypass_peak run's stretch with
+# pwr_ack low, which is VDD_SW off, so the macros draw nothing.
 set workloads [dict create \
   peak   [list $trace_dir/workload.vcd --figures $trace_dir/workload.log --window peak_start_ns peak_end_ns] \
-  bypass [list $trace_dir/power.vcd --while-port pwr_ack 0]]
+  bypass [list $trace_dir/bypass_peak.vcd --while-port pwr_ack 0]]
 set macro_mw [dict create \
   peak   [dict create fakeram_256x64 1.5 fakeram7_64x256 3.0] \
   bypass [dict create]]

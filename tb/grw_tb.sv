@@ -308,6 +308,12 @@ module grw_tb;
   int  ack_count = 0;
   int  ack_delay = ACK_DELAY;
 
+  // Bypass rate while pwr_ack is 0
+  bit  bypass_count_on = 1'b0;
+  int  bypass_cycles = 0;
+  int  bypass_in = 0;
+  int  bypass_out = 0;
+
   // ----------------------------------------------------------------------------
   // Off-die power controller
   // ----------------------------------------------------------------------------
@@ -326,6 +332,14 @@ module grw_tb;
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles: %0d of %0d packets out, %0d started", cycle, rx_pkt,
                      n_pkt, tx_started));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bypass_count_on && pwr_ack === 1'b0) begin
+      bypass_cycles <= bypass_cycles + 1;
+      bypass_in <= bypass_in + int'(s_axis_tvalid && s_axis_tready);
+      bypass_out <= bypass_out + int'(m_axis_tvalid && m_axis_tready);
     end
   end
 
@@ -1006,6 +1020,43 @@ module grw_tb;
     finish_run();
   endtask
 
+  task automatic run_bypass_peak();
+    ready_mode = 0;
+
+    // Power-down from ON with no traffic
+    apb_write(REG_CTRL, 32'h0000_0005);
+
+    // Frames back to back from REQUEST on, when the ingress is on the bypass path, so
+    // that both streams are busy before pwr_ack falls
+    while (pwr_req !== 1'b0) @(posedge clk);
+    tx_limit = n_pkt;
+    bypass_count_on = 1'b1;
+    wait_state(STATE_OFF, PATH_DOWN, 1'b0);
+    apb_check(REG_CTRL, 32'h0000_0005);
+    if (pwr_ack !== 1'b0) fail("pwr_ack not 0 in OFF");
+
+    // Power-up with frames still to send, so the stretch ends under full traffic
+    while (tx_started < param(0)) @(posedge clk);
+    apb_write(REG_CTRL, 32'h0000_0002);
+    wait_state(STATE_ISOLATED_ON, PATH_WAKE, 1'b1);
+    apb_check(REG_CTRL, 32'h0000_0002);
+    wait_packets(n_pkt);
+    bypass_count_on = 1'b0;
+
+    // One beat in every cycle at both ports while pwr_ack was 0
+    $display("bypass with pwr_ack at 0: %0d beats in, %0d beats out in %0d cycles", bypass_in, bypass_out,
+             bypass_cycles);
+    $display("FIGURE bypass_cycles %0d", bypass_cycles);
+    $display("FIGURE bypass_beats_per_cycle %0.3f", real'(bypass_out) / (bypass_cycles > 0 ? bypass_cycles : 1));
+    if (bypass_cycles < 2000) begin
+      fail($sformatf("only %0d cycles with pwr_ack at 0", bypass_cycles));
+    end
+    if (bypass_in != bypass_cycles || bypass_out != bypass_cycles) begin
+      fail("the bypass path carried less than one beat per cycle while pwr_ack was 0");
+    end
+    finish_run();
+  endtask
+
   task automatic run_resets();
     logic [31:0] rdata;
     logic error;
@@ -1200,6 +1251,8 @@ module grw_tb;
       run_power();
     end else if (test_name == "resets") begin
       run_resets();
+    end else if (test_name == "bypass_peak") begin
+      run_bypass_peak();
     end else if (test_name == "backpressure") begin
       ready_mode = 1;
       tx_limit = n_pkt;
