@@ -806,8 +806,9 @@ Static drop is linear in current, and the workload run is the peak load, which
 makes the sign-off limit at the workload's power 3 / 1.25 = 2.4%. The block is
 flat and fed at its bumps, and the whole budget belongs to its grid and none is
 shared with another level. The IR analysis feeds each rail at its bumps, not
-over all straps. VDD is also checked in ``bypass`` by a bypass-mode power run
-scaled by 1.25. Both are targets for the routed block.
+over all straps. VDD is also checked in ``bypass`` by the ``bypass_peak``
+run's stretch with ``pwr_ack`` at 0, scaled by 1.25. Both are targets for the
+routed block.
 
 5.7  Clock tree
 ---------------
@@ -893,6 +894,11 @@ The testbench runs are listed in the following table.
      - random and long stretches of ``m_axis_tready`` low, frames longer than
        the beat buffer
      - no loss or deadlock, output against the model
+   * - bypass_peak
+     - 800 back-to-back frames of three beats through the bypass path with
+       VDD_SW off, power-up with frames still streaming
+     - output against the model, one beat a cycle at both ports for at least
+       2,000 cycles with ``pwr_ack`` at 0, activity for the drop in ``bypass``
 
 6.3  Sign-off and own checks
 ----------------------------
@@ -914,7 +920,7 @@ the following table.
    * - utilization at freeze, skew, insertion delay
      - placed and routed database, per domain
    * - static IR in ``bypass``
-     - a bypass-mode power run scaled by 1.25
+     - the ``bypass_peak`` run with ``pwr_ack`` at 0, scaled by 1.25
    * - four-state power-down and power-up
      - Icarus on the final netlist, switched cells forced to X while off
    * - scan shift through each chain
