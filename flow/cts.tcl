@@ -114,10 +114,12 @@ puts "Cells moved to their domain group: [assign_domain_groups]"
 puts "Cells moved into their fence: [move_into_fences]"
 
 # ----------------------------------------------------------------------------
-# Band leaves
+# Clock gates and band leaves
 # ----------------------------------------------------------------------------
 
-# Registers on port paths must arrive within 5% of the period of the mean
+# The unit clock gates inside PD_SW first get delays ahead of their clock
+# pins (gate_balance.tcl), which raises the mean arrival. Then the band:
+# registers on port paths must arrive within 5% of the period of the mean
 # over all clk registers, most of which sit behind the PD_SW gate. Always-on
 # leaf nets that arrive early at SS get buffers between their driver and
 # their registers, about one for each 25 ps, in rounds until each is within
@@ -126,89 +128,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Register clock pins by name, as the timer writes them: without the
-# database's escapes before brackets
-proc slow_latencies {} {
-  set latencies [dict create]
-  set measured [::clock_arrival::latencies [::clock_arrival::macros]]
-  dict for {pin corners} [dict get $measured clk] {
-    dict set latencies [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
-  }
-  return $latencies
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# A buffer between a net's driver and its loads, at the loads' centre.
-# insert_buffer stops with a segmentation fault on this flat database, so
-# the cells are made in the database directly.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delay_count  0
-proc insert_delay {net} {
-  global block delay_master delay_count
-  set loads {}
-  set x 0
-  set y 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend loads $iterm
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  incr delay_count
-  set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
-  set output [odb::dbNet_create $block clkdelay_net_$delay_count]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-}
-
-set always_on [$block findGroup PD_AON]
-for {set round 1} {$round <= 3} {incr round} {
-  set latencies [slow_latencies]
-  set target [mean [dict values $latencies]]
-  set early {}
-  foreach net [$block getNets] {
-    set arrivals {}
-    set switched 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-      if {![dict exists $latencies $name]} continue
-      lappend arrivals [dict get $latencies $name]
-      if {[[$iterm getInst] getGroup] ne $always_on} {
-        set switched 1
-      }
-    }
-    if {[llength $arrivals] == 0 || $switched} continue
-    set lag [expr {$target - [mean $arrivals]}]
-    if {$lag > 10.0} {
-      lappend early [list $net $lag]
-    }
-  }
-  puts [format "Round %d: mean clk arrival %.1f ps, %d early always-on leaf nets" \
-          $round $target [llength $early]]
-  if {[llength $early] == 0} break
-  foreach entry $early {
-    lassign $entry net lag
-    puts [format "  %-50s %5.1f ps early" [$net getName] $lag]
-    for {set count 0} {$count < max(1, min(4, round($lag / 25.0)))} {incr count} {
-      insert_delay $net
-    }
-  }
-  puts "Cells moved to their domain group: [assign_domain_groups]"
-  puts "Cells moved into their fence: [move_into_fences]"
-  estimate_parasitics -placement
-}
+source $root/flow/clock_procs.tcl
+source $root/flow/gate_balance.tcl
+source $root/flow/band_balance.tcl
 
 # ----------------------------------------------------------------------------
 # Scan order

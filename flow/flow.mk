@@ -20,7 +20,7 @@ RUN_STAGE  = mkdir -p $(FLOW_BUILD)/logs && /usr/bin/time -f "$(1) %e s, %M kB" 
              test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: synth floorplan macros pins pdn scan place repair cts cts_repair \
-        global_route detail_route finish gds bumps flow-clean
+        global_route detail_route finish gds views bumps flow-clean
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -36,6 +36,7 @@ global_route: $(FLOW_BUILD)/10_global_route.odb
 detail_route: $(FLOW_BUILD)/11_detail_route.odb
 finish:       $(FLOW_BUILD)/final.odb
 gds:          $(FLOW_BUILD)/final.gds
+views:        $(FLOW_BUILD)/handoff/grw_slow.lib $(FLOW_BUILD)/handoff/grw_fast.lib
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -159,3 +160,15 @@ bumps: $(FLOW_BUILD)/4_pdn.odb flow/bumps.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) $(ORFS_WORK)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Abstract LEF, netlist and a Liberty timing model for each corner, one
+# corner a session; with the GDS and the SPEF of the finish stage they are
+# what the integrating level reads
+$(FLOW_BUILD)/handoff/grw_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl constraints/func.sdc
+	mkdir -p $(FLOW_BUILD)/logs
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0
