@@ -21,10 +21,11 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_worst_slack -max
 report_tns -max
 
-# Thousands of endpoints still fail by the RTL's long paths, and a pass
-# over a tenth of them took over ten minutes before its first move, so only
-# the worst path is worked on here
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_utilization 70
+# No setup repair here. On r08 about 4,000 endpoints failed after the tree
+# (worst -0.197 ns, mostly the stream port registers of the ingress and
+# egress units, and the enables of the unit clock gates), and
+# repair_timing spent over 20 minutes on its first pass over even one of
+# them without a move. Setup is left to the paths' own fixes.
 
 # ----------------------------------------------------------------------------
 # Hold

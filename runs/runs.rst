@@ -35,4 +35,4 @@ r30    521ea92     timing repair   -0.582       -298.9         --      --       
 r40    27f9e47     timing repair   -0.521       -333.2         --      --        --    31,523      r40_payload_paths
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
-The mutant runs are recorded in m01_mutants and m02_mutants.
+The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.
