@@ -33,6 +33,7 @@ r13    5646141     placement exp.  -0.348       -326.5         --      1,948    
 r20    00cfc86     timing repair   -0.030       -9.43          --      --        --    31,356      r20_always_on_paths
 r30    521ea92     timing repair   -0.582       -298.9         --      --        --    31,487      r30_header
 r40    27f9e47     timing repair   -0.521       -333.2         --      --        --    31,523      r40_payload_paths
+r08    0e24624     tree repair     -0.194       -169.4         +0.010  634       --    33,576      r08_first_route
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.

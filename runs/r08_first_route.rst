@@ -1,0 +1,199 @@
+.. ---------------------------------------------------------------------------
+.. r08_first_route.rst    First run past global routing
+.. ---------------------------------------------------------------------------
+
+==================================
+r08  First run past global routing
+==================================
+
+Run r08 took the RTL of 43ecfba from synthesis on, with the flow of cc3fc12
+and c986a1d: the south macros 10.8 um above the PD_SW fence, the grid's M5
+to M8 via stacks at four rows on the V6 cut pitch, the always-on M9 straps at
+half the pitch, and the scan chains reordered by clock leaf after the tree.
+Synthesis, placement and repair ran at eight threads, the clock tree and its
+repair at eight, global routing at eight and detailed routing at twelve.
+Slack and power rest on the typical-only SRAM views, so they are estimates.
+
+Grid
+====
+
+pdngen's stacks from the thin M5 straps to the 1.6 um M8 straps had taken
+the full strap height on M6 and M7 (1.6 um pads, over the kit's M6 width
+limit of 0.64 um, with V6 cuts 34 nm apart against 45). With
+``-cut_pitch {0.078 0.078} -max_rows 4`` a probe of 4_pdn.odb found every M6
+pad 0.266 or 0.288 um tall and the V6 cuts at the 0.078 um pitch, four to a
+stack (4,880 V6 cuts on VSS, 4,080 on VDD_SW, 800 on VDD).
+
+The freed M6 tracks show in a short global route of the placed database (M2
+to M7, 0.25 derating, two extra passes, four threads): 497 tracks of
+overflow, 255 of them on M6, against 1,522 with 1,351 on M6 for the same
+probe of r13's lifted-macro trial.
+
+Placement and repair
+====================
+
+=========================================  ==============
+Item                                       r08
+=========================================  ==============
+Cells after synthesis                      130,615
+Worst setup slack before repair (ns)       -1.743
+Worst setup slack after repair (ns)        -0.028
+Total negative slack after repair (ns)     -0.393
+Area after repair (um2)                    31,802
+Utilization after repair                   53%
+=========================================  ==============
+
+Placement took 25 minutes and repair 46 at eight threads.
+
+Clock tree
+==========
+
+The tree builder gave the unit clock gates inside PD_SW a shallow tree of
+their own. The registers behind eleven of them arrived 10 to 43 ps ahead of
+the mean at SS, and the gates' enables failed setup by up to 233 ps, since a
+gate's clock pin sits about 250 ps above its registers. The tree of r08 was
+built by flow/cts.tcl before flow/gate_balance.tcl existed; the gate and band
+balancing were then applied to its database by
+runs/scripts/r08_cts_rebalance.tcl, as flow/cts.tcl now does inside the
+stage. Twenty-seven buffers went ahead of 25 gates in three rounds, the mean
+arrival rose from 495.5 to 504.5 ps, and the band balancing then delayed 137,
+32 and 2 always-on leaf nets in three rounds (mean 507.8 ps).
+
+Setup in ``func`` at SS, with placement parasitics, was then -0.197 ns with
+4,046 failing endpoints (TNS -145.2 ns):
+
+=================================  =======  ==============
+End                                Count    Sum of slack
+=================================  =======  ==============
+``u_egress`` registers             1,251    -54.7 ns
+``u_edit`` registers               1,574    -43.2 ns
+``u_ingress`` registers            621      -27.2 ns
+``u_walker`` registers             160      -8.3 ns
+``u_action`` registers             309      -8.0 ns
+others                             131      -3.8 ns
+=================================  =======  ==============
+
+The egress registers fail behind ``m_axis_tready``, which enters 340 ps
+after the mean arrival and has about 119 ps of port transition, and the
+ingress registers behind the table controller's ``rule_wr`` through the
+steer, parser and clamp logic. The worst path ends on the enable of
+``u_beat_buffer/u_capture_gate`` (-0.197 ns): the enable leaves
+``u_edit/stage2_valid``, clocked at 551 ps, and the gate's clock pin arrives
+at 268 ps.
+
+Tree repair
+===========
+
+``repair_timing -setup`` spent over twenty minutes on its first pass over one
+endpoint without a move and was stopped; flow/cts_repair.tcl now repairs hold
+alone. Hold repair at SS and FF with a 10 ps margin found 5,377 failing
+endpoints (8,861 on r05's tree, before the scan order) and inserted 11,727
+buffers (+2.6% of area):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5377 endpoints with hold violations.
+           0 |  0 |     0 | 0 |  +0.0% | -87.106 | -93619.117 | u_core/u_beat_buffer/beat_count[103][2]$_DFFE_PP_/SI
+       final |  0 | 11727 | 0 |  +2.6% |  10.002 |      0.000 | u_core/u_walker/walk_data[473]$_DFF_P_/D
+
+After legalization: setup -0.194 ns (TNS -169.4 ns), hold +0.010 ns, area
+33,576 um2, 56% utilization. The scan shift simulation passed on this
+database's netlist with the reordered chains (32 of 32 chains, ``pwr_req``
+never changed, 519 s in Icarus).
+
+Global routing
+==============
+
+``make global_route`` (flow/global_route.tcl: M2 to M7, 0.25 derating, up to
+50 extra passes) started on the tree-repaired database at 00:13. Its extra
+passes run on one thread, at three to four minutes each; 18 of 50 had run
+after 75 minutes, and the run had not ended when this record was written.
+The same two-pass probe as above, run on the tree-repaired database, gave
+the following congestion.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1268999        651615           51.35%             3 /  1 / 81
+   M3             1727992        901211           52.15%             1 /  1 /  6
+   M4             1325635        576617           43.50%             3 /  1 / 211
+   M5             1401167        414376           29.57%             1 /  1 / 12
+   M6             1134092        374411           33.01%             3 /  0 / 320
+   M7             1138143        115913           10.18%             1 /  1 /  4
+   Total          7996028       3034143           37.95%            12 /  5 / 634
+
+r05's tree-repaired database had 9,294 tracks of overflow in the same kind of
+probe (r13). The overflowed cells of the placed database's probe lie around
+the beat buffer macros (x = 216 to 275 um), on gcells with six horizontal
+tracks, where the macros leave only M6 free: the macros' read data, the
+write pairs and the egress clamp data cross there.
+
+Checks on the tree-repaired database
+====================================
+
+With placement parasitics, on 9_cts_repair.odb:
+
+==========================================  ==========  ===========
+Check                                       Figure      Limit
+==========================================  ==========  ===========
+SLVT share of instances                     20.3%       35%
+PD_AON utilization                          55.6%       reported
+PD_SW utilization                           59.1%       reported
+clk insertion at SS                         578.6 ps    reported
+clk skew at SS                              72.6 ps     reported
+apb_pclk insertion at SS                    192.8 ps    reported
+apb_pclk skew at SS                         30.9 ps     reported
+==========================================  ==========  ===========
+
+The scan shift and reset simulations passed on its netlist. The power
+simulation failed: at 1,743.5 ns, in the first frame after the first
+power-up, one hex digit of ``m_axis_tdata`` and of the always-on egress
+register behind it was unknown, and the bench stopped at that frame (1 of
+2,452 checks). r07's placed netlist passed the same point. A run with a
+10 ps clock-to-output in the simulation's flop models, to rule out a race
+between branches of the tree, gave the same unknown, and that change was
+not kept. The cause is not found.
+
+Drop
+====
+
+``make check-ir`` on the placed database (1.25 times peak, estimate):
+
+===========================  ==========  ==========
+Rail                         r07         r08
+===========================  ==========  ==========
+VDD, peak                    5.06%       3.67%
+VDD_SW, peak                 2.47%       3.25%
+VDD, bypass                  1.83%       3.65%
+===========================  ==========  ==========
+
+The always-on M9 straps at half the pitch took VDD from 5.06 to 3.67%; the
+worst point is still the top of the west always-on column (11.7, 73.2 um).
+VDD_SW rose, since the four-row stacks have fewer cuts than the full-height
+ones. The bypass figure now comes from the bypass_peak run at one beat a
+cycle, where r07's came from a stretch at 0.125 beats a cycle.
+
+Three grid variants were tried on r08's placed database, the grid ripped up
+and rebuilt by a copy of flow/pdn.tcl (two threads each, the fence-edge VSS
+joins not made, so only the supplies were judged):
+
+==============================================  ==========  ==========
+Variant                                         VDD         VDD_SW
+==============================================  ==========  ==========
+r08 as built (4 via rows, PD_SW M9 at 8.64 um)  3.67%       3.25%
+6 via rows                                      3.59%       34.45%
+PD_SW M9 at 4.32 um                             3.67%       3.23%
+6 via rows and PD_SW M9 at 4.32 um              3.59%       3.12%
+==============================================  ==========  ==========
+
+The 34.45% of the second variant is not understood; it was not looked into.
+None of the variants meets 3%, so the drop is not set by the via stacks: the
+always-on columns are fed from one end, and the VDD_SW worst point is 30 um
+from the nearest VDD_SW bump row.
+
+Not reached
+===========
+
+Detailed routing, antennas, fill, GDS, the hand-off views, the full sign-off
+run in the three modes, extracted timing and the drop with extracted
+parasitics.
