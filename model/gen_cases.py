@@ -902,14 +902,36 @@ def run_power():
     run.apb_write(model.REG_CNT_BYPASS, 0)
     run.apb_end()
 
-    # Segment 3: after power-up, every table reads as cleared
+    # Segment 3: after power-up, a rule write that reaches the core during the table clear
+    # waits for it and is carried out, and every other word reads as cleared. STATUS is read
+    # just before the command to show that the clear is still running.
+    def write(address, value):
+        run.apb_write(address, value, error=block.write(address, value))
+
+    def read(address, mask=0xFFFFFFFF):
+        value, error = block.read(address)
+        run.apb_read(address, value, mask, error)
+
     block.power_up()
+    early_bucket = loaded[0]
+    early_word = model.make_rule(0x5A5A, 0x3C, model.ACTION_DELETE) \
+        | (model.make_rule(0xA5A5, 0xC3, model.ACTION_OVERWRITE, 2) << 32)
+    assert early_word != tables.rules[early_bucket]
+    write(model.REG_TBL_WDATA, early_word & 0xFFFFFFFF)
+    write(model.REG_TBL_WDATA + 4, early_word >> 32)
+    write(model.REG_TBL_ADDR, early_bucket)
+    read(model.REG_STATUS, 0x1F)
+    write(model.REG_TBL_CMD, 1)
     for bucket in loaded:
         for slot in range(2):
-            run.rule_read(bucket, slot, (block.tables.rules[bucket] >> (32 * slot)) & 0xFFFFFFFF)
+            write(model.REG_TBL_ADDR, (slot << 8) | bucket)
+            write(model.REG_TBL_CMD, 0)
+            read(model.REG_TBL_RDATA)
     for row in range(4):
-        run.template_read(row, 7, block.tables.template_words[row][7])
-        run.template_read(row, 0, block.tables.template_words[row][0])
+        for word in (7, 0):
+            write(model.REG_TBL_ADDR, (1 << 16) | (word << 8) | row)
+            write(model.REG_TBL_CMD, 0)
+            read(model.REG_TBL_RDATA)
     run.apb_end()
 
     # Segment 4: a power-up abandoned in WAKE, before pwr_ack

@@ -553,10 +553,15 @@ class Block:
         self.state = STATE_OFF
         self.clear_done = False
 
+    # The table clear runs in ISOLATED_ON until finish_clear(). No access can see a partly
+    # cleared table, so the tables are cleared at once and only CLEAR_DONE waits.
     def power_up(self):
         self.ctrl &= ~(CTRL_ENABLE | CTRL_TABLES_VALID)
         self.tables.clear()
         self.state = STATE_ISOLATED_ON
+        self.clear_done = False
+
+    def finish_clear(self):
         self.clear_done = True
 
     def power_request(self, power):
@@ -570,7 +575,8 @@ class Block:
             self.power_down()
 
     def enable(self):
-        if self.state == STATE_ISOLATED_ON and self.ctrl & CTRL_ENABLE and self.ctrl & CTRL_TABLES_VALID:
+        if self.state == STATE_ISOLATED_ON and self.ctrl & CTRL_ENABLE and self.ctrl & CTRL_TABLES_VALID \
+                and self.clear_done:
             self.state = STATE_ON
 
     # Frames
@@ -642,6 +648,9 @@ class Block:
         return 1
 
     def table_command(self, write):
+        # A command during the table clear waits for it
+        self.finish_clear()
+
         row = self.tbl_addr & 0xFF
         word = (self.tbl_addr >> 8) & 7
         template = (self.tbl_addr >> 16) & 1
@@ -843,6 +852,19 @@ def self_test():
     block.power_up()
     block.write(REG_CTRL, CTRL_POWER)
     check("isolated on", block.state == STATE_ISOLATED_ON)
+
+    # A rule write during the table clear waits for it and is then carried out
+    check("clear running", block.status() & 0x1F == STATE_ISOLATED_ON)
+    block.write(REG_CTRL, CTRL_POWER | CTRL_TABLES_VALID)
+    check("valid refused in clear", block.read(REG_CTRL) == (CTRL_POWER, 0))
+    block.write(REG_TBL_WDATA, 0x13579BDF)
+    block.write(REG_TBL_WDATA + 4, 0x2468ACE0)
+    block.write(REG_TBL_ADDR, 0x42)
+    check("write after clear", block.write(REG_TBL_CMD, 1) == 0)
+    check("clear done", block.status() & 0x1F == 0x10 | STATE_ISOLATED_ON)
+    block.write(REG_TBL_ADDR, 0x142)
+    block.write(REG_TBL_CMD, 0)
+    check("kept after clear", block.read(REG_TBL_RDATA) == (0x2468ACE0, 0))
     block.write(REG_CTRL, 0)
     check("down from isolated on", block.state == STATE_OFF and not block.clear_done)
 

@@ -985,7 +985,7 @@ module grw_tb;
     if (pwr_ack !== 1'b0) fail("pwr_ack rose during the abandoned power-up");
     ack_delay = ACK_DELAY;
 
-    // Power-up: a table read waits for the clear, then reload and read back
+    // Power-up: a rule write waits for the clear, then reload and read back
     while (tx_started < param(1)) @(posedge clk);
     tx_limit = param(2);
     power_up_reload();
