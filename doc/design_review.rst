@@ -308,3 +308,18 @@ the following table.
        check leaves that step out; the design is not changed.
      - open
      - gate-level power simulation (r07), 41 of 12,798 checks
+   * - V8
+     - In the four-state power simulation of r08's netlist after the clock
+       tree, ``m_axis_tdata[127]`` is unknown in the first frame after the
+       first power-up (1,743.5 ns): the edit unit's ``accumulator[2][177]``,
+       not yet written, reaches the output for one cycle in which the
+       byte's keep term is 0. r08's placed netlist passes that point, and
+       the RTL passes the power run with random initial values in five
+       seeds. A 10 ps clock-to-output in the simulation's flop models does
+       not change it.
+     - not known
+     - Not found yet: whether the tree stage changed the netlist's
+       behaviour or only what the cell-level simulation can resolve, as in
+       V2.
+     - open
+     - gate-level power simulation (r08), 1 of 2,452 checks

@@ -32,7 +32,10 @@ Survivor                                                   Answer
 length is cleared (grw_template)                           every length before a frame can read one
 =========================================================  ==========================================
 
-The group has not been run again, so the figures above are those of m03.
+The group ran again in a clean-clone run of ``make ci`` on 0a0782f, which
+holds the power run's new write (30 minutes, one compiler, on the same draw):
+28 of 30 caught, 19 of 20 in control, and 108 caught by the power run.
+Survivors 9, 11 and 99 remain, with the reasons given.
 
 Survivor 108
 ============

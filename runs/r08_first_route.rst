@@ -147,12 +147,29 @@ apb_pclk skew at SS                         30.9 ps     reported
 
 The scan shift and reset simulations passed on its netlist. The power
 simulation failed: at 1,743.5 ns, in the first frame after the first
-power-up, one hex digit of ``m_axis_tdata`` and of the always-on egress
-register behind it was unknown, and the bench stopped at that frame (1 of
-2,452 checks). r07's placed netlist passed the same point. A run with a
-10 ps clock-to-output in the simulation's flop models, to rule out a race
-between branches of the tree, gave the same unknown, and that change was
-not kept. The cause is not found.
+power-up, ``m_axis_tdata[127]`` and the always-on egress register behind it
+were unknown, and the bench stopped at that frame (1 of 2,452 checks). A
+probe of the cone showed the unknown coming from ``u_edit``'s
+``accumulator[2][177]``, not yet written, passed for one cycle at
+1,742.6 ns where the byte's keep term was 0; the register was written one
+cycle later. The same run on other databases of r08:
+
+==============================================  ==========================
+Netlist                                         Power simulation
+==============================================  ==========================
+placed.odb (before the tree)                    passes 1,743.5 ns; only
+                                                r07's 41 unknowns, with
+                                                ``scan_mode`` at 1 and
+                                                VDD_SW off
+8_cts before the gate balancing                 fails at 1,743.5 ns
+9_cts_repair                                    fails at 1,743.5 ns
+same, flops with 10 ps clock-to-output          fails at 1,743.5 ns
+==============================================  ==========================
+
+The RTL passed the power run with random initial values (Verilator,
+``+verilator+rand+reset+2``, five seeds). So the unknown comes with the
+tree stage, and a race between flops on branches of the tree is not the
+cause. The cause is not found.
 
 Drop
 ====
