@@ -105,9 +105,10 @@ Global routing
 ==============
 
 ``make global_route`` (flow/global_route.tcl: M2 to M7, 0.25 derating, up to
-50 extra passes) started on the tree-repaired database at 00:13. Its extra
-passes run on one thread, at three to four minutes each; 18 of 50 had run
-after 75 minutes, and the run had not ended when this record was written.
+50 extra passes) started on the tree-repaired database at 00:07. Its extra
+passes ran on one thread, at one and a half to five minutes each, and 34 of
+50 had run after about 90 minutes; the run was stopped with the session, so
+it gives no final figure.
 The same two-pass probe as above, run on the tree-repaired database, gave
 the following congestion.
 
@@ -214,3 +215,20 @@ Not reached
 Detailed routing, antennas, fill, GDS, the hand-off views, the full sign-off
 run in the three modes, extracted timing and the drop with extracted
 parasitics.
+
+Where the next run starts
+=========================
+
+The findings above point at these changes, none of them tried yet:
+
+- The enables of the unit clock gates: a gate's registers hang about 250 ps
+  below its clock pin, so each gate's path from registers at the mean
+  arrival has that much less time. Gates cloned per cluster of registers,
+  or placed where their subtrees are short, would give the time back.
+- The stream port registers: ``m_axis_tready`` fans out to about 1,250
+  egress registers with 119 ps of port transition, and repair after the
+  tree made no move; a buffer tree built for that net ahead of repair is
+  the likely fix.
+- Global routing: the stage's 50 extra passes on one thread took longer
+  than the rest of the flow; the overflow left after a few passes (634
+  tracks) lies around the beat buffer macros.

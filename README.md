@@ -14,58 +14,62 @@ and sends the packet on at one beat per cycle. It is one flat ASAP7 block at
 sequencer, the egress register and a bypass path, so that traffic still flows
 unmodified while VDD_SW is off.
 
-![Placed layout](doc/layout_placed.png)
+![Layout after the clock tree and hold repair](doc/layout_placed.png)
 
-The picture is the placed design of run r06 after timing repair (always-on
+The picture is run r08 after the clock tree and its hold repair (always-on
 cells orange, switched cells blue, macros grey, fences red), drawn by
-`flow/picture.tcl` and `flow/picture.py` (`make picture`).
+`flow/picture.tcl` and `flow/picture.py` (`make picture`). The design is not
+routed yet, so there is no routed picture.
 
 ## Targets and results
 
 The following table holds the specification's targets against the measured
-results. Each figure names the run and the commit that made it; a commit with a
-plus sign is a run on the working tree after that commit (runs/runs.rst).
+results. Each figure names the run and the commit that made it (runs/runs.rst).
 Slack, power and drop rest on the typical-only SRAM views and on placement
-parasitics, so they are estimates.
+parasitics, so they are estimates. Run r08 placed the RTL of 43ecfba with the
+flow of c986a1d; its tree was balanced at 4375864 and repaired at 0e24624.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | 11 of 11 pass | `signoff --only lock,design,bench`, 43ecfba |
-| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, 43ecfba |
-| `header_latency_cycles` | at most 15 | 15 | bench latency, 43ecfba |
-| Coverage, lines and branches | at least 90% each | 99.95% of lines (2,201 of 2,202), 99.87% of branches (770 of 771), four unreachable case defaults excluded with reasons | `signoff --only coverage`, 43ecfba |
-| Mutants | 85% caught, 70% in control | 29 of 30, 17 of 20, 4 survivors with reasons | m02, 6dcbfbd with the bench of 628158c |
+| Testbench runs | every run passes | 12 of 12 pass | `signoff --only lock,design,bench`, 0a0782f |
+| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, f3cdd35 |
+| `header_latency_cycles` | at most 15 | 15 | bench latency, f3cdd35 |
+| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, f3cdd35 |
+| Coverage, lines and branches | at least 90% each | 99.95% of lines (2,201 of 2,202), 99.87% of branches (770 of 771), four unreachable case defaults excluded with reasons | `signoff --only coverage` in `make ci`, 0a0782f |
+| Mutants | 85% caught, 70% in control | 28 of 30, 19 of 20; survivors 9, 11 and 99, each with its reason | m03 draw, `make ci` on a clean clone of 0a0782f |
 | Cells at first synthesis, `LANES` = 8 | about 50,000 | 154,650 (16,941 buffers) | r01, 6e8b313+ |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,615 | r07, 43ecfba |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.029 ns (TNS -3.44 ns) | r07, 43ecfba |
-| Utilization, trial | about 50% | 50.7% placed, 53% after repair | r07, 43ecfba |
-| Core outline, trial | 2:1 | 345.6 x 172.8 um | r07, 43ecfba |
-| Cell and macro area | | 18,307 um2 of cells and taps and 11,994 um2 of macros placed, 31,845 um2 after repair | r07, 43ecfba |
-| SLVT share of instances | at most 35% | 23.2% placed, 22.9% after repair | r07, 43ecfba |
-| Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, all 21,205 scan flops | r07, 43ecfba |
-| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-scansim`, r07 placed netlist, 43ecfba |
-| No output unknown after reset | every output known | passes | `make check-resetsim`, r07 placed netlist, 43ecfba |
-| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | fails: traffic matches the model, but 41 of 12,798 checks see an unknown, all while the bench holds `scan_mode` at 1 with VDD_SW off | `make check-powersim`, r07 placed netlist, 43ecfba |
-| Clock tree, `clk` | one latency for every branch | 502 ps mean insertion at SS, registers 440 to 587 ps, stream port registers within 15 ps of the mean | r10, 5646141 |
-| Setup and hold after the tree, `func` | setup 0, hold 0 | setup -0.417 ns (SS), -0.176 ns (FF); hold -0.045 ns | r11, 5646141 |
-| Global routing overflow | none | 9,302 tracks, in the band under the south beat buffer macros | r12, 5646141 |
-| Static IR at 1.25 times peak, VDD | at most 3% | 5.06%, fails, at the top of the west always-on column | `make check-ir`, r07 placed, 43ecfba |
-| Static IR at 1.25 times peak, VDD_SW | at most 3% | 2.47% | `make check-ir`, r07 placed, 43ecfba |
-| Static IR in `bypass`, VDD | at most 3% | 1.83%, on a stretch at 0.125 beats a cycle; the peak bypass load is not run | `make check-ir`, r07 placed, 43ecfba |
-| Utilization by domain, placed | reported | PD_AON 42.0%, PD_SW 54.5% | `make check-domains` on the CI placement of 588a513 |
-| CI run | about 20 minutes | 30 minutes, passes (mutants 18 minutes beside the flow), on a loaded machine | `make ci` on a clean clone of 588a513 |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 130,615 | r08, c986a1d |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.028 ns (TNS -0.39 ns) | r08, c986a1d |
+| Setup after the tree and hold repair, `func`, SS | 0 | -0.194 ns (TNS -169 ns), fails; not repaired after the tree | r08, 0e24624 |
+| Hold after repair, SS and FF | 0 | +0.010 ns, 11,727 hold buffers | r08, 0e24624 |
+| Utilization | about 50% at the trial outline | 53% after repair, 56% after hold repair | r08, 0e24624 |
+| Utilization by domain | reported | PD_AON 55.6%, PD_SW 59.1% after hold repair | `make check-domains`, r08, 0e24624 |
+| Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2); with the area after hold repair it is at 56.2%, so it is also the outline that 56% gives | r08, 0e24624 |
+| Cell and macro area | | 33,576 um2 after hold repair, macros included | r08, 0e24624 |
+| SLVT share of instances | at most 35% | 20.3% after hold repair | `make check-vt`, r08, 0e24624 |
+| Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, all 21,205 scan flops, ordered by clock leaf | r08, 4375864 |
+| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-scansim`, r08 tree-repaired netlist, 0e24624 |
+| No output unknown after reset | every output known | passes | `make check-resetsim`, r08 tree-repaired netlist, 0e24624 |
+| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | fails: `m_axis_tdata[127]` unknown in the first frame after the first power-up, cause not found; the placed netlist shows only the unknowns with `scan_mode` held at 1 while VDD_SW is off | `make check-powersim`, r08 netlists, 0a0782f |
+| Clock tree, `clk` | reported | 578.6 ps insertion, 72.6 ps skew at SS | `make check-clocks`, r08, 0e24624 |
+| Clock tree, `apb_pclk` | reported | 192.8 ps insertion, 30.9 ps skew at SS | `make check-clocks`, r08, 0e24624 |
+| Global routing overflow | none | 634 tracks in a two-pass probe of the tree-repaired database, around the beat buffer macros; the stage's 50-pass run had not ended at the landing | r08, 0e24624 |
+| Static IR at 1.25 times peak, VDD | at most 3% | 3.67%, fails, at the top of the west always-on column | `make check-ir`, r08 placed, c986a1d |
+| Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.25%, fails, at the south edge of PD_SW | `make check-ir`, r08 placed, c986a1d |
+| Static IR in `bypass`, VDD | at most 3% | 3.65%, fails, on the bypass_peak run at one beat a cycle | `make check-ir`, r08 placed, c986a1d |
+| CI run | about 20 minutes | 60 minutes, passes (mutants 30 minutes beside the flow, placement 25), with routing and simulations running beside it | `make ci` on a clean clone of 0a0782f |
 
 ## Status
 
 Closed: the specification, interface and review documents; the reference
 model and its generated cases; the RTL of every unit at `LANES` = 6 (the
-accepted value nearest the planned cell count); the testbench with its eleven
+accepted value nearest the planned cell count); the testbench with its twelve
 runs, passing, with coverage and mutants run in CI; the constraints of the
 three modes; the UPF; and the flow from synthesis through floorplan, macros,
-pins, power grid, scan swap and stitching, global placement and timing repair,
-with the floorplan and scan check and `signoff run --early` passing on the
-placed database. Placed timing at SS meets the specification's -0.043 ns in
-`func` with ideal clocks (r07, 43ecfba).
+pins, power grid, scan swap and stitching, global placement, timing repair,
+the clock trees with their balancing, scan order by clock leaf and hold
+repair, with the floorplan and scan check and `signoff run --early` passing
+on the placed database.
 
 Open, each with its cause:
 
@@ -75,25 +79,32 @@ Open, each with its cause:
 - The power grid has thin M5 straps between the rails and the M8 and M9 mesh,
   because a via stack from a rail cannot pass under an M8 strap of the other
   net. The specification (section 5.5) names this departure.
-- The clock tree, its repair and global routing run (r10 to r12) on the
-  netlist of 5646141, before the timing fixes. Global routing overflows in the
-  always-on band under the south beat buffer macros (r12, r13); a routing
-  channel under those macros cut the overflow at placement from 2,462 to
-  1,520 tracks in a trial (r13) and is the next floorplan change. Detailed
-  routing, antennas, fill, GDS, the hand-off views and the full sign-off run
-  in the three modes are not reached, and the design is not signed off. Every
-  sign-off item that fails or cannot run stands in `signoff/pending`.
-- The VDD drop at 1.25 times peak is above 3% at the top of the always-on
-  side columns, and no testbench run streams back-to-back frames in `bypass`,
-  so the bypass drop is not measured at its peak load.
-- The four-state power simulation fails in one step of the bench's power
-  run, which holds `scan_mode` at 1 while VDD_SW is off. `scan_mode` opens
-  every clamp, and scan is specified only with `pwr_ack` at 1, so that step or
-  the check has to change. Outside that step no always-on flop or port is
-  unknown, and the traffic matches the model.
-- CI takes about 30 minutes against its aim of 20, most of it the mutant
-  run.
-- The RTL is not frozen and the outline for 56% utilization is not set.
+- Setup fails after the clock tree (r08: -0.194 ns at SS, 4,046 endpoints
+  before hold repair). The stream port registers lose about 45 ps each
+  behind `m_axis_tready` and the table controller's path into the ingress
+  unit, and the enables of the unit clock gates lose up to 197 ps, since a
+  gate's clock pin stands about 250 ps above its registers. Setup repair
+  after the tree made no move in 20 minutes and is not run.
+- Global routing of r08 had not ended at the landing; a short probe left 634
+  tracks of overflow around the beat buffer macros, against 9,294 on r05's
+  tree. Detailed routing, antennas, fill, GDS, the hand-off views (`make
+  views`) and the full sign-off run in the three modes are not reached, and
+  the design is not signed off. Every sign-off item that fails or cannot run
+  stands in `signoff/pending`.
+- The drop at 1.25 times peak is above 3% on both rails: VDD at the top of
+  the always-on side columns, which only the south bumps feed, and VDD_SW at
+  the south edge of PD_SW.
+- The four-state power simulation fails in the first frame after the first
+  power-up on r08's netlist after the tree (`m_axis_tdata[127]`, from an
+  edit accumulator bit not yet written), where r08's placed netlist and the
+  RTL with random initial values pass; the cause is not found.
+  r07's miss, in the bench step that holds `scan_mode` at 1 while VDD_SW is
+  off, stays open behind it.
+- CI takes 60 minutes against its aim of 20: the mutant run (30 minutes)
+  and global placement (25 minutes) run side by side.
+- The RTL is not frozen: the power simulation's unknown and the setup misses
+  after the tree may still call for RTL changes. The present core outline,
+  345.6 x 172.8 um, gives 56.2% with r08's area after hold repair.
 
 ## Using the repository
 
@@ -109,6 +120,7 @@ command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make repair` | the above and timing repair, `build/grw/placed.odb` |
 | `make cts`, `make cts_repair` | the clock trees, and setup and hold repair at SS and FF after them |
 | `make global_route`, `make detail_route`, `make finish`, `make gds` | routing, fill and the GDS |
+| `make views` | the hand-off views of the routed block: abstract LEF, netlist and a Liberty model for SS and for FF, one corner a session |
 | `make picture` | the layout picture (`PICTURE_ODB`, `PICTURE_PNG`) |
 | `make check-sims` | the gate-level reset, power and scan shift simulations in Icarus (`SIMS_ODB`) |
 | `make checks` | the SLVT, domain utilization, clock and static drop checks (`CHECKS_ODB`) |
