@@ -106,8 +106,8 @@ Global routing
 
 ``make global_route`` (flow/global_route.tcl: M2 to M7, 0.25 derating, up to
 50 extra passes) started on the tree-repaired database at 00:07. Its extra
-passes ran on one thread, at one and a half to five minutes each, and 34 of
-50 had run after about 90 minutes; the run was stopped with the session, so
+passes ran on one thread, at one and a half to five minutes each, and 45 of
+50 had run after about 130 minutes; the run was stopped with the session, so
 it gives no final figure.
 The same two-pass probe as above, run on the tree-repaired database, gave
 the following congestion.
