@@ -6,6 +6,7 @@
     "rtl/grw_reset_sync.sv",
     "rtl/grw_clock_gate.sv",
     "rtl/grw_iso_clamp.sv",
+    "rtl/grw_late_select.sv",
     "rtl/grw_sram_256x64.sv",
     "rtl/grw_sram_64x256.sv",
     "rtl/grw_ingress.sv",

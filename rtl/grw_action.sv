@@ -763,6 +763,7 @@ module grw_action
   logic [6:0]                  next_new_length;
   logic [1:0]                  next_outcome;
   logic                        load;
+  logic [1:0]                  load_answer;
   logic [5:0]                  next_old_length;
   logic [6:0][2:0]             next_first_control;
   logic [6:0][2:0]             next_first_shift;
@@ -786,8 +787,18 @@ module grw_action
   assign next_checksum    = bypass ? checksum_next : slot_checksum[next_q];
   assign next_new_length  = {1'b0, next_keep_length} + (next_taken ? {3'd0, sum_tlen} : 7'd0);
   assign next_outcome     = ((next_kind == KIND_GENEVE) && next_new_length[6]) ? KIND_ERROR : next_kind;
-  assign load             = next_ready && (!next_taken || sum_valid) && (!out_valid_q || desc_ready);
+  assign load_answer[0]   = next_ready && (!next_taken || sum_valid) && !out_valid_q;
+  assign load_answer[1]   = next_ready && (!next_taken || sum_valid);
   assign sum_pop          = load && next_taken;
+
+  // desc_ready settles late, after the edit's own select, so it only picks one answer. Bit d of
+  // the answer holds the load for desc_ready = d.
+  grw_late_select #(.WIDTH(1)) u_ready_select (
+    .select    (desc_ready),
+    .when_low  (load_answer[0]),
+    .when_high (load_answer[1]),
+    .chosen    (load)
+  );
 
   // The completing frame's last codes are written in the same edge
   always_comb begin

@@ -41,6 +41,7 @@ module grw_beat_buffer
   logic                     capture_low_valid;
   logic                     capture_high_valid;
   logic                     read_issued;
+  logic                     read_issued_copy;
   logic                     read_issued_low;
 
   logic [BEATS-1:0]         beat_last;
@@ -105,9 +106,11 @@ module grw_beat_buffer
   logic                     fresh_go;
   logic                     capture_load;
 
+  // The queue controls read read_issued_copy, because read_issued itself selects the source of all
+  // 1,024 capture bits
   always_comb begin
     queue_count = 3'(hold_valid) + 3'(capture_low_valid) + 3'(capture_high_valid);
-    if (read_issued) begin
+    if (read_issued_copy) begin
       queue_count = queue_count + 3'd1 + 3'(read_issued_low);
     end
     queue_empty = (queue_count == 3'd0);
@@ -126,7 +129,7 @@ module grw_beat_buffer
     // the next edge, so at most one beat may be left in the queue after this cycle's pop.
     held_count  = 3'(hold_valid) + 3'(capture_low_valid) + 3'(capture_high_valid);
     fresh_match = ((write_odd && (fetch_pointer[7:1] == write_pointer[7:1])) ||
-                   (write_waiting && (fetch_pointer[7:1] == waiting_pair))) && !read_issued;
+                   (write_waiting && (fetch_pointer[7:1] == waiting_pair))) && !read_issued_copy;
 
     // A read holds the macro port whenever it could be taken, before rd_ready is known
     read_port = !write_waiting && fetch_in_macro &&
@@ -200,9 +203,6 @@ module grw_beat_buffer
     end else begin
       read_want = read_port && (queue_count <= 3'd1);
     end
-    fresh_go = rd_ready ? fresh_ready : fresh_held;
-
-    capture_load = read_issued || fresh_go;
   end
 
   // The unpartnered even beat is the next to fetch. The compare is made on the next pointers and
@@ -346,6 +346,9 @@ module grw_beat_buffer
   logic [1:0] low_answer;
   logic [1:0] high_answer;
   logic [1:0] hold_load_answer;
+  logic [1:0] capture_load_answer;
+  logic [1:0] fresh_answer;
+  logic       hold_load;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -362,16 +365,18 @@ module grw_beat_buffer
       taken_hold = taken && hold_valid;
       taken_low  = taken && !hold_valid && capture_low_valid;
       taken_high = taken && !hold_valid && !capture_low_valid && capture_high_valid;
-      load       = read_issued || ((r == 1) ? fresh_ready : fresh_held);
+      load       = read_issued_copy || ((r == 1) ? fresh_ready : fresh_held);
       low_kept   = capture_low_valid && !taken_low;
       high_kept  = capture_high_valid && !taken_high;
 
       // An even beat that leaves by the direct read in this cycle is not copied again
-      load_low = read_issued ? read_issued_low : (!fetch_pointer[0] && !(taken && queue_empty));
+      load_low = read_issued_copy ? read_issued_low : (!fetch_pointer[0] && !(taken && queue_empty));
 
       // Beats leave the capture register low half first, so a beat left over when the next pair
       // lands is always the high half, and it moves to the held beat
-      hold_load_answer[r] = load && high_kept;
+      hold_load_answer[r]    = load && high_kept;
+      capture_load_answer[r] = load;
+      fresh_answer[r]        = (r == 1) ? fresh_ready : fresh_held;
 
       if (load) begin
         low_answer[r]  = load_low;
@@ -384,6 +389,14 @@ module grw_beat_buffer
       end
     end
   end
+
+  // Controls that follow rd_ready
+  grw_late_select #(.WIDTH(3)) u_ready_select (
+    .select    (rd_ready),
+    .when_low  ({capture_load_answer[0], hold_load_answer[0], fresh_answer[0]}),
+    .when_high ({capture_load_answer[1], hold_load_answer[1], fresh_answer[1]}),
+    .chosen    ({capture_load, hold_load, fresh_go})
+  );
 
   // Select of the next cycle's head, for each answer
   logic [1:0] select_hold;
@@ -431,6 +444,16 @@ module grw_beat_buffer
     end
   end
 
+  // Queue control copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issued_copy <= 1'b0;
+    end else begin
+      read_issued_copy <= macro_read;
+    end
+  end
+
   // Select copies. Each copy is kept through synthesis, which would otherwise merge them, and
   // every copy must agree with the queue state.
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_head_select
@@ -452,6 +475,7 @@ module grw_beat_buffer
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (read_issued_copy == read_issued);
       assert (head_hold == {SELECT_COPIES{hold_valid}});
       assert (head_low == {SELECT_COPIES{!hold_valid && capture_low_valid}});
       assert (head_high == {SELECT_COPIES{!hold_valid && !capture_low_valid && capture_high_valid}});
@@ -471,7 +495,7 @@ module grw_beat_buffer
 
   grw_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (hold_load_answer[rd_ready]),
+    .enable      (hold_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

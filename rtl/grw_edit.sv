@@ -218,10 +218,12 @@ module grw_edit
   logic               stage1_go;
   logic               accept;
   logic               first;
+  logic               frame_active_copy;
 
   // out_ready settles late, so every control that follows it is formed for both of its values
-  // from registers, and out_ready only picks one. Bit r of an answer holds the control for
-  // out_ready = r.
+  // from registers, and out_ready only picks one in u_ready_select. Bit r of an answer holds the
+  // control for out_ready = r. The answers read frame_active_copy, because frame_active itself
+  // drives the selects of the first chunk.
   logic [1:0]         append_answer;
   logic [1:0]         stage2_ready_answer;
   logic [1:0]         stage1_go_answer;
@@ -231,18 +233,14 @@ module grw_edit
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       stage2_ready_answer[r] = !stage2_valid || append_answer[r];
-      stage1_go_answer[r]    = (frame_active || desc_valid) && window_ready && stage2_ready_answer[r];
-      accept_answer[r]       = first && desc_valid && window_ready && stage2_ready_answer[r];
-      desc_ready_answer[r]   = first && window_ready && stage2_ready_answer[r];
+      stage1_go_answer[r]    = (frame_active_copy || desc_valid) && window_ready && stage2_ready_answer[r];
+      accept_answer[r]       = !frame_active_copy && desc_valid && window_ready && stage2_ready_answer[r];
+      desc_ready_answer[r]   = !frame_active_copy && window_ready && stage2_ready_answer[r];
     end
   end
 
-  assign first        = !frame_active;
-  assign stage2_ready = stage2_ready_answer[out_ready];
-  assign stage1_go    = stage1_go_answer[out_ready];
-  assign accept       = accept_answer[out_ready];
-  assign desc_ready   = desc_ready_answer[out_ready];
-  assign desc_take    = accept;
+  assign first     = !frame_active;
+  assign desc_take = accept;
 
   // Chunk parameters, from the descriptor for the first chunk and from registers after it
   logic [9:0]  chunk_index;
@@ -470,8 +468,6 @@ module grw_edit
       slot_load_answer[r] = !(stage1_go_answer[r] && last_chunk && next_is_last) && rd_ready_answer[r];
     end
     drop_slot = stage1_go && last_chunk && next_is_last;
-    rd_ready  = rd_ready_answer[out_ready];
-    slot_load = slot_load_answer[out_ready];
   end
 
   always_ff @(posedge clk) begin
@@ -523,6 +519,22 @@ module grw_edit
       frame_chunk            <= chunk_index + 10'd1;
       frame_template_pending <= current_template_pending && !chunk_template;
       frame_words_sent       <= current_words_sent + 7'(chunk_count);
+    end
+  end
+
+  // Flow control copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_active_copy <= 1'b0;
+    end else if (stage1_go) begin
+      frame_active_copy <= !last_chunk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (frame_active_copy == frame_active);
     end
   end
 
@@ -621,7 +633,6 @@ module grw_edit
   logic [15:0] stage2_length;
   logic        stage2_unused;
   logic [6:0]  stage2_known;
-  logic        append_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -734,8 +745,6 @@ module grw_edit
 
       template_count_next[r] = template_count + 2'(template_store) - 2'(release_entry);
     end
-    template_head_load = template_head_answer[out_ready];
-    template_next_load = template_next_answer[out_ready];
 
     for (int j = 0; j < TEMPLATE_WORDS; j++) begin
       template_word[j] = template_head[32*j +: 32];
@@ -811,6 +820,8 @@ module grw_edit
   logic        room_emit;
   logic        append_ready;
   logic [1:0]  emit_answer;
+  logic [1:0]  out_frame_answer;
+  logic        out_frame_load;
 
   logic        out_valid_q;
   logic        fill_high_q;
@@ -844,9 +855,23 @@ module grw_edit
       end else begin
         append_answer[r] = append_ready;
       end
+      out_frame_answer[r] = append_answer[r] && stage2_first;
     end
-    append_go = append_answer[out_ready];
   end
+
+  // Controls that follow out_ready
+  grw_late_select #(.WIDTH(9)) u_ready_select (
+    .select    (out_ready),
+    .when_low  ({stage2_ready_answer[0], stage1_go_answer[0], accept_answer[0], desc_ready_answer[0],
+                 rd_ready_answer[0], slot_load_answer[0], template_head_answer[0], template_next_answer[0],
+                 out_frame_answer[0]}),
+    .when_high ({stage2_ready_answer[1], stage1_go_answer[1], accept_answer[1], desc_ready_answer[1],
+                 rd_ready_answer[1], slot_load_answer[1], template_head_answer[1], template_next_answer[1],
+                 out_frame_answer[1]}),
+    .chosen    ({stage2_ready, stage1_go, accept, desc_ready,
+                 rd_ready, slot_load, template_head_load, template_next_load,
+                 out_frame_load})
+  );
 
   // The template shift drives every word of the accumulator, so each pair of words has its own
   // copy of its six flops, kept through synthesis
@@ -1200,7 +1225,7 @@ module grw_edit
 
   grw_clock_gate u_out_frame_gate (
     .clk         (clk),
-    .enable      (append_go && stage2_first),
+    .enable      (out_frame_load),
     .test_enable (scan_en),
     .gated_clk   (out_frame_clk)
   );
