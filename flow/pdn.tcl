@@ -20,17 +20,18 @@ set_voltage_domain -name SW  -power VDD_SW -ground VSS -region PD_SW
 
 # Each fence gets its own rails and M8/M9 mesh: 1.6 um straps at an 8.64 um
 # pitch, a VSS and a VDD (or VDD_SW) in each pitch. Offsets count from each
-# grid's own corner to a strap centre, so PD_SW's (7.56, 8.64) put its VSS
-# straps on the same lines as PD_AON's (2.16, 2.16); the bridges below then
-# join VSS across the fence edge.
+# grid's own corner. PD_SW's M8 VSS straps lie on the same lines as
+# PD_AON's, and the bridges below join VSS across the side fence edges.
 #
 # A stack from a rail cannot pass under an M8 strap of the other net, and
 # pdngen joins macro pins only to the lowest strap layer, so thin M5 straps
 # (the kit's own 0.12 um at 5.4 um) carry the rails and macro pins up to M8.
 #
 # Always-on current comes only from the south row of bumps and climbs the side
-# columns on M9, so the always-on grid has its M9 straps at half the pitch;
-# every other one of its VSS straps still lies on a PD_SW VSS line.
+# columns on M9, so the always-on grid has its M9 straps at half the pitch.
+# Two 1.6 um straps 2.16 um apart would stand 0.56 um apart, and the kit's M9
+# spacing table asks 1.0 um beside a strap of 1.0 um or wider. The VSS straps
+# there are 0.72 um wide, 1.0 um from the VDD strap on each side.
 #
 # PD_SW's M8 starts with VDD_SW 4.32 um above the fence, in the channel under
 # the south macros. Starting with VSS put the first VDD_SW strap over the
@@ -44,7 +45,12 @@ foreach {grid domain x_offset y_offset m9_pitch m8_first} {
   add_pdn_stripe  -grid $grid -layer M2 -width 0.018 -followpins
   add_pdn_stripe  -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe  -grid $grid -layer M8 -width 1.6 -pitch 8.64 -offset $y_offset -starts_with $m8_first
-  add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch $m9_pitch -offset $x_offset
+  if {$grid eq "aon_grid"} {
+    add_pdn_stripe -grid $grid -layer M9 -width 1.6  -pitch $m9_pitch -offset $x_offset -nets VDD
+    add_pdn_stripe -grid $grid -layer M9 -width 0.72 -pitch $m9_pitch -offset [expr {$x_offset + 2.6}] -nets VSS
+  } else {
+    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch $m9_pitch -offset $x_offset
+  }
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   # The stack's M6 and M7 pads take the via array's size: full height under
@@ -77,7 +83,8 @@ pdngen
 
 # pdngen stops each fence's straps short of the other's, so VSS would be two
 # meshes. Where a PD_AON and a PD_SW VSS strap end on one line across the
-# fence edge, a strap piece of the same width joins them.
+# fence edge, a strap piece of the same width joins them. The M8 straps meet
+# so at the side edges; the M9 straps no longer line up.
 set block  [ord::get_db_block]
 set vss    [$block findNet VSS]
 set bridge [odb::dbSWire_create $vss ROUTED]
