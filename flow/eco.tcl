@@ -52,8 +52,10 @@ foreach net [$block getNets] {
 
 # The layers and adjustments of the global route stage
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M2    0.5
+set_global_routing_layer_adjustment M3    0.4
+set_global_routing_layer_adjustment M4    0.2
+set_global_routing_layer_adjustment M5-M7 0.0
 file mkdir $build/reports
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \

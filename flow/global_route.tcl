@@ -14,13 +14,14 @@ read_constraints
 
 # Signals on M2 to M7, clocks from M4; M8 and M9 carry only the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# M5 to M7 are used to about a third at most and carry no pin access, so they
-# keep less in reserve; the overflow left lies on M6 and M4 by the beat
-# buffer macros. An adjustment by region over the macros lowered M6's
-# capacity instead of raising it, and underflowed on M5 (GRT-0114).
-set_global_routing_layer_adjustment M5-M7 0.15
+# M2 and M3 carry the pin access, so they keep the most in reserve for the
+# detailed router; M5 to M7 are used to a third at most and keep none. An
+# adjustment by region over the macros lowered M6's capacity instead of
+# raising it, and underflowed on M5 (GRT-0114).
+set_global_routing_layer_adjustment M2    0.5
+set_global_routing_layer_adjustment M3    0.4
+set_global_routing_layer_adjustment M4    0.2
+set_global_routing_layer_adjustment M5-M7 0.0
 
 file mkdir $build/reports
 pin_access
