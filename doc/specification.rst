@@ -795,9 +795,12 @@ always-on current climbs the side columns from the south row. PD_SW's M8
 starts with a VDD_SW strap 4.32 um above the fence, in the channel under the
 south macros, and the macros' grid keeps a 1.08 um halo, so the rails beside
 a macro keep their via stacks. At the 4.32 um always-on M9 pitch the VSS
-straps are 0.72 um wide, so that each stands 1.0 um from the 1.6 um VDD
-straps beside it, the technology's spacing for straps that wide. VSS is
-joined across the side fence edges on M8. Thin M5 straps (0.12 um at
+straps are 0.48 um wide and centred between the 1.6 um VDD straps, 1.12 um
+from each, above the technology's 1.0 um spacing for straps that wide. A
+VDD M9 strap continues the band strap under the (20, 20) bump up the west
+column, whose other straps lie west of that bump's pad, and the column's
+VDD M8 straps reach it. VSS is joined on M8 across both side fence edges.
+Thin M5 straps (0.12 um at
 5.4 um, 2% of the M5 tracks) join the rails and the macros' M4 supply pins to
 M8, because a via stack from an M2 rail cannot pass under an M8 strap of the
 other net. This is the one departure from power on M8 and M9 alone. VDD reaches the columns along

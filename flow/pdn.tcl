@@ -28,10 +28,11 @@ set_voltage_domain -name SW  -power VDD_SW -ground VSS -region PD_SW
 # (the kit's own 0.12 um at 5.4 um) carry the rails and macro pins up to M8.
 #
 # Always-on current comes only from the south row of bumps and climbs the side
-# columns on M9, so the always-on grid has its M9 straps at half the pitch.
-# Two 1.6 um straps 2.16 um apart would stand 0.56 um apart, and the kit's M9
-# spacing table asks 1.0 um beside a strap of 1.0 um or wider. The VSS straps
-# there are 0.72 um wide, 1.0 um from the VDD strap on each side.
+# columns on M9, so the always-on grid has its M9 straps at half the pitch,
+# each VSS strap centred between two 1.6 um VDD straps. pdngen keeps a strap
+# only where its gap exceeds the two widths' spacings added, 1.0 um for the
+# VDD strap and 0.5 um for a strap 0.5 um or wider (0.04 um below). The VSS
+# straps are 0.48 um wide, so 1.12 um from each VDD strap.
 #
 # PD_SW's M8 starts with VDD_SW 4.32 um above the fence, in the channel under
 # the south macros. Starting with VSS put the first VDD_SW strap over the
@@ -47,7 +48,7 @@ foreach {grid domain x_offset y_offset m9_pitch m8_first} {
   add_pdn_stripe  -grid $grid -layer M8 -width 1.6 -pitch 8.64 -offset $y_offset -starts_with $m8_first
   if {$grid eq "aon_grid"} {
     add_pdn_stripe -grid $grid -layer M9 -width 1.6  -pitch $m9_pitch -offset $x_offset -nets VDD
-    add_pdn_stripe -grid $grid -layer M9 -width 0.72 -pitch $m9_pitch -offset [expr {$x_offset + 2.6}] -nets VSS
+    add_pdn_stripe -grid $grid -layer M9 -width 0.48 -pitch $m9_pitch -offset [expr {$x_offset + $m9_pitch / 2}] -nets VSS
   } else {
     add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch $m9_pitch -offset $x_offset
   }
@@ -84,9 +85,12 @@ pdngen
 # pdngen stops each fence's straps short of the other's, so VSS would be two
 # meshes. Where a PD_AON and a PD_SW VSS strap end on one line across the
 # fence edge, a strap piece of the same width joins them. The M8 straps meet
-# so at the side edges; the M9 straps no longer line up.
+# so at both side edges; the M9 straps no longer line up. A gap over both
+# side edges is the band's top VSS strap, which has no PD_SW piece, so it
+# stays open.
 set block  [ord::get_db_block]
 set vss    [$block findNet VSS]
+set fence  [lindex [[$block findRegion PD_SW] getBoundaries] 0]
 set bridge [odb::dbSWire_create $vss ROUTED]
 set ends   [dict create]
 foreach wire [$vss getSWires] {
@@ -103,11 +107,22 @@ foreach wire [$vss getSWires] {
 set joins 0
 dict for {key spans} $ends {
   lassign $key layer low high
+  if {$layer eq "M9"} {
+    set edges [list [$fence yMin] [$fence yMax]]
+  } else {
+    set edges [list [$fence xMin] [$fence xMax]]
+  }
   set spans [lsort -integer -index 0 $spans]
   for {set i 1} {$i < [llength $spans]} {incr i} {
     set gap_start [lindex $spans [expr {$i - 1}] 1]
     set gap_end   [lindex $spans $i 0]
-    if {$gap_end <= $gap_start || $gap_end - $gap_start > 3000} continue
+    set crossed 0
+    foreach edge $edges {
+      if {$gap_start < $edge && $edge < $gap_end} {
+        incr crossed
+      }
+    }
+    if {$crossed != 1} continue
     set tech_layer [[$block getTech] findLayer $layer]
     if {$layer eq "M9"} {
       odb::dbSBox_create $bridge $tech_layer $low $gap_start $high $gap_end STRIPE
@@ -118,6 +133,113 @@ dict for {key spans} $ends {
   }
 }
 puts "VSS joined across the fence edge at $joins places"
+
+# ----------------------------------------------------------------------------
+# West column feed
+# ----------------------------------------------------------------------------
+
+# The west column's M9 straps stand west of the (20, 20) bump, so their
+# current came along the band's M8. One more VDD strap continues the band
+# strap nearest the fence up the column, at least 1.0 um east of the
+# column's VSS strap, and the column's M8 VDD straps are drawn on east to it.
+# Each stops 1.0 um short of the PD_SW strap on its line, as the kit's M8 end
+# spacing asks. The east column's straps already stand under the (340, 20)
+# bump.
+set tech  [$block getTech]
+set m8    [$tech findLayer M8]
+set m9    [$tech findLayer M9]
+set vdd   [$block findNet VDD]
+set space 1000
+set core  [$block getCoreArea]
+foreach boundary [[$block findRegion PD_AON] getBoundaries] {
+  if {[$boundary xMin] == [$core xMin] && [$boundary yMin] > [$core yMin]} {
+    set column $boundary
+  }
+}
+
+# Supply shapes by layer, as {net xMin yMin xMax yMax}
+set shapes [dict create M8 {} M9 {}]
+foreach net {VDD VDD_SW VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {[dict exists $shapes $layer]} {
+        dict lappend shapes $layer [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Band strap nearest the fence
+set band {}
+foreach shape [dict get $shapes M9] {
+  lassign $shape net x0 y0 x1 y1
+  if {$net eq "VDD" && $y1 <= [$column yMin] && $x0 < [$column xMax]
+      && ($band eq "" || $x0 > [lindex $band 1])} {
+    set band $shape
+  }
+}
+lassign $band - band_x0 - band_x1 band_y1
+
+# Strap position
+set strap_x0 $band_x0
+foreach shape [dict get $shapes M9] {
+  lassign $shape net x0 y0 x1 y1
+  if {$net ne "VDD" && $x1 <= $band_x1 && $y1 > $band_y1 && $x0 < [$column xMax]} {
+    set strap_x0 [expr {max($strap_x0, $x1 + $space)}]
+  }
+}
+set strap_x1 [expr {$strap_x0 + $band_x1 - $band_x0}]
+
+# Column M8 VDD straps, up to the first above the column
+set lines {}
+foreach shape [lsort -integer -index 2 [dict get $shapes M8]] {
+  lassign $shape net x0 y0 x1 y1
+  if {$net ne "VDD" || $y0 < $band_y1 || $x1 >= $strap_x0 || $x0 > [$column xMax]} continue
+  lappend lines $shape
+  if {$y1 > [$column yMax]} break
+}
+set strap_y1 [lindex $lines end 4]
+
+# pdngen's M8-M9 via on the band strap, with fewer cut columns
+foreach wire [$vdd getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] && [$box xMin] == $band_x0 && [$box xMax] == $band_x1} {
+      set reference [$box getBlockVia]
+    }
+  }
+}
+set params    [$reference getViaParams]
+set enclosure [$params getXTopEnclosure]
+set pitch     [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+
+# Strap, M8 extensions and vias
+set feed [odb::dbSWire_create $vdd ROUTED]
+odb::dbSBox_create $feed $m9 $strap_x0 $band_y1 $strap_x1 $strap_y1 STRIPE
+set vias [dict create]
+foreach line $lines {
+  lassign $line - x0 y0 x1 y1
+  set end $strap_x1
+  foreach shape [dict get $shapes M8] {
+    lassign $shape net other_x0 other_y0
+    if {$other_y0 == $y0 && $other_x0 > $x1} {
+      set end [expr {min($end, $other_x0 - $space)}]
+    }
+  }
+  odb::dbSBox_create $feed $m8 $x1 $y0 $end $y1 STRIPE
+  set columns [expr {($end - $strap_x0 - 2 * $enclosure + [$params getXCutSpacing]) / $pitch}]
+  if {![dict exists $vias $columns]} {
+    set via [odb::dbVia_create $block "via8_9_feed_$columns"]
+    $via setViaGenerateRule [$reference getViaGenerateRule]
+    $params setNumCutCols $columns
+    $via setViaParams $params
+    dict set vias $columns $via
+  }
+  odb::dbSBox_create $feed [dict get $vias $columns] \
+    [expr {($strap_x0 + $end) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+}
+puts "VDD strap up the west column joined to [llength $lines] M8 straps"
 
 connect_supplies
 foreach net {VDD VDD_SW VSS} {
