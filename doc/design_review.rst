@@ -352,6 +352,7 @@ the following table.
        (``grw_late_select``), with kept copies of ``frame_active`` and
        ``read_issued`` for the control loads; the bench passes with the same
        cycle counts.
-     - open: on branch rtl-enable-select (93eb639), not yet synthesized or
-       timed
-     - timing after the tree; the bench
+     - fixed in c7acf58: the capture gate's enable arrives at 461 ps
+       against 648 ps with ideal clocks (r09), and after the tree the worst
+       paths end elsewhere
+     - timing after the tree (r09); the bench

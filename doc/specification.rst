@@ -230,7 +230,10 @@ synthesis.
 Wrappers hold the kit cells that the RTL names: ``grw_sram_256x64``,
 ``grw_sram_64x256``, ``grw_clock_gate`` (an ICGx1), ``grw_sync`` (two flops),
 ``grw_reset_sync`` and ``grw_iso_clamp`` (one AND2 per bit, kept through
-synthesis).
+synthesis). ``grw_late_select`` holds no kit cell. It is the 2:1 select by
+which a late ready signal picks one of two answers prepared from registers,
+and being a module of its own it stays the last gate of each clock gate
+enable.
 
 2.2  Header path and payload path
 ---------------------------------
