@@ -58,8 +58,8 @@ check-flow:
 # Layout picture of a placed or routed design
 # ----------------------------------------------------------------------------
 
-PICTURE_ODB ?= $(BUILD)/grw/placed.odb
-PICTURE_PNG ?= doc/layout_placed.png
+PICTURE_ODB ?= $(BUILD)/grw/final.odb
+PICTURE_PNG ?= doc/layout_routed.png
 
 picture: $(PICTURE_ODB)
 	mkdir -p $(BUILD)/picture

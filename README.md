@@ -14,105 +14,105 @@ and sends the packet on at one beat per cycle. It is one flat ASAP7 block at
 sequencer, the egress register and a bypass path, so that traffic still flows
 unmodified while VDD_SW is off.
 
-![Layout after the clock tree and hold repair](doc/layout_placed.png)
+![Layout of the routed block](doc/layout_routed.png)
 
-The picture is run r08 after the clock tree and its hold repair (always-on
-cells orange, switched cells blue, macros grey, fences red), drawn by
-`flow/picture.tcl` and `flow/picture.py` (`make picture`). The design is not
-routed yet, so there is no routed picture.
+The picture is run r08 after detailed routing and fill (always-on cells
+orange, switched cells blue, macros grey, fences red), drawn by
+`flow/picture.tcl` and `flow/picture.py` (`make picture`).
 
 ## Targets and results
 
 The following table holds the specification's targets against the measured
 results. Each figure names the run and the commit that made it (runs/runs.rst).
-Slack, power and drop rest on the typical-only SRAM views and on placement
-parasitics, so they are estimates. Run r08 placed the RTL of 43ecfba with the
-flow of c986a1d; its tree was balanced at 4375864 and repaired at 0e24624,
-its tree-repaired database was mended at db80cc1 (V8), and it was routed
-globally with the flow of 794fa2e.
+Slack, power and drop rest on the typical-only SRAM views, so they are
+estimates. Run r08 took the RTL of 43ecfba through the flow of c986a1d to
+794fa2e (runs/r08_first_route.rst) and was routed and streamed out in this
+form at 8714cae. Run r09 took the RTL of c7acf58, with the clock gate enables
+selected last, through global routing (runs/r09_late_select.rst). The
+figures are those of the flow and sign-off runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | 12 of 12 pass | `signoff --only lock,design,bench` in `make ci`, 48c7ef4 |
-| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, f3cdd35 |
-| `header_latency_cycles` | at most 15 | 15 | bench latency, f3cdd35 |
-| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, f3cdd35 |
-| Coverage, lines and branches | at least 90% each | passes, 7 of 7 items; 99.95% of lines (2,201 of 2,202) and 99.87% of branches (770 of 771) on 0a0782f, four unreachable case defaults excluded with reasons | `signoff --only coverage` in `make ci`, 48c7ef4 |
-| Mutants | 85% caught, 70% in control | 28 of 30, 19 of 20; survivors 9, 11 and 99, each with its reason | m03 draw, `make ci` on a clean clone of 48c7ef4 |
-| Cells at first synthesis, `LANES` = 8 | about 50,000 | 154,650 (16,941 buffers) | r01, 6e8b313+ |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,615 | r08, c986a1d |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.028 ns (TNS -0.39 ns) | r08, c986a1d |
-| Setup after the tree and hold repair, `func`, SS | 0 | -0.194 ns (TNS -169 ns), fails; not repaired after the tree in the run; a probe of 20 setup repair passes at SS reached -0.111 ns (TNS -58 ns) | r08, 0e24624 |
-| Hold after repair, SS and FF | 0 | +0.010 ns, 11,727 hold buffers | r08, 0e24624 |
-| Utilization | about 50% at the trial outline | 53% after repair, 56% after hold repair | r08, 0e24624 |
-| Utilization by domain | reported | PD_AON 55.6%, PD_SW 59.1% after hold repair | `make check-domains`, r08, 0e24624 |
-| Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2); with the area after hold repair it is at 56.2%, so it is also the outline that 56% gives | r08, 0e24624 |
-| Cell and macro area | | 33,576 um2 after hold repair, macros included | r08, 0e24624 |
-| SLVT share of instances | at most 35% | 20.3% after hold repair | `make check-vt`, r08, 0e24624 |
-| Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, all 21,205 scan flops, ordered by clock leaf | r08, 4375864 |
-| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-scansim`, r08 tree-repaired netlist, 0e24624 |
-| No output unknown after reset | every output known | passes | `make check-resetsim`, r08 tree-repaired netlist, 0e24624 |
-| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes on the tree-repaired netlist with the scan reorder's fault mended (V8): 13,003 checks, none unknown, 2 power-downs and 3 power-ups, traffic as the model; the bench's scan step in OFF is left out (V7); not yet run on a routed netlist | `make check-powersim`, r08 9_cts_repair, b70b6db |
-| Clock tree, `clk` | reported | 578.6 ps insertion, 72.6 ps skew at SS | `make check-clocks`, r08, 0e24624 |
-| Clock tree, `apb_pclk` | reported | 192.8 ps insertion, 30.9 ps skew at SS | `make check-clocks`, r08, 0e24624 |
-| Global routing overflow | none | none, after 11 extra passes (21 minutes for the stage); 3,055,585 of 8,514,109 tracks used | r08, 794fa2e |
-| Setup and hold at global route, `func` | 0 | setup -0.345 ns (TNS -409.8 ns), hold -0.087 ns (TNS -6.7 ns), global-route parasitics | r08, 794fa2e |
-| Detailed routing violations | none | 65,638 after the first pass (64 minutes at eight threads), two thirds on M2; stopped in the second pass | r08, 02c67cd |
-| Static IR at 1.25 times peak, VDD | at most 3% | 3.67%, fails, at the top of the west always-on column | `make check-ir`, r08 placed, c986a1d |
-| Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.25%, fails, at the south edge of PD_SW; 2.75% with the grid of e0dabef rebuilt on the same database | `make check-ir`, r08 placed, c986a1d |
-| Static IR in `bypass`, VDD | at most 3% | 3.65%, fails, on the bypass_peak run at one beat a cycle | `make check-ir`, r08 placed, c986a1d |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff --only lock,design,bench,coverage`, c7acf58 |
+| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, c7acf58 |
+| `header_latency_cycles` | at most 15 | 15 | bench latency, c7acf58 |
+| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, c7acf58 |
+| Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff --only coverage`, c7acf58 |
+| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110 | `signoff --only mutants`, c7acf58 |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 130,101 | r09, c7acf58 |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.041 ns (TNS -22.9 ns) | r09, c7acf58 |
+| Setup after the tree, `func`, SS | 0 | -0.071 ns (TNS -73.6 ns) after `cts_setup`, -0.128 ns (TNS -79.3 ns) after hold repair, placement parasitics; fails | r09, c7acf58 |
+| Hold after the tree's repair, SS and FF | 0 | +0.009 ns, 11,384 hold buffers | r09, c7acf58 |
+| Global routing overflow | none | none, after 12 extra passes | r09, d13830e |
+| Setup and hold at global route, `func` | 0 | setup -0.231 ns (TNS -406.6 ns), hold -0.103 ns (TNS -8.6 ns); fails | r09, d13830e |
+| Detailed routing violations | none | none after 7 passes (197 minutes at ten threads, 47.5 GB peak) | r08, 8714cae |
+| Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns (TNS -525.5 ns), hold -0.096 ns (TNS -10.0 ns), flow's own report; r08 had no setup repair after the tree | r08, 8714cae |
+| DRC | no class of error beyond a stock block's | passes on 126 of 630 windows; 59,446 markers in 17 rules that stock blocks break too | `signoff run`, r08, 8714cae |
+| LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r08, 8714cae |
+| Utilization | about 50% at the trial outline | 53% after repair, 56% after hold repair | r09, c7acf58 |
+| Utilization by domain | reported | PD_AON 55.6%, PD_SW 59.1% | `make checks`, r08 routed, 8714cae |
+| Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2); with the area after hold repair (33,451 um2, r09) it is at 56% | r09, c7acf58 |
+| SLVT share of instances | at most 35% | 20.3% routed (r08); 22.2% placed (r09) | `make checks`, r08; check_floorplan, r09 |
+| Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, ordered by clock leaf | r08, 4375864 |
+| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-sims`, r08 routed netlist, 8714cae |
+| No output unknown after reset | every output known | passes | `make check-sims`, r08 routed netlist, 8714cae |
+| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7) | `make check-sims`, r08 routed netlist, 8714cae |
+| Clock tree, `clk` | reported | 673.1 ps insertion, 188.3 ps skew at SS, extracted | `make checks`, r08 routed, 8714cae |
+| Clock tree, `apb_pclk` | reported | 235.4 ps insertion, 53.8 ps skew at SS, extracted | `make checks`, r08 routed, 8714cae |
+| Static IR at 1.25 times peak, VDD | at most 3% | 4.98% on r08 routed with its old grid, fails; 2.09% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
+| Static IR at 1.25 times peak, VDD_SW | at most 3% | 4.46% on r08 routed with its old grid, fails; 2.75% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
+| Static IR in `bypass`, VDD | at most 3% | 4.96% on r08 routed, fails; 2.08% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r08: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r08, 8714cae |
 | CI run | about 20 minutes | 54.5 minutes, passes (mutants 26 minutes beside the flow, placement 25) | `make ci` on a clean clone of 48c7ef4 |
 
 ## Status
 
 Closed: the specification, interface and review documents; the reference
 model and its generated cases; the RTL of every unit at `LANES` = 6 (the
-accepted value nearest the planned cell count); the testbench with its twelve
-runs, passing, with coverage and mutants run in CI; the constraints of the
-three modes; the UPF; and the flow from synthesis through floorplan, macros,
-pins, power grid, scan swap and stitching, global placement, timing repair,
-the clock trees with their balancing, scan order by clock leaf, hold repair
-and global routing, which ends with no overflow. The floorplan and scan check
-and `signoff run --early` pass on the placed database. Sign-off's `equiv`
-check proves r08's tree-repaired netlist equal to the synthesized one. The
-four-state power simulation passes on r08's tree-repaired netlist.
+accepted value nearest the planned cell count), with the clock gate enables
+selected last (V10); the testbench with its twelve runs, passing, with
+coverage and mutants run in CI; the constraints of the three modes; the UPF;
+and the flow from synthesis to GDS and the hand-off views. Run r08 was routed
+with no violation and streamed out, and on its final database sign-off's
+design, bench, coverage, mutants, size, equiv, placement, macros, grid,
+antenna, gatesim, DRC and LVS checks pass, and structure and crossings pass
+with the entries of a0603cc. The scan, reset and four-state power
+simulations pass on its routed netlist.
 
 Open, each with its cause:
 
-- The block has about 131,000 cells against the planned 50,000. Each held
+- The block has about 130,000 cells against the planned 50,000. Each held
   register bit of the kit costs a select and an output inverter; clock gates
   on the widest registers took the count from 154,650 to about 130,000.
 - The power grid has thin M5 straps between the rails and the M8 and M9 mesh,
   because a via stack from a rail cannot pass under an M8 strap of the other
   net. The specification (section 5.5) names this departure.
-- Setup fails after the clock tree: r08 had -0.194 ns at SS after hold
-  repair with placement parasitics, and -0.345 ns with global-route
-  parasitics. The worst paths end on the enables of the unit clock gates,
-  whose enable logic takes about 711 ps and whose clock pins stand about
-  250 ps above their registers. Cloning the gates did not help (r08
-  record), so the enables need fewer levels of logic, an RTL change. The
-  stream port registers miss by up to 90 ps behind ports that had no
-  buffer. The flow now buffers every port, repairs setup at SS after the
-  tree (`cts_setup`) and repairs setup and hold on the routed block
-  (`eco`); none of these has run in a full run yet.
-- Hold fails by 0.087 ns with global-route parasitics, after the hold repair
-  with placement parasitics had left +0.010 ns.
-- Detailed routing of r08 did not finish: at twelve threads it grew to 47 GB
-  and was killed for want of memory; at eight threads with jemalloc its
-  first pass took 64 minutes and left 65,638 violations, two thirds on M2,
-  and it was stopped in its second pass. A higher global-route derating on
-  M2 and M3 is the next step. Antennas, fill, GDS,
-  the hand-off views (`make views`) and the full sign-off run in the three
-  modes are not reached, and the design is not signed off. Every sign-off
-  item that fails or cannot run stands in `signoff/pending`.
-- The drop at 1.25 times peak is above 3% on both rails: VDD at the top of
-  the always-on side columns, which only the south bumps feed, and VDD_SW at
-  the south edge of PD_SW.
+- Setup fails after the clock tree. r09, with the enables selected last, has
+  -0.128 ns after hold repair and -0.231 ns at global route; the worst paths
+  now end on `u_action`'s metadata sums and the stream port registers, no
+  longer on gate enables. The `eco` stage (setup and hold repair on the
+  routed block) has not yet run with repairs; r08 passed through it
+  unchanged.
+- Hold fails by about 0.1 ns with global-route and extracted parasitics,
+  after the repair with placement parasitics had met it.
+- Sign-off's `rtl` check fails on r08: synthesis widened `grw_edit`'s
+  register arrays into rows and recoded the table controller's state, so
+  1,822 registers are compared with the wrong RTL bits. No real difference
+  was found; keeping the arrays and the state encoding through synthesis is
+  the fix for the next synthesis.
+- The drop at 1.25 times peak is above 3% on r08's routed block with its
+  grid. The grid of 78ddc92 gives 2.09% (VDD) and 2.75% (VDD_SW) on r08's
+  placed database; it is not yet measured on a routed block.
+- Detailed routing takes over three hours at ten threads and 47 GB. r09
+  started with the new derating (M2 0.5, M3 0.4); its outcome is not
+  recorded here.
 - CI takes 55 minutes against its aim of 20: the mutant run (26 minutes)
   and global placement (25 minutes) run side by side.
-- The RTL is not frozen: the enables of the unit clock gates call for an RTL
-  change. The present core outline, 345.6 x 172.8 um, gives 56.2% with r08's
-  area after hold repair.
+- The RTL is not frozen: the `rtl` check's synthesis change above and the
+  setup misses come first. The present core outline, 345.6 x 172.8 um, gives
+  56% with r09's area after hold repair.
+- The full sign-off run of r08 still fails on its timing, drop and rtl
+  checks; every item that fails or cannot run stands in `signoff/pending`.
 
 ## Using the repository
 
