@@ -184,12 +184,63 @@ first pass took 64 minutes:
    eolKeepOut           0      0  21486      0   2950      0   2406      0    246      0     86      0     51
    Total wire length = 1778013 um.
 
-The second pass ran at about 56 minutes for the whole die, so the ten passes
-allowed would have ended long after the session, and the run was stopped in
-its second pass to leave the machine to the CI run. There is no routed
-database. Two thirds of the violations are on M2, where global routing left
-52% of the tracks in use at a derating of 0.25; a higher derating on M2 and
-M3, so that global routing lifts more wire to M3 and M4, is the next step.
+The second pass ran at about 56 minutes for the whole die, and that run was
+stopped in its second pass to leave the machine to the CI run.
+
+A later session ran ``make detail_route`` again from the same global route at
+ten threads with jemalloc, with 32 GB of swap beside the 47 GB of memory. The
+first pass gave the same 65,638 violations in 51 minutes, and the router then
+converged:
+
+==========  ============  ==========
+Pass        Violations    Minutes
+==========  ============  ==========
+0           65,638        50.6
+1           13,449        64.8
+2           10,381        40.4
+3           369           20.9
+4 to 6      10, 2, 0      under 10
+==========  ============  ==========
+
+The stage took 197 minutes with a peak of 47.5 GB, and ``check_antennas``
+found no violation (the kit has no antenna rules).
+
+Finish and sign-off
+===================
+
+``eco`` passed the routed block through unchanged (``ECO_ITERATIONS`` = 0),
+since r08 had no setup repair after the tree and its misses are known. The
+finish stage filled the rows and extracted the block; its own report gave
+setup -0.382 ns (TNS -525.5 ns) and hold -0.096 ns (TNS -10.0 ns) in
+``func``. The GDS, the hand-off views (abstract LEF, netlist, SS and FF
+Liberty, each corner in a session of its own) and the routed picture were
+written. ``make check-sims`` passed on the routed netlist (scan 32 of 32
+chains, reset, and the power simulation with 13,003 checks and no unknown),
+and ``make checks`` gave:
+
+=================================  ====================  ==========
+Check                              Figure                Limit
+=================================  ====================  ==========
+SLVT share of instances            20.3%                 35%
+``clk`` insertion and skew         673.1 and 188.3 ps    reported
+``apb_pclk`` insertion and skew    235.4 and 53.8 ps     reported
+Drop, VDD                          4.98%                 3%
+Drop, VDD_SW                       4.46%                 3%
+Drop, VDD in bypass                4.96%                 3%
+=================================  ====================  ==========
+
+The drop rose from the placed figures because the extracted wires raise the
+switching power; the grid is r08's, before the changes of 78ddc92.
+
+The full ``signoff run`` on the final database passed design, bench,
+coverage, mutants, size, equiv, placement, macros, grid, antenna, gatesim,
+DRC (126 of 630 windows, 59,446 markers in 17 rules that stock blocks break
+too) and LVS (metal and vias traced to the cells' pins). Structure failed on
+four unread inputs and crossings on 19 unlisted groups of crossings. Both
+pass with the entries of a0603cc, run on the same netlist. The ``rtl`` check
+failed on 1,822 registers, all in the fan-out of registers that synthesis
+renamed (``grw_edit``'s arrays widened into rows, ``u_table_ctrl.step_q``
+recoded one-hot), with no real difference found.
 
 Setup repair probes
 ===================
@@ -419,24 +470,6 @@ extracted parasitics.
 Where the next run starts
 =========================
 
-The next run, r09, starts from the grid stage with the flow as it now stands:
-ports buffered ahead of repair, the tree built with the corrected scan
-order, setup repaired at SS after the tree (cts_setup), the grid with the
-1.08 um macro halo and PD_SW M8 starting in the channel, and the ECO stage
-after detailed routing. Before detailed routing it needs:
-
-- A higher global-route derating on M2 and M3, judged at global route by
-  the share of M2 in use, since two thirds of r08's first-pass violations
-  were on M2. A first probe on r08's tree-repaired database with 0.45 on
-  M2 and 0.35 on M3 left 1,412, 408 and 142 tracks of overflow after 5, 10
-  and 15 extra passes, against 137, 9 and none with 0.25, all around the
-  south-west beat buffer macro; the derating and that macro's crossing
-  traffic have to be weighed together.
-- Detailed routing at eight threads with jemalloc and about 48 GB of memory,
-  or fewer threads, with its first pass taking about an hour.
-- The RTL change on branch rtl-enable-select (93eb639), which selects the
-  enables of the unit clock gates last by the late ready signals; its bench
-  passes with identical cycle counts, and it is not yet synthesized or
-  timed.
-- A VDD M9 strap under the (20, 20) bump's pad for the west column, drawn
-  after pdngen, and always-on M9 straps that keep the LEF's 1.0 um spacing.
+r09 (runs/r09_late_select.rst) took the items that this record left open:
+the enables selected last, the higher derating on M2 and M3, the grid with
+the west column feed and spaced always-on straps, and port buffers.

@@ -11,8 +11,9 @@ record. Slack is the worst setup slack in ``func`` at SS, with ideal clocks
 up to timing repair and with the clock tree from r10 on, and hold is the worst
 of SS and FF; all are from placement parasitics, and figures through the
 macros rest on their typical-only views, so they are estimates. r08's row
-gives global-route parasitics (after hold repair with placement parasitics
-it had -0.194 ns, TNS -169.4 ns and hold +0.010 ns). Runs r10 to
+gives the finish stage's extracted parasitics and r09's global-route
+parasitics (after hold repair with placement parasitics r08 had -0.194 ns
+and r09 -0.128 ns). Runs r10 to
 r13 took r05's databases further, and r20, r30 and r40 each placed one group
 of units' changes to 5646141 alone, side by side at three threads. A dash marks a figure that the stage reached does not give. A commit
 with a plus sign means that the run read the working tree while units were
@@ -35,7 +36,8 @@ r13    5646141     placement exp.  -0.348       -326.5         --      1,948    
 r20    00cfc86     timing repair   -0.030       -9.43          --      --        --    31,356      r20_always_on_paths
 r30    521ea92     timing repair   -0.582       -298.9         --      --        --    31,487      r30_header
 r40    27f9e47     timing repair   -0.521       -333.2         --      --        --    31,523      r40_payload_paths
-r08    794fa2e     global route    -0.345       -409.8         -0.087  0         --    33,576      r08_first_route
+r08    8714cae     GDS             -0.382       -525.5         -0.096  0         pass  33,576      r08_first_route
+r09    d13830e     global route    -0.231       -406.6         -0.103  0         --    33,451      r09_late_select
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.
