@@ -125,5 +125,8 @@ for r08.
 Detailed routing
 ================
 
-Detailed routing started at ten threads with jemalloc at 16:10 on the
-session's clock; its outcome is given in the README when known.
+Detailed routing started at ten threads with jemalloc. Its first pass left
+57,811 violations in 42.3 minutes with a peak of 42.5 GB, against 65,638 in
+50.6 minutes and 46.2 GB for r08's first pass at the same thread count. The
+later passes had not ended when this record was written, so r09 has no routed
+database yet.
