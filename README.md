@@ -103,9 +103,10 @@ Open, each with its cause:
 - The drop at 1.25 times peak is above 3% on r08's routed block with its
   grid. The grid of 78ddc92 gives 2.09% (VDD) and 2.75% (VDD_SW) on r08's
   placed database; it is not yet measured on a routed block.
-- Detailed routing takes over three hours at ten threads and 47 GB. r09
-  started with the new derating (M2 0.5, M3 0.4); its outcome is not
-  recorded here.
+- Detailed routing takes over three hours at ten threads and 47 GB. r09,
+  with the new derating (M2 0.5, M3 0.4), left 57,811 violations after its
+  first pass (42 minutes, 42.5 GB) against r08's 65,638; its later passes
+  had not ended at this commit, so r09 has no routed database.
 - CI takes 55 minutes against its aim of 20: the mutant run (26 minutes)
   and global placement (25 minutes) run side by side.
 - The RTL is not frozen: the `rtl` check's synthesis change above and the
