@@ -46,7 +46,7 @@ figures are those of the flow and sign-off runs named, not of a release.
 | Global routing overflow | none | none, after 12 extra passes | r09, d13830e |
 | Setup and hold at global route, `func` | 0 | setup -0.231 ns (TNS -406.6 ns), hold -0.103 ns (TNS -8.6 ns); fails | r09, d13830e |
 | Detailed routing violations | none | none after 7 passes (197 minutes at ten threads, 47.5 GB peak) | r08, 8714cae |
-| Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns (TNS -525.5 ns), hold -0.096 ns (TNS -10.0 ns), flow's own report; r08 had no setup repair after the tree | r08, 8714cae |
+| Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns at SS (6,191 endpoints, TNS -524.1 ns), hold -0.096 ns at FF (1,184 endpoints, on scan inputs); fails; r08 had no setup repair after the tree | `signoff run`, r08, 8714cae |
 | DRC | no class of error beyond a stock block's | passes on 126 of 630 windows; 59,446 markers in 17 rules that stock blocks break too | `signoff run`, r08, 8714cae |
 | LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r08, 8714cae |
 | Utilization | about 50% at the trial outline | 53% after repair, 56% after hold repair | r09, c7acf58 |
@@ -63,7 +63,7 @@ figures are those of the flow and sign-off runs named, not of a release.
 | Static IR at 1.25 times peak, VDD_SW | at most 3% | 4.46% on r08 routed with its old grid, fails; 2.75% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
 | Static IR in `bypass`, VDD | at most 3% | 4.96% on r08 routed, fails; 2.08% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r08: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r08, 8714cae |
-| CI run | about 20 minutes | 54.5 minutes, passes (mutants 26 minutes beside the flow, placement 25) | `make ci` on a clean clone of 48c7ef4 |
+| CI run | about 20 minutes | 54.5 minutes, passes (mutants 26 minutes beside the flow, placement 25); on 36a6882 every step but the mutants passed on a clean clone in 56 minutes beside detailed routing, and the mutants passed on c7acf58's RTL | `make ci` on a clean clone of 48c7ef4 |
 
 ## Status
 
@@ -112,8 +112,10 @@ Open, each with its cause:
 - The RTL is not frozen: the `rtl` check's synthesis change above and the
   setup misses come first. The present core outline, 345.6 x 172.8 um, gives
   56% with r09's area after hold repair.
-- The full sign-off run of r08 still fails on its timing, drop and rtl
-  checks; every item that fails or cannot run stands in `signoff/pending`.
+- The full sign-off run of r08 fails on its slack, electrical and rtl
+  checks; its drop, clocks, parasitics and routing checks had not ended at
+  this commit. Every item that fails or cannot run stands in
+  `signoff/pending`.
 
 ## Using the repository
 
