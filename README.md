@@ -74,7 +74,7 @@ selected last (V10); the testbench with its twelve runs, passing, with
 coverage and mutants run in CI; the constraints of the three modes; the UPF;
 and the flow from synthesis to GDS and the hand-off views. Run r08 was routed
 with no violation and streamed out, and on its final database sign-off's
-design, bench, coverage, mutants, size, equiv, placement, macros, grid,
+design, bench, coverage, mutants, size, equiv, placement, macros, grid, power, corners,
 antenna, gatesim, DRC and LVS checks pass, and structure and crossings pass
 with the entries of a0603cc. The scan, reset and four-state power
 simulations pass on its routed netlist.
