@@ -74,7 +74,7 @@ selected last (V10); the testbench with its twelve runs, passing, with
 coverage and mutants run in CI; the constraints of the three modes; the UPF;
 and the flow from synthesis to GDS and the hand-off views. Run r08 was routed
 with no violation and streamed out, and on its final database sign-off's
-design, bench, coverage, mutants, size, equiv, placement, macros, grid, power, corners,
+design, bench, coverage, mutants, size, equiv, placement, macros, grid, power, corners, parasitics,
 antenna, gatesim, DRC and LVS checks pass, and structure and crossings pass
 with the entries of a0603cc. The scan, reset and four-state power
 simulations pass on its routed netlist.
@@ -113,7 +113,7 @@ Open, each with its cause:
   setup misses come first. The present core outline, 345.6 x 172.8 um, gives
   56% with r09's area after hold repair.
 - The full sign-off run of r08 fails on its slack, electrical and rtl
-  checks; its drop, clocks, parasitics and routing checks had not ended at
+  checks; its drop, clocks and routing checks had not ended at
   this commit. Every item that fails or cannot run stands in
   `signoff/pending`.
 
