@@ -130,3 +130,16 @@ Detailed routing started at ten threads with jemalloc. Its first pass left
 50.6 minutes and 46.2 GB for r08's first pass at the same thread count. The
 later passes had not ended when this record was written, so r09 has no routed
 database yet.
+
+Where the next run starts
+=========================
+
+From r09's routed database, if its detailed routing ends, the ``eco`` stage
+repairs setup and hold with extracted parasitics for the first time, and
+the finish stage and a full sign-off run follow. The next synthesis keeps
+``grw_edit``'s register arrays word by word and the table controller's state
+encoding, so that sign-off's ``rtl`` check pairs the registers with the RTL.
+Setup after the tree still misses on ``u_action``'s metadata sums and the
+stream port registers, and r08's full sign-off run found hold misses on the
+scan inputs of ``u_beat_buffer``'s write data in every mode and slew misses
+at 1,733 pins at SS.
