@@ -127,8 +127,10 @@ Detailed routing
 
 Detailed routing started at ten threads with jemalloc. Its first pass left
 57,811 violations in 42.3 minutes with a peak of 42.5 GB, against 65,638 in
-50.6 minutes and 46.2 GB for r08's first pass at the same thread count. The
-later passes had not ended when this record was written, so r09 has no routed
+50.6 minutes and 46.2 GB for r08's first pass at the same thread count.
+The next three passes left 13,073, 11,396 and 3,981 violations, against
+13,449, 10,381 and 369 for r08, so r09's later passes converge more slowly.
+They had not ended when this record was written, and r09 has no routed
 database yet.
 
 Where the next run starts

@@ -105,8 +105,9 @@ Open, each with its cause:
   placed database; it is not yet measured on a routed block.
 - Detailed routing takes over three hours at ten threads and 47 GB. r09,
   with the new derating (M2 0.5, M3 0.4), left 57,811 violations after its
-  first pass (42 minutes, 42.5 GB) against r08's 65,638; its later passes
-  had not ended at this commit, so r09 has no routed database.
+  first pass (42 minutes, 42.5 GB) against r08's 65,638, then 13,073,
+  11,396 and 3,981 (r08: 13,449, 10,381 and 369); its later passes had not
+  ended at this commit, so r09 has no routed database.
 - CI takes 55 minutes against its aim of 20: the mutant run (26 minutes)
   and global placement (25 minutes) run side by side.
 - The RTL is not frozen: the `rtl` check's synthesis change above and the
