@@ -56,3 +56,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 853
 # scan stitching and the per-module report
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Register arrays word by word and state encodings as written, so that the
+# registers keep their RTL names (flow/synth_canonicalize.tcl)
+export SYNTH_CANONICALIZE_TCL = $(GRW_ROOT)/flow/synth_canonicalize.tcl

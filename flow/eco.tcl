@@ -58,13 +58,22 @@ set_global_routing_layer_adjustment M4    0.2
 set_global_routing_layer_adjustment M5-M7 0.0
 file mkdir $build/reports
 global_route -start_incremental
+
+# Slew and capacitance first: r08's routed block, unrepaired, had 1,733
+# pins over the 320 ps slew limit at SS
+repair_design -max_utilization 72
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
   -sequence "unbuffer,sizeup,swap,buffer" -max_iterations $iterations \
   -max_utilization 72
 
-# Scan controls free for hold, as in cts_repair.tcl
+# Scan controls free for hold, as in cts_repair.tcl. The 10 ps margin is
+# that of the tree's repair: on r08 the scan inputs of u_beat_buffer missed
+# hold by 96 ps at FF with extracted parasitics after a repair that met it
+# with placement parasitics
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 72
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 legalize
 check_placement -verbose
@@ -85,10 +94,41 @@ foreach net [$block getNets] {
 puts "Nets routed again: $touched"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-detailed_route \
-  -droute_end_iter      $::env(DROUTE_ITERATIONS) \
-  -output_drc           $build/reports/eco_route_drc.rpt \
-  -verbose              1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the repair did not touch. That net loses its wires too and the
+# router runs again, up to four times; any other error stops the stage.
+proc route_touched {} {
+  global build block
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set failed [catch {
+      detailed_route \
+        -droute_end_iter      $::env(DROUTE_ITERATIONS) \
+        -output_drc           $build/reports/eco_route_drc.rpt \
+        -verbose              1
+    } message]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin]
+        && ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "eco routing failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco routing failed on $pin, an unknown instance: $message"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net   [$iterm getNet]
+    puts "Attempt $attempt: $pin has no access point; net [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  error "eco routing failed after four attempts"
+}
+route_touched
 
 # ----------------------------------------------------------------------------
 # Report

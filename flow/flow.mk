@@ -60,7 +60,7 @@ ORFS_WORK    := $(abspath $(FLOW_SCRATCH))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/grw/base
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-$(FLOW_BUILD)/synth.v: $(FLOW_RTL) design.json flow/config.mk constraints/func.sdc $(FLOW_VIEWS)
+$(FLOW_BUILD)/synth.v: $(FLOW_RTL) design.json flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc $(FLOW_VIEWS)
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(FLOW_BUILD)/logs
 	/usr/bin/time -f "synth %e s, %M kB" \
