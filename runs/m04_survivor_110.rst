@@ -198,7 +198,8 @@ RTL, cover, ``smtbmc yices``           5 s               later header beat in th
 
 The same check written on the sums themselves, in the mutant's copy, was
 much slower for the solvers. Bounded model checking of it did not finish step
-9 within five minutes, so the check on the words was used instead.
+9 within five minutes, and ``abc pdr`` stopped unfinished at a 15-minute limit,
+so the check on the words was used instead.
 
 Bench group
 ===========
