@@ -109,9 +109,9 @@ load made on a later header beat, and stops the run if the value changed.
 The bench was built as the bench group builds it (Verilator 5.046, the same
 flags, 53 s and 0.66 GB), and its twelve runs were started as the group starts
 them. Every run printed BENCH PASS and no BENCH FAIL, and no load changed the
-sums, as the following table shows. Loads are counted per pass through the read cycle, and
-the last column counts later beats in the first action stage with an
-overwrite option that reads the sums.
+sums, as the following table shows. Loads are counted per pass through the
+read cycle, and the last column counts later beats in the first action stage
+with an overwrite option that reads the sums.
 
 ==============  ==============  ==============  ==================  ========
 Run             First beats     Later beats     Later beats read    Changed
@@ -146,8 +146,8 @@ bench's own comparison, for example:
 
    BENCH FAIL: output packet 0 beat 0 differs from the model (test workload, time 968000)
 
-The walker fault alone changes only loads that the RTL never makes, so these
-failures come from the mutant. The bench therefore fails the mutant as soon as
+The walker fault alone changes only words that the RTL never loads into the
+sums, so these failures come from the mutant. The bench therefore fails the mutant as soon as
 a later beat reads another frame's sideband, and only the design keeps that
 from happening.
 
