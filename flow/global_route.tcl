@@ -43,11 +43,38 @@ if {$routed} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# With global-route parasitics r09 moved from -0.128 to -0.231 ns of setup
+# and from +0.009 to -0.103 ns of hold, so both are repaired here, where
+# only the touched nets are routed again, rather than after detailed routing
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design -max_utilization 72
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
+  -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10 -max_utilization 72
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
+legalize
+check_placement -verbose
+connect_supplies
+global_route -end_incremental \
+  -congestion_report_file $build/reports/congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_worst_slack -max
 report_tns -max
