@@ -564,8 +564,9 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
      - 1 for each command
    * - the first beat of an appending frame while a template write is pending
      - until the write is done (section 9.1)
-   * - the first beat of a frame while 8 descriptors are owed
-     - until one is taken (Specification, section 3.3)
+   * - the first beat of a frame while six frames hold descriptor slots
+     - until the oldest descriptor leaves its slot (Specification, section
+       3.3)
    * - the beat buffer full, after back-pressure at ``m_axis`` or behind
        frames that leave with more beats than they entered
      - until an entry is free

@@ -14,11 +14,12 @@ block looks up each option in a rule table, deletes options, overwrites option
 data with metadata words from the sideband, appends a template, and rewrites
 the lengths and checksums. Other frames pass unchanged.
 
-The block is one flat ASAP7 design, ``grw``, of about 50,000 cells and 13 SRAM
-macros. Its datapath lies on VDD_SW, which the chip switches off. A small
-always-on part on VDD keeps the APB registers, the power sequencer, the egress
-register and a bypass path, which carries traffic unmodified while VDD_SW is
-off.
+The block is one flat ASAP7 design, ``grw``, of about 50,000 cells, with one
+rule macro per lookup lane and five wide macros, 11 SRAM macros at the built
+``LANES`` = 6. Its datapath lies on VDD_SW, which the chip switches off. A
+small always-on part on VDD keeps the APB registers, the power sequencer, the
+egress register and a bypass path, which carries traffic unmodified while
+VDD_SW is off.
 The core clock runs at 1.5 times the 400 GbE beat rate of 781.25 MHz. The ports
 and registers, and all behaviour seen at them, are specified in the Interface
 document.
@@ -53,10 +54,11 @@ the sign-off configuration.
      - one SDC each, ``func`` first
    * - Sizing parameter
      - ``LANES``
-     - 8, with 6 to 8 accepted after trial synthesis
+     - 6 in the RTL and the flow, chosen after trial synthesis from the
+       accepted 6 to 8
    * - Rule macro
      - ``fakeram_256x64``
-     - 8 copies behind ``grw_sram_256x64``
+     - one per lane, 6 copies, behind ``grw_sram_256x64``
    * - Wide macro
      - ``fakeram7_64x256``
      - 5 copies behind ``grw_sram_64x256``
@@ -188,7 +190,7 @@ synthesis.
        ceil(n / ``LANES``) cycles
      - 300
      - 4,000
-   * - ``grw_lane``, 8 copies
+   * - ``grw_lane``, ``LANES`` copies
      - SW
      - rule macro read and compare of both rules in the read cycle, result
        decoded for the action stage
@@ -196,18 +198,20 @@ synthesis.
      - 4,800
    * - ``grw_action``
      - SW
-     - option records, descriptor FIFO, word delta and checksum deltas
+     - edit codes, six descriptor slots and the descriptor output register,
+       deleted word count and checksum terms
      - 1,800
      - 3,500
    * - ``grw_template``
      - SW
-     - template macro, template lengths, write hold while a template is in use
+     - template macro, template lengths, sum FIFO and row queue, write hold
+       while a template is in use
      - 300
      - 1,500
    * - ``grw_edit``
      - SW
-     - edit window, delete, overwrite, template append, 32-bit compaction,
-       2-byte realignment
+     - one-beat slot and 20-word chunks, delete, overwrite, template append,
+       32-bit compaction, 2-byte realignment
      - 4,800
      - 11,000
    * - ``grw_length``
@@ -245,13 +249,19 @@ the parser, the walker, the steer stage, the lanes and the action stage, which
 turn the frame's options into option records and a descriptor. The descriptor
 carries the edits and the sideband but not the frame length.
 
-The edit unit prefetches a frame's header beats and one more into its edit
-window as soon as they are written, waits for the descriptor, and then streams
-the frame out with its edits applied, before its last beat has arrived if need
-be. The window holds up to seven beats, enough to build the first output beat
-however many words are deleted. A frame's descriptor is complete by its sixth
-beat or its last, whichever comes first, because the option area of any frame
-ends by byte 329. No frame waits for its end, and no length is limited.
+The edit unit holds one beat in its slot register and uses the beat buffer's
+head, not yet taken, as the next beat. A frame's first beat waits in the slot
+for the descriptor (section 3.3). The unit then compacts one chunk a cycle,
+the 16 view words of the slot beat and the first 4 of the next, so that
+without deletes the first output beat, which needs 17 words, comes from the
+first chunk alone. Kept words, metadata words and template words collect in a
+41-word accumulator. An output beat leaves from it once it holds 18 words, or
+17 that the frame is known to hold, or the frame's last words. A first output
+beat from which many words were deleted takes as many chunks as it needs, and
+a frame streams out before its last beat has arrived if need be. A frame's
+descriptor is complete by its sixth beat or its last, whichever comes first,
+because the option area of any frame ends by byte 329. No frame waits for its
+end, and no length is limited.
 
 In an Ethernet II frame the Geneve header begins at an offset of 2 modulo 4.
 The header path and the edit unit therefore work on a view of the frame shifted
@@ -440,9 +450,9 @@ busier side of each frame for this reason (Interface, section 5.1).
 3.1  Macros
 -----------
 
-The 13 macros are listed in the following table. Each is a single-port kit
-macro without a write mask, with typical timing only and all pins on its west
-edge on M4.
+The 11 macros at ``LANES`` = 6 are listed in the following table. Each is a
+single-port kit macro without a write mask, with typical timing only and all
+pins on its west edge on M4.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +465,7 @@ edge on M4.
      - Access
    * - rule tables
      - ``fakeram_256x64``
-     - 8, one per lane
+     - 6, one per lane
      - 16.72 x 42.0
      - one read per lane per cycle, a write to all copies at once
    * - beat buffer
@@ -478,8 +488,9 @@ rows hold 128 beats. Writes and reads alternate, so each pair is written once,
 when its second beat arrives. A completed pair that waits for its write slot is
 held in a second pair register, and a beat that has no partner yet is read from
 the pair register, and the reader does not wait for the next frame. A pair
-shared by two frames is read once and kept in the edit window. ``tkeep``,
-``tlast`` and the sideband travel beside the macros and in the descriptor.
+shared by two frames is read once, and its second beat is served from the
+capture register. ``tkeep``, ``tlast`` and the sideband travel beside the
+macros and in the descriptor.
 
 The head beat is chosen from the held beat, either half of the capture
 register or the pair register. The choice is one-hot and registered, with a
@@ -495,37 +506,110 @@ beats are then inside the block, and the buffer holds no more. The remaining
 before a write could overflow it, and the ingress then holds ``s_axis_tready``
 at 0.
 
-3.3  Descriptor and sum FIFOs
------------------------------
+3.3  Descriptor slots and sum FIFO
+----------------------------------
 
-The action stage writes a frame's descriptor at edge 6 after the frame's last
-header beat, and the edit unit takes it in the following cycle when the egress
-is free. The core counts the descriptors owed, from a frame's first beat until
-the edit unit takes its descriptor, and it takes a new first beat only while
-fewer than 8 are owed. The descriptor FIFO between the action stage and the
-edit unit holds 8 descriptors and cannot overflow.
+The header path holds at most six frames, one in each descriptor slot of the
+action stage. The parser gives a frame the next slot in turn when the core
+takes its first beat, and each header beat carries the slot number down the
+path. A frame keeps its slot until its descriptor moves into the descriptor
+output register, and slots are freed in the same turn, because descriptors
+leave in frame order. The core takes a first beat only while a slot is free.
+With all six held, the first beat of the next frame waits at the core input,
+and ``s_axis_tready`` falls once the ingress skid buffer is full. Later beats
+of a frame are not held by the slots.
 
-Back-to-back one-beat frames at full rate owe 7 descriptors, six for frames in
-the header path and one waiting for the edit unit, which leaves one entry
-spare. Behind a frame whose header is five beats deeper, five more descriptors
-would wait. The count then holds the ingress, while the edit unit always has a
-descriptor ready and the egress stays busy. A descriptor is 572 bits, and the
-FIFO holds 4,576 bits, more than the flop estimate of the action unit in
-section 2.1. Of the 572 bits, 42 carry the controls of option words 0 to 6 and
-the deletes before each, decoded by the action stage, so that the edit unit's
-first chunk reads them from flops.
+The second action stage completes a frame at edge 6 after its last header
+beat (section 2.3). If the frame is the oldest and the output register is
+empty or taken in that cycle, its descriptor goes straight into the register
+at that edge. Otherwise its outcome and checksum are written into its slot,
+and the descriptor follows in frame order. A frame with the append bit set
+also waits until its template sum is at the head of the sum FIFO. The edit
+unit takes the descriptor when it has finished the frame before, the frame's
+first beat is in its slot and either ends the frame or has the next beat at
+the buffer head, and its second stage can move on. The register is
+loaded again in the cycle in which it is taken, so at most seven descriptors
+are owed, six in slots and one in the register.
 
-The template unit writes the template's sum and length into an 8-entry sum
-FIFO at the sum read of an appending frame, and the action stage takes them.
-Each entry belongs to a frame that owes a descriptor, and the same count keeps
-the sum FIFO within its 8 entries. The action stage's take follows the
-egress ready through the edit unit, so the template unit only registers it.
-The read pointer steps in the next cycle, and the following entry is offered
-in the meantime. The entry at the read pointer and the one after it are held in
-registers with their valid flags, so the registered take only selects between
-them. A taken entry is free at once. Assertions in the template
-unit check that neither the sum FIFO nor the 16-entry queue of rows awaiting
-their word read overflows.
+Back-to-back one-beat frames at full rate hold five slots, and the ingress is
+not held. Frames behind a frame with a deeper header complete first and wait
+in their slots. Once the deep frame and five frames behind it hold all six
+slots, the next first beat waits until the deep frame's descriptor leaves its
+slot. The slot count is held by this acceptance rule alone, and no assertion
+checks it.
+
+The descriptor storage of the action stage is given in the following table,
+with the bits counted from its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Storage
+     - Contents
+     - Bits
+   * - one slot
+     - sideband 128, IP version and tags 3, IP length and checksum 32, UDP
+       length and checksum 32, Geneve word 16, outcome 2, kept option length
+       6, checksum pair 32, edit codes of 64 option words at 3 bits each 192
+     - 443
+   * - six slots
+     - as above, with a ready flag each
+     - 2,664
+   * - output register
+     - the fields of one slot in descriptor form (316 bits, with the option
+       start, the new option length, the template row, length, sum and flags,
+       and the first-chunk controls), edit codes 192, carry half of the
+       checksum pair 16
+     - 524
+   * - output valid flag
+     -
+     - 1
+   * - total
+     -
+     - 3,189
+
+The descriptor type seen by the edit unit is 572 bits wide. Its 256 bits of
+4-bit edit codes are not stored as such, because the register holds the codes
+at 3 bits a word and widens them after its flops. The carry half of the
+checksum pair goes beside the descriptor to the length unit. Of the register's
+bits, 42 carry the controls of option words 0 to 6 and the deletes before each,
+decoded as the register is loaded, so that the edit unit's first chunk reads
+them from flops. The 3,189 flops are more than the flop estimate of the action
+unit in section 2.1.
+
+The parser starts a template sum read in the cycle after the core takes the
+first beat of a frame with the append bit set, whatever the frame's outcome.
+The template unit adds the halves of the row's words in three cycles and
+writes the sum (16 bits) and the template length (4 bits) into an 8-entry sum
+FIFO. The action stage pops the entry as the frame's descriptor moves into the
+output register. Each entry therefore belongs to a frame that holds a slot,
+and the six slots keep the FIFO at six entries or fewer. The action stage's
+pop follows the egress ready through the edit unit, so the template unit only
+registers it. The read pointer steps in the next cycle, and the following
+entry is offered in the meantime. The entry at the read pointer and the one
+after it are held in registers with their valid flags, so the registered pop
+only selects between them. A popped entry is free at once.
+
+A sum read of a nonzero template length also pushes its row into a 16-entry
+row queue, from which the row is read a second time for its words. The edit
+unit asks for a row while it holds fewer than two. The template macro serves
+sum reads first, then word reads, table reads and a held template write, and
+no word read follows another in the next cycle. A GENEVE frame that
+appends waits at its template chunk for its row, which holds the header path
+and then the ingress, and so stops the sum reads until the rows are read. A
+frame that carries the append bit but leaves unchanged gives its row up
+without waiting, and the row is skipped when it comes. Nothing holds the
+ingress for such frames, and a train of 17 or more back-to-back one-beat
+frames that carry the append bit with a template of nonzero length, and leave
+unchanged, pushes a seventeenth row into the full queue, which the first
+assertion below reports.
+
+Two assertions in the template unit check that no row is pushed into a full
+row queue and no sum is written into a full sum FIFO. The other assertions of
+the RTL check that the register copies kept for fanout in the edit unit and
+the beat buffer agree with their originals, and that the egress sees the
+core's frame event with each last beat from the core.
 
 3.4  Tables after power-up
 --------------------------
@@ -559,9 +643,9 @@ The views also charge 1.345 pJ of internal energy on each clock edge, about
 3.2 mW a macro at 1.171875 GHz, which the specification does not count. The
 flow and sign-off read run-time copies of the views with that internal power
 removed, and the specification's 1.5 mW per 256x64 macro and 3.0 mW per 64x256
-macro are added, 27.0 mW for the 13. The project writes its own behavioural
-model of each macro for simulation, because the kit ships none for the wide
-macro.
+macro are added, 24.0 mW for the 11 at ``LANES`` = 6. The project writes its
+own behavioural model of each macro for simulation, because the kit ships none
+for the wide macro.
 
 =========================
 4  Power intent and modes
@@ -587,7 +671,7 @@ The two domains are listed in the following table.
    * - ``PD_SW``
      - VDD_SW
      - ``u_core`` with the header path, the payload path, the table controller
-       and the 13 macros
+       and its 11 macros
 
 4.2  Isolation
 --------------
@@ -595,8 +679,8 @@ The two domains are listed in the following table.
 Each output of ``u_core`` passes a clamp in PD_AON that drives 0 while its
 enable is asserted. The stream clamps cover the stream outputs (706 bits), the
 control outputs (core ready, core empty, frame event and kind, 5 bits) and the
-scan outputs of the PD_SW chains (32 bits). The table clamps cover the table
-replies (done, read data and clear done, 34 bits). The 777 clamps have two
+scan outputs of the 24 PD_SW chains (24 bits). The table clamps cover the table
+replies (done, read data and clear done, 34 bits). The 769 clamps have two
 enables because the table replies must pass in ISOLATED_ON, while the stream is
 still isolated. Signals from PD_AON into PD_SW need no clamp. The kit has no
 isolation cells, and the RTL clamps implement the isolation strategy.
@@ -761,7 +845,8 @@ pins are on M4. Over a macro only M6 runs horizontally, so the always-on band
 alone carried the bypass, egress and core output buses under a south row that
 stood on the fence, and global routing overflowed there; the 10.8 um channel
 between the fence and the south row takes part of that traffic. The rule macros stand in
-facing pairs, four along the north edge and four along the fence, with their
+facing pairs, half of them along the north edge and half along the fence
+(three and three at ``LANES`` = 6, the third of each row alone), with their
 lanes between them and the steer stage in the middle. The beat buffer macros
 stand in the eastern half beside the edit unit, two north and two south, and
 the template macro stands north beside them.
@@ -769,8 +854,8 @@ the template macro stands north beside them.
 At the freeze outline PD_SW is 131.2 um tall. The two rows of rule macros take
 84.0 um of it and, with the 10.8 um channel, leave 36.4 um between them for the
 steer stage, and the two rows of buffer macros take 93.6 um and leave 26.8 um
-for the edit window. The north row of macros is 166.6 um long and the south row 133.4 um, within the
-278.4 um width of PD_SW.
+for the edit unit. At ``LANES`` = 6 the north row of macros is 149.9 um long
+and the south row 116.7 um, within the 278.4 um width of PD_SW.
 
 5.4  Pins
 ---------
@@ -953,9 +1038,10 @@ Scan replaces all flops except the synchronizers and reset synchronizers with
 therefore synchronous. Chains stay within one power domain and one clock, with
 at most 1,000 flops each. By the unit estimates PD_SW needs at least 16 chains,
 the ``clk`` flops of PD_AON at least 4 and the ``apb_pclk`` flops at least 1,
-so 21 of the 32 scan ports are needed and the rest balance the chains. The
-``SDFH`` output is inverted, the chains invert, and the shift simulation allows
-for it.
+so 21 of the 32 scan ports are needed. The RTL uses all 32, chains 0 to 23 in
+PD_SW, 24 to 30 for the ``clk`` flops of PD_AON and 31 for the ``apb_pclk``
+flops. The ``SDFH`` output is inverted, the chains invert, and the shift
+simulation allows for it.
 
 ========
 7  Risks
@@ -985,7 +1071,7 @@ The risks in the following table are designed for from the first run.
    * - rule read feeds a compare in the same cycle
      - macro pins face the lane, the compare is a short XOR tree, 10% derate
        on the typical-only view
-   * - 777 clamps cross the fence at egress
+   * - 769 clamps cross the fence at egress
      - clamps, select and egress register in the east column beside the egress
        pins
    * - walker carry loop
