@@ -565,10 +565,12 @@ def run_mixed():
 
 
 def run_short():
-    """1-, 3- and 5-beat packets with one-cycle gaps at odd beats."""
+    """1-, 3- and 5-beat packets with one-cycle gaps at odd beats, then one-beat appending trains."""
     run = Run("short", 404)
     rng = run.rng
     tables, rules = standard_tables(run)
+    train_rng = random.Random(4041)
+    fill_train_templates(train_rng, tables)
     run.load_tables(tables)
     position = 0
     for _ in range(240):
@@ -585,8 +587,112 @@ def run_short():
             gaps.append(1 if (position + b) % 2 == 1 and rng.random() < 0.35 else 0)
         position += count
         run.add(frame, user, tables=tables, gaps=gaps, garbage=rng.random() < 0.3)
+    add_trains(run, train_rng, rules, tables)
     run.watchdog = 20000
     return run
+
+
+# Rows of the trains: lengths 1 to 8, and one row of length 0
+TRAIN_ROWS = list(range(40, 48))
+TRAIN_EMPTY_ROW = 48
+TRAIN_LENGTHS = [40, 17, 16, 15, 60, 11, 12, 14, 1, 25, 18, 5, 33, 24]
+
+
+def fill_train_templates(rng, tables):
+    lengths = list(range(1, 9))
+    rng.shuffle(lengths)
+    for row, length in zip(TRAIN_ROWS, lengths):
+        tables.write_template(row, [rng.getrandbits(32) for _ in range(8)], length)
+    tables.write_template(TRAIN_EMPTY_ROW, [rng.getrandbits(32) for _ in range(8)], 0)
+
+
+def unchanged_one_beat(rng, rules, tables, user):
+    """A frame of one beat that the core forwards unchanged: not Geneve, or cut inside its options."""
+    while True:
+        kind = rng.randrange(8)
+        options = [rules.option("delete", 1), rules.option("overwrite", 2)]
+        size = rng.randrange(54, 65)
+        if kind == 0:
+            frame = build_frame(rng, False, 0, options, total=size, port=4789)
+        elif kind == 1:
+            frame = build_frame(rng, False, 0, options, total=size, protocol=6)
+        elif kind == 2:
+            frame = build_frame(rng, False, 0, options, total=size, version=1)
+        elif kind == 3:
+            frame = build_frame(rng, False, 0, options, total=size, ihl_byte=0x46)
+        elif kind == 4:
+            arp = bytearray(rng.getrandbits(8) for _ in range(rng.randrange(42, 65)))
+            arp[12:14] = b"\x08\x06"
+            frame = bytes(arp)
+        elif kind == 5:
+            frame = bytes(rng.getrandbits(8) for _ in range(rng.randrange(1, 14)))
+        else:
+            long_options = [rules.option(data_words=rng.randrange(2, 5)) for _ in range(4)]
+            frame = build_frame(rng, False, rng.randrange(2), long_options, total=100)[:size]
+        output_kind, output = model.rewrite(frame, user, tables)
+        if len(frame) <= 64 and output == frame and (kind < 6 or output_kind == model.KIND_ERROR):
+            return frame
+
+
+def changed_appending(run, rng, rules, tables, row, size):
+    """A Geneve frame that appends the template of `row`."""
+    while True:
+        vlans = rng.randrange(2) if size > 64 else 0
+        room = (size - header_size(False, vlans)) // 4
+        options = random_options(rng, rules, rng.randrange(0, min(room, 12) + 1), None, 13 + vlans)
+        frame = build_frame(rng, False, vlans, options, total=size)
+        user = random_user(rng, row, 1)
+        kind, output = model.rewrite(frame, user, tables)
+        if kind == model.KIND_GENEVE and output != frame:
+            return frame, user
+
+
+def add_trains(run, rng, rules, tables):
+    """Trains of back-to-back one-beat frames that append a template but leave unchanged.
+
+    The appending Geneve frames after each train name rows of different lengths and words, so a
+    frame that is given another frame's row leaves wrong.
+    """
+    holds = []
+    random_ready = None
+    for index, length in enumerate(TRAIN_LENGTHS):
+        first = len(run.packets)
+        for k in range(length):
+            # Mostly rows of nonzero length, a few of length 0, and now and then no append
+            if k % 13 == 7:
+                user = random_user(rng, rng.choice(TRAIN_ROWS), 0)
+            elif k % 11 == 5:
+                user = random_user(rng, TRAIN_EMPTY_ROW, 1)
+            else:
+                user = random_user(rng, rng.choice(TRAIN_ROWS), 1)
+            frame = unchanged_one_beat(rng, rules, tables, user)
+            packet = run.add(frame, user, tables=tables, gaps=24 if k == 0 and index == 0 else 0)
+            assert len(packet.beats) == 1
+
+        # Appending Geneve frames, each with another row than the one before
+        rows = rng.sample(TRAIN_ROWS, rng.randrange(2, 6))
+        for row in rows:
+            frame, user = changed_appending(run, rng, rules, tables, row, rng.choice([64, 64, 100, 192]))
+            run.add(frame, user, tables=tables)
+
+        # A train of one-beat Geneve frames that all append, after the third train
+        if index == 2:
+            for _ in range(20):
+                frame, user = changed_appending(run, rng, rules, tables, rng.choice(TRAIN_ROWS), 64)
+                run.add(frame, user, tables=tables)
+
+        # m_axis_tready low for a while inside two trains, and random over a third
+        if index in (4, 10):
+            holds.append((first + length // 3, 40 if index == 4 else 90))
+        if index == 12:
+            random_ready = (first, len(run.packets))
+
+    # Parameters: (packet, cycles) of each hold, then the packets of the random stretch
+    for k, (packet, cycles) in enumerate(holds):
+        run.parameters[8 + 2 * k] = packet
+        run.parameters[9 + 2 * k] = cycles
+    run.parameters[20] = random_ready[0]
+    run.parameters[21] = random_ready[1]
 
 
 def run_template():

@@ -945,6 +945,23 @@ module grw_tb;
     run_segment(1);
   endtask
 
+  // Back-pressure at set packets of the one-beat trains, then random over one train
+  task automatic run_short();
+    ready_mode = 0;
+    tx_limit = n_pkt;
+    for (int k = 0; k < 6 && param(2 * k + 1) > 0; k++) begin
+      while (tx_started < param(2 * k)) @(posedge clk);
+      ready_hold = 1'b1;
+      repeat (param(2 * k + 1)) @(posedge clk);
+      ready_hold = 1'b0;
+    end
+    while (tx_started < param(12)) @(posedge clk);
+    ready_mode = 1;
+    while (tx_started < param(13)) @(posedge clk);
+    ready_mode = 0;
+    finish_run();
+  endtask
+
   task automatic run_power();
     int deadline;
     ready_mode = 0;
@@ -1257,6 +1274,8 @@ module grw_tb;
       run_resets();
     end else if (test_name == "bypass_peak") begin
       run_bypass_peak();
+    end else if (test_name == "short") begin
+      run_short();
     end else if (test_name == "backpressure") begin
       ready_mode = 1;
       tx_limit = n_pkt;
