@@ -564,6 +564,9 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
      - 1 for each command
    * - the first beat of an appending frame while a template write is pending
      - until the write is done (section 9.1)
+   * - the first beat of an appending frame while 11 template rows wait for
+       their word read
+     - until fewer than 11 wait (Specification, section 3.3)
    * - the first beat of a frame while six frames hold descriptor slots
      - until the oldest descriptor leaves its slot (Specification, section
        3.3)

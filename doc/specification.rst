@@ -599,11 +599,12 @@ no word read follows another in the next cycle. A GENEVE frame that
 appends waits at its template chunk for its row, which holds the header path
 and then the ingress, and so stops the sum reads until the rows are read. A
 frame that carries the append bit but leaves unchanged gives its row up
-without waiting, and the row is skipped when it comes. Nothing holds the
-ingress for such frames, and a train of 17 or more back-to-back one-beat
-frames that carry the append bit with a template of nonzero length, and leave
-unchanged, pushes a seventeenth row into the full queue, which the first
-assertion below reports.
+without waiting, and the row is skipped when it comes. Back-to-back one-beat
+frames of that kind make a sum read in every cycle and leave the word reads
+no slot. The template unit therefore holds the first beat of every appending
+frame while 11 rows wait. Up to three sum reads can already be under way
+when the hold is registered, so at most 14 rows wait, and the edit unit's
+4-bit count of rows to skip cannot overflow.
 
 Two assertions in the template unit check that no row is pushed into a full
 row queue and no sum is written into a full sum FIFO. The other assertions of

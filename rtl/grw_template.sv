@@ -53,7 +53,10 @@ module grw_template (
   logic         row_waiting;
   logic         row_push;
 
+  logic [4:0]   rows_held;
+
   // A row is pushed in the cycle after its sum read, when its length is registered
+  assign rows_held   = row_write_ptr - row_read_ptr;
   assign row_waiting = (row_write_ptr != row_read_ptr);
   assign row_push    = sum_read_q && (sum_length_q != 4'd0);
 
@@ -151,15 +154,23 @@ module grw_template (
 
   // Write hold. No new sum read starts while a write waits, and the write goes once every row of
   // a sum read has also been read for the edit, so a packet's sum and words come from one version.
+  // Row hold. Back-to-back one-beat appending frames make a sum read in every cycle, which leaves
+  // the word reads no slot, and frames that leave unchanged read no words of their own. New sum reads
+  // therefore stop while 11 rows wait. Three more can still be under way, so at most 14 rows wait
+  // and the edit unit's skip count stays within four bits.
+  logic sum_hold_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_q <= 1'b0;
+      hold_q     <= 1'b0;
+      sum_hold_q <= 1'b0;
     end else begin
-      hold_q <= tmpl_wr_req && !write_go && !write_done_q;
+      hold_q     <= tmpl_wr_req && !write_go && !write_done_q;
+      sum_hold_q <= (tmpl_wr_req && !write_go && !write_done_q) || (rows_held >= 5'(ROW_DEPTH - 5));
     end
   end
 
-  assign sum_hold = hold_q;
+  assign sum_hold = sum_hold_q;
 
   // The sum of the 16-bit halves of words 0 to length-1 is kept in one's complement form. The carry
   // out of bit 15 wraps to bit 0, so the carry-save levels need no wider words.
@@ -346,10 +357,8 @@ module grw_template (
   end
 
   // Queue limits. A popped entry is free at once, although the read pointer steps a cycle later.
-  logic [4:0] rows_held;
   logic [3:0] sums_held;
 
-  assign rows_held = row_write_ptr - row_read_ptr;
   assign sums_held = fifo_write_ptr - fifo_read_ptr - 4'(fifo_popped);
 
   always_ff @(posedge clk) begin
