@@ -125,7 +125,8 @@ The findings on the plan are listed in the following table.
      - minor
      - The flow and sign-off read run-time copies of the views with that
        internal power removed (Specification, section 3.5).
-     - sign-off power check, macro power 27.0 mW
+     - sign-off power check, macro power 24.0 mW for the 11 macros at
+       ``LANES`` = 6 (27.0 mW for the plan's 13)
    * - R12
      - The 707 pins of a stream need 34 to 68 um of edge on M4, and with a
        24 um band along the south edge hundreds of always-on pins lay beside

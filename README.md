@@ -9,7 +9,8 @@ takes packets on a 512-bit AXI4-Stream port with a 128-bit sideband, finds up to
 32 Geneve options per packet, looks each one up in a rule table, deletes or
 overwrites options and appends a template, rewrites the lengths and checksums,
 and sends the packet on at one beat per cycle. It is one flat ASAP7 block at
-1.171875 GHz with 13 SRAM macros. The datapath sits on a switched supply
+1.171875 GHz with 11 SRAM macros at the built lane count (`LANES` = 6; the
+plan's eight lanes would have 13). The datapath sits on a switched supply
 (VDD_SW); a small always-on part on VDD keeps the APB registers, the power
 sequencer, the egress register and a bypass path, so that traffic still flows
 unmodified while VDD_SW is off.
