@@ -236,12 +236,13 @@ def input_beats(rng, frame, user, garbage=False):
 
 
 class Packet:
-    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None):
+    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0):
         self.beats = beats
         self.alternatives = alternatives
         self.header_beat = header_beat
         self.measure = measure
         self.gaps = gaps if gaps is not None else [0] * len(beats)
+        self.hold = hold
 
 
 def header_beat_of(frame):
@@ -262,7 +263,7 @@ class Run:
 
     # Packets
     def add(self, frame, user, tables_by_version=None, tables=None, garbage=False, gaps=None,
-            measure=False, paths=None):
+            measure=False, paths=None, hold=0):
         """One packet; expected output from one table set, one per version, or one per path."""
         beats = input_beats(self.rng, frame, user, garbage)
         alternatives = []
@@ -284,7 +285,7 @@ class Run:
             gaps = [0] * len(beats)
         elif isinstance(gaps, int):
             gaps = [gaps] + [0] * (len(beats) - 1)
-        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps)
+        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold)
         self.packets.append(packet)
         return packet
 
@@ -350,7 +351,8 @@ class Run:
                     value = beat.data | (beat.keep << 512) | (beat.user << 576) | (beat.last << 704)
                     expected_lines.append("%0192x" % value)
             value = first_beat | (len(packet.beats) << 24) | (packet.header_beat << 36) \
-                | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80)
+                | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80) \
+                | (packet.hold << 88)
             packet_lines.append("%032x" % value)
         apb_lines = []
         for operation, address, value, mask, error, version in self.apb:
@@ -1142,8 +1144,65 @@ def run_backpressure():
     for frame in frames:
         run.add(frame, random_user(rng, rng.randrange(16)), tables=tables, garbage=rng.random() < 0.4,
                 gaps=rng.choice([0, 0, 0, 0, 1, 2, 5]))
+    add_stalled_pairs(run, random.Random(1112), rules, tables)
     run.watchdog = 60000
     return run
+
+
+# Output lengths of the one-chunk frames behind a stalled egress, in bytes: one beat with bit 6
+# of the length clear, exactly one beat, and two beats up to 110, which a 78-byte frame reaches
+# with an 8-word template
+STALL_OUTPUTS = [(1, 63)] * 14 + [(64, 64)] * 3 + [(65, 79)] * 10 + [(80, 95)] * 10 + [(96, 109)] * 8 \
+    + [(110, 110)] * 2
+
+
+def two_beat_frame(rng, rules, tables):
+    """A frame that leaves as exactly two beats, Geneve or not."""
+    while True:
+        size = rng.randrange(66, 129)
+        options = [rules.option(data_words=rng.randrange(3)) for _ in range(rng.randrange(4))]
+        frame = build_frame(rng, False, rng.randrange(3), options, total=size,
+                            port=rng.choice([model.GENEVE_PORT, 4789]))
+        user = random_user(rng, rng.randrange(16))
+        _, output = model.rewrite(frame, user, tables)
+        if 64 < len(output) <= 128:
+            return frame, user
+
+
+def one_chunk_frame(rng, rules, tables, low, high):
+    """A frame of at most 78 bytes, so one chunk in the edit unit, leaving as low to high bytes."""
+    rows = [row for row in range(16) if tables.template_length[row] > 0]
+    while True:
+        ipv6 = rng.random() < 0.2
+        vlans = rng.randrange(3)
+        start = header_size(ipv6, vlans)
+        if high < 64 and rng.random() < 0.3:
+            # Not Geneve, or too short for its headers
+            size = rng.randrange(max(1, low), high + 1)
+            frame = bytes(rng.getrandbits(8) for _ in range(size))
+            user = random_user(rng, rng.choice(rows), 1)
+        else:
+            if start > 78:
+                continue
+            size = rng.randrange(start, 79)
+            words = rng.randrange((size - start) // 4 + 1)
+            options = random_options(rng, rules, words, None, (start + 2) // 4)
+            frame = build_frame(rng, ipv6, vlans, options, total=size)
+            user = random_user(rng, rng.choice(rows), rng.randrange(4) != 0)
+        _, output = model.rewrite(frame, user, tables)
+        if len(frame) <= 78 and low <= len(output) <= high:
+            return frame, user
+
+
+def add_stalled_pairs(run, rng, rules, tables):
+    """Two-beat frames whose beats fill the egress while m_axis_tready is low, each followed by a
+    one-chunk frame that the edit unit takes with out_ready low and no frame in its output.
+    """
+    for index, (low, high) in enumerate(STALL_OUTPUTS):
+        frame, user = two_beat_frame(rng, rules, tables)
+        run.add(frame, user, tables=tables, gaps=100 if index == 0 else 40, hold=40)
+        frame, user = one_chunk_frame(rng, rules, tables, low, high)
+        run.add(frame, user, tables=tables, gaps=rng.randrange(2, 13), garbage=rng.random() < 0.4)
 
 
 RUNS = {
@@ -1197,7 +1256,8 @@ with +test=NAME. Every field is a hexadecimal number, most significant digit fir
             [704] tlast, [719:712] idle cycles before the beat, [735:720] packet
   pkt.hex   128-bit packets: [23:0] first input beat, [35:24] input beats,
             [47:36] last header beat (0xFFF if not Geneve), [55:48] alternatives,
-            [79:56] first alternative, [80] latency is measured
+            [79:56] first alternative, [80] latency is measured, [95:88] cycles of
+            m_axis_tready held low from the packet's first beat
   alt.hex   64-bit expected outputs: [23:0] first expected beat, [35:24] beats,
             [43:36] version (0xFF: any), [47:44] kind (0 GENEVE, 1 NOT_GENEVE,
             2 ERROR, 3 BYPASS)

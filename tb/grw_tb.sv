@@ -185,6 +185,10 @@ module grw_tb;
     return pkt_mem[p][80];
   endfunction
 
+  function automatic int pkt_hold(int p);
+    return int'(pkt_mem[p][95:88]);
+  endfunction
+
   function automatic int alt_first(int a);
     return int'(alt_mem[a][23:0]);
   endfunction
@@ -286,6 +290,7 @@ module grw_tb;
   // Receiver
   int  ready_mode = 0;
   bit  ready_hold = 1'b0;
+  int  hold_until = 0;
   int  ready_phase = 0;
   int  rx_pkt = 0;
   int  rx_beat = 0;
@@ -370,6 +375,9 @@ module grw_tb;
           if (tx_beat == pkt_first_beat(p)) begin
             low_version[p] = commit_version;
             tx_started = p + 1;
+            if (pkt_hold(p) > 0) begin
+              hold_until = cycle + pkt_hold(p);
+            end
           end
           if (pkt_header_beat(p) != NO_HEADER && tx_beat == pkt_first_beat(p) + pkt_header_beat(p)) begin
             header_time[p] = cycle;
@@ -584,7 +592,7 @@ module grw_tb;
     end
 
     // m_axis_tready for the next cycle
-    if (ready_hold) begin
+    if (ready_hold || (cycle < hold_until)) begin
       m_axis_tready <= 1'b0;
     end else if (ready_mode == 0) begin
       m_axis_tready <= 1'b1;
