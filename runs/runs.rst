@@ -43,3 +43,4 @@ r09    d13830e     global route    -0.231       -406.6         -0.103  0        
 The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.
 Survivor 110 of the mutant group on c7acf58 is answered in m04_survivor_110.
 Trains of one-beat appending frames against the template unit are recorded in m05_template_train.
+Survivor 100 of the mutant group on ba0784a is answered in m06_survivor_100.
