@@ -961,8 +961,11 @@ The testbench runs are listed in the following table.
      - output and counters against the model
    * - short
      - back-to-back frames of 1, 3 and 5 beats with one-cycle gaps at odd
-       positions
-     - output against the model, beats per cycle
+       positions, then trains of 1 to 60 one-beat frames that append a
+       template row of nonzero length but leave unchanged, each followed by
+       appending Geneve frames of different rows
+     - output against the model, beats per cycle, the template row queue
+       within its depth
    * - template
      - rewrites of one template every few frames under back-to-back appending
        traffic, ``m_axis_tready`` high and held low
@@ -991,7 +994,8 @@ The testbench runs are listed in the following table.
        ``scan_mode`` is 1
    * - backpressure
      - random and long stretches of ``m_axis_tready`` low, frames longer than
-       the beat buffer
+       the beat buffer, and frames that end in their first chunk appended
+       while the egress is held
      - no loss or deadlock, output against the model
    * - bypass_peak
      - 800 back-to-back frames of three beats through the bypass path with
