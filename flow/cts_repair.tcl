@@ -34,6 +34,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 report_worst_slack -min
 report_tns -min
 
+# The kit's delay cells give about twice a BUFx2's delay for 1.4 times its
+# area. The platform's list of unused cells (*xp*) bars them, so they are
+# freed for hold repair alone: r14 took 12,554 BUFx2, 1,887 of them in the
+# west column, whose port registers each need 50 to 100 ps at FF.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 legalize
 check_placement -verbose

@@ -73,6 +73,8 @@ repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
 # hold by 96 ps at FF with extracted parasitics after a repair that met it
 # with placement parasitics
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# Delay cells for hold, as in cts_repair.tcl
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 legalize

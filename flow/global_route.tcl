@@ -60,6 +60,8 @@ repair_design -max_utilization 72
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
   -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10 -max_utilization 72
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# Delay cells for hold, as in cts_repair.tcl
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 legalize
 check_placement -verbose
