@@ -785,8 +785,8 @@ RTL clamps implement the strategies.
 The outline is a 2:1 rectangle with its long edges north and south. The plan's
 estimate is 12,200 um2 of cells after scan and repair and 13,400 um2 of macros
 (8 x 702.2 + 5 x 1,556.1), 25,600 um2 in all. The outline is set at 50%
-utilization for the trial and fixed at RTL freeze from the synthesized area at
-56%. The following table gives both from the estimate.
+utilization for the trial and fixed at RTL freeze from the area after scan and
+placement repair at 56%. The following table gives both from the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -819,6 +819,25 @@ utilization for the trial and fixed at RTL freeze from the synthesized area at
 
 The always-on units are 16% of the estimated cells, about 1,960 um2, and PD_SW
 holds the other 10,240 um2 with all the macros.
+
+The RTL was frozen at ba0784a. Its placed database after scan and repair
+(run r15, ``LANES`` = 6) holds 19,586 um2 of cells and taps and 11,994 um2 of
+macros (6 x 702.2 + 5 x 1,556.1), 31,580 um2 in all. The freeze outline from
+that area is given in the following table. The trial core of 345.6 x 172.8 um,
+on which every run up to r15 was placed, holds the same database at 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Freeze, 56% of 31,580 um2
+   * - core area
+     - 56,407 um2
+   * - core outline
+     - 335.88 x 167.94 um (6,220 sites by 622 rows)
+   * - die outline, 2.16 um margin
+     - 340.20 x 172.26 um
 
 5.2  Domain regions
 -------------------

@@ -29,94 +29,107 @@ Slack, power and drop rest on the typical-only SRAM views, so they are
 estimates. Run r08 took the RTL of 43ecfba through the flow of c986a1d to
 794fa2e (runs/r08_first_route.rst) and was routed and streamed out in this
 form at 8714cae. Run r09 took the RTL of c7acf58, with the clock gate enables
-selected last, through global routing (runs/r09_late_select.rst). The
-figures are those of the flow and sign-off runs named, not of a release.
+selected last, through global routing (runs/r09_late_select.rst). Run r15
+took the frozen RTL of ba0784a through global routing with the synthesis of
+8877660 and the repair at global route of dd234f9
+(runs/r15_frozen_rtl.rst). The figures are those of the flow and sign-off
+runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff --only lock,design,bench,coverage`, c7acf58 |
-| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, c7acf58 |
-| `header_latency_cycles` | at most 15 | 15 | bench latency, c7acf58 |
-| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, c7acf58 |
-| Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff --only coverage`, c7acf58 |
-| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110 | `signoff --only mutants`, c7acf58 |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,101 | r09, c7acf58 |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.041 ns (TNS -22.9 ns) | r09, c7acf58 |
-| Setup after the tree, `func`, SS | 0 | -0.071 ns (TNS -73.6 ns) after `cts_setup`, -0.128 ns (TNS -79.3 ns) after hold repair, placement parasitics; fails | r09, c7acf58 |
-| Hold after the tree's repair, SS and FF | 0 | +0.009 ns, 11,384 hold buffers | r09, c7acf58 |
-| Global routing overflow | none | none, after 12 extra passes | r09, d13830e |
-| Setup and hold at global route, `func` | 0 | setup -0.231 ns (TNS -406.6 ns), hold -0.103 ns (TNS -8.6 ns); fails | r09, d13830e |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff --only lock,design,bench`, be54220 |
+| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, be54220 |
+| `header_latency_cycles` | at most 15 | 15 | bench latency, be54220 |
+| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, be54220 |
+| Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff --only coverage`, be54220 |
+| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06) | `signoff --only mutants`, ba0784a |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 130,459 | r15, ba0784a |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
+| Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`, -0.148 ns (TNS -151.7 ns) after hold repair, placement parasitics; fails | r15, ba0784a |
+| Hold after the tree's repair, SS and FF | 0 | +0.004 ns, 5,131 hold buffers (HB4xp67, the kit's delay cell) | r15, ba0784a |
+| Global routing overflow | none | none, after 10 extra passes | r15, dd234f9 |
+| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; fails | r15, dd234f9 |
 | Detailed routing violations | none | none after 7 passes (197 minutes at ten threads, 47.5 GB peak) | r08, 8714cae |
 | Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns at SS (6,191 endpoints, TNS -524.1 ns), hold -0.096 ns at FF (1,184 endpoints, on scan inputs); fails; r08 had no setup repair after the tree | `signoff run`, r08, 8714cae |
 | DRC | no class of error beyond a stock block's | passes on 126 of 630 windows; 59,446 markers in 17 rules that stock blocks break too | `signoff run`, r08, 8714cae |
 | LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r08, 8714cae |
-| Utilization | about 50% at the trial outline | 53% after repair, 56% after hold repair | r09, c7acf58 |
+| Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 55% after hold repair (33,068 um2) | r15, ba0784a |
 | Utilization by domain | reported | PD_AON 55.6%, PD_SW 59.1% | `make checks`, r08 routed, 8714cae |
-| Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2); with the area after hold repair (33,451 um2, r09) it is at 56% | r09, c7acf58 |
-| SLVT share of instances | at most 35% | 20.3% routed (r08); 22.2% placed (r09) | `make checks`, r08; check_floorplan, r09 |
+| Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2) | r15, ba0784a |
+| Outline at RTL freeze | 2:1 from 56% | core 335.88 x 167.94 um, die 340.20 x 172.26 um, from 31,580 um2 after scan and repair (cells and taps 19,586 um2, macros 11,994 um2) | r15, ba0784a |
+| SLVT share of instances | at most 35% | 20.3% routed (r08); 23.9% placed (r15) | `make checks`, r08; check_floorplan, r15 |
 | Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, ordered by clock leaf | r08, 4375864 |
-| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-sims`, r08 routed netlist, 8714cae |
-| No output unknown after reset | every output known | passes | `make check-sims`, r08 routed netlist, 8714cae |
-| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7) | `make check-sims`, r08 routed netlist, 8714cae |
+| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed; the same on r15's placed netlist | `make check-sims`, r08 routed netlist, 8714cae; r15 placed, ba0784a |
+| No output unknown after reset | every output known | passes; also on r15's placed netlist | `make check-sims`, r08 routed netlist, 8714cae; r15 placed, ba0784a |
+| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the same on r15's placed netlist; the bench's scan step in OFF is left out (V7) | `make check-sims`, r08 routed netlist, 8714cae; r15 placed, ba0784a |
 | Clock tree, `clk` | reported | 673.1 ps insertion, 188.3 ps skew at SS, extracted | `make checks`, r08 routed, 8714cae |
 | Clock tree, `apb_pclk` | reported | 235.4 ps insertion, 53.8 ps skew at SS, extracted | `make checks`, r08 routed, 8714cae |
 | Static IR at 1.25 times peak, VDD | at most 3% | 4.98% on r08 routed with its old grid, fails; 2.09% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
 | Static IR at 1.25 times peak, VDD_SW | at most 3% | 4.46% on r08 routed with its old grid, fails; 2.75% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
 | Static IR in `bypass`, VDD | at most 3% | 4.96% on r08 routed, fails; 2.08% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r08: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r08, 8714cae |
-| CI run | about 20 minutes | 54.5 minutes, passes (mutants 26 minutes beside the flow, placement 25); on 36a6882 every step but the mutants passed on a clean clone in 56 minutes beside detailed routing, and the mutants passed on c7acf58's RTL | `make ci` on a clean clone of 48c7ef4 |
+| CI run | about 20 minutes | 45.3 minutes, passes (mutants 19 minutes beside the flow, placement 24) | `make ci` on a clean clone of be54220 |
 
 ## Status
 
+The RTL is frozen at ba0784a: `rtl/` and `design.json` change from there on
+only by an ECO. At freeze the placed database after scan and repair (r15)
+holds 19,586 um2 of cells and taps and 11,994 um2 of macros, 31,580 um2 in
+all, which at 56% gives a core of 335.88 x 167.94 um and a die of 340.20 x
+172.26 um (2:1, long edges north and south). Every run so far, r15 included,
+was placed in the trial core of 345.6 x 172.8 um, where that area is at 53%.
+
 Closed: the specification, interface and review documents; the reference
 model and its generated cases; the RTL of every unit at `LANES` = 6 (the
-accepted value nearest the planned cell count), with the clock gate enables
-selected last (V10); the testbench with its twelve runs, passing, with
-coverage and mutants run in CI; the constraints of the three modes; the UPF;
-and the flow from synthesis to GDS and the hand-off views. Run r08 was routed
-with no violation and streamed out, and on its final database sign-off's
-design, bench, coverage, mutants, size, equiv, placement, macros, grid, power, corners, parasitics,
-antenna, gatesim, DRC and LVS checks pass, and structure and crossings pass
-with the entries of a0603cc. The scan, reset and four-state power
-simulations pass on its routed netlist.
+accepted value nearest the planned cell count); the testbench with its twelve
+runs, passing, with coverage and mutants run in CI; the constraints of the
+three modes; the UPF; and the flow from synthesis to GDS and the hand-off
+views. Run r08 was routed with no violation and streamed out, and on its
+final database sign-off's design, bench, coverage, mutants, size, equiv,
+placement, macros, grid, power, corners, parasitics, antenna, gatesim, DRC
+and LVS checks pass, and structure and crossings pass with the entries of
+a0603cc. The scan, reset and four-state power simulations pass on r08's
+routed netlist and on r15's repaired netlist.
 
 Open, each with its cause:
 
+- No run of the frozen RTL is routed yet. r15 reached global routing
+  (runs/r15_frozen_rtl.rst); detailed routing, the `eco` stage, the finish
+  stage and the full sign-off run follow from its global route. Detailed
+  routing took over three hours at ten threads and 47 GB on r08.
 - The block has about 130,000 cells against the planned 50,000. Each held
   register bit of the kit costs a select and an output inverter; clock gates
   on the widest registers took the count from 154,650 to about 130,000.
 - The power grid has thin M5 straps between the rails and the M8 and M9 mesh,
   because a via stack from a rail cannot pass under an M8 strap of the other
   net. The specification (section 5.5) names this departure.
-- Setup fails after the clock tree. r09, with the enables selected last, has
-  -0.128 ns after hold repair and -0.231 ns at global route; the worst paths
-  now end on `u_action`'s metadata sums and the stream port registers, no
-  longer on gate enables. The `eco` stage (setup and hold repair on the
-  routed block) has not yet run with repairs; r08 passed through it
-  unchanged.
-- Hold fails by about 0.1 ns with global-route and extracted parasitics,
-  after the repair with placement parasitics had met it.
-- Sign-off's `rtl` check fails on r08: synthesis widened `grw_edit`'s
-  register arrays into rows and recoded the table controller's state, so
-  1,822 registers are compared with the wrong RTL bits. No real difference
-  was found; keeping the arrays and the state encoding through synthesis is
-  the fix for the next synthesis.
+- Setup fails after the clock tree. r15 has -0.049 ns after `cts_setup` and
+  -0.148 ns (TNS -151.7 ns) after the tree's hold repair, because its delay
+  cells (118 ps at SS) also sit ahead of long paths. With global-route
+  parasitics it had -0.187 ns of setup and -0.039 ns of hold before that
+  stage's own repair, whose result is not in at this commit. The `eco`
+  stage has not yet run with repairs on a routed block.
+- The port registers' clock arrives about 100 ps after the mean arrival that
+  the port budgets count from (r14: 570 against 467 ps at SS), beyond the
+  clocks check's bound of 5% of the period or 30 ps. Each ingress port
+  register then needs 50 to 100 ps of hold delay at FF. r14's 12,554 hold
+  buffers packed the west column to 91-99% and its global route kept 536
+  gcells of overflow; r15's hold repair may use the kit's delay cells.
+- Sign-off's `rtl` check fails on r14's placed netlist on 188 registers and
+  9 macro inputs, against 1,822 and 265 on r08: synthesis merged registers
+  that load the same value and replaced a constant register without reset
+  by a constant. No real difference was found. Keeping every register
+  (`keep`) in the next synthesis leaves the 16 constant bits of
+  `u_walker.chain_q`.
 - The drop at 1.25 times peak is above 3% on r08's routed block with its
   grid. The grid of 78ddc92 gives 2.09% (VDD) and 2.75% (VDD_SW) on r08's
   placed database; it is not yet measured on a routed block.
-- Detailed routing takes over three hours at ten threads and 47 GB. r09,
-  with the new derating (M2 0.5, M3 0.4), left 57,811 violations after its
-  first pass (42 minutes, 42.5 GB) against r08's 65,638, then 13,073,
-  11,396 and 3,981 (r08: 13,449, 10,381 and 369); its later passes had not
-  ended at this commit, so r09 has no routed database.
-- CI takes 55 minutes against its aim of 20: the mutant run (26 minutes)
-  and global placement (25 minutes) run side by side.
-- The RTL is not frozen: the `rtl` check's synthesis change above and the
-  setup misses come first. The present core outline, 345.6 x 172.8 um, gives
-  56% with r09's area after hold repair.
-- The full sign-off run of r08 fails on its slack, electrical and rtl
-  checks; its drop, clocks and routing checks had not ended at
-  this commit. Every item that fails or cannot run stands in
+- CI takes about 50 minutes against its aim of 20: the mutant run (22
+  minutes) and the flow through global placement (synthesis 6, floorplan 7
+  and placement 24 minutes) run side by side.
+- The full sign-off run of r08 failed on its slack, electrical and rtl
+  checks, and its drop, clocks and routing checks had not ended when that
+  session stopped. Every item that fails or cannot run stands in
   `signoff/pending`.
 
 ## Using the repository
