@@ -166,7 +166,8 @@ With global-route parasitics, before the stage's repair, setup in ``func``
 at SS was -0.187 ns (TNS -217.5 ns) and hold -0.039 ns, against -0.231 ns
 and -0.103 ns for r09 after its route. The stage's own repair then fixed 90
 slew violations (169 buffers) and went on to setup and hold.
-@@GRREPAIR@@
+The setup repair had not reported its first pass 10 minutes in, and its
+result is not in this record.
 
 Where the next run starts
 =========================

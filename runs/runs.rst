@@ -14,7 +14,7 @@ macros rest on their typical-only views, so they are estimates. r08's row
 gives the finish stage's extracted parasitics and r09's global-route
 parasitics (after hold repair with placement parasitics r08 had -0.194 ns
 and r09 -0.128 ns). r14's row gives its tree-repaired figures, since its
-global route stopped with overflow, and r15's the global route after that
+global route stopped with overflow, and r15's its global route before that
 stage's own repair. Runs r10 to
 r13 took r05's databases further, and r20, r30 and r40 each placed one group
 of units' changes to 5646141 alone, side by side at three threads. A dash marks a figure that the stage reached does not give. A commit
@@ -41,7 +41,7 @@ r40    27f9e47     timing repair   -0.521       -333.2         --      --       
 r08    8714cae     GDS             -0.382       -525.5         -0.096  0         pass  33,576      r08_first_route
 r09    d13830e     global route    -0.231       -406.6         -0.103  0         --    33,451      r09_late_select
 r14    dd234f9     global route    -0.094       -82.7          +0.008  536       --    33,430      r15_frozen_rtl
-r15    be54220     global route    @@R15WNS@@   @@R15TNS@@     @@H@@   0         --    @@A@@       r15_frozen_rtl
+r15    be54220     global route    -0.187       -217.5         -0.039  0         --    33,068      r15_frozen_rtl
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.
