@@ -30,9 +30,8 @@ estimates. Run r08 took the RTL of 43ecfba through the flow of c986a1d to
 794fa2e (runs/r08_first_route.rst) and was routed and streamed out in this
 form at 8714cae. Run r09 took the RTL of c7acf58, with the clock gate enables
 selected last, through global routing (runs/r09_late_select.rst). Run r15
-took the frozen RTL of ba0784a through global routing with the synthesis of
-8877660 and the repair at global route of dd234f9
-(runs/r15_frozen_rtl.rst). The figures are those of the flow and sign-off
+took the frozen RTL of ba0784a through global routing with the flow of
+be54220 (runs/r15_frozen_rtl.rst). The figures are those of the flow and sign-off
 runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
@@ -47,8 +46,8 @@ runs named, not of a release.
 | Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`, -0.148 ns (TNS -151.7 ns) after hold repair, placement parasitics; fails | r15, ba0784a |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, 5,131 hold buffers (HB4xp67, the kit's delay cell) | r15, ba0784a |
-| Global routing overflow | none | none, after 10 extra passes | r15, dd234f9 |
-| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; fails | r15, dd234f9 |
+| Global routing overflow | none | none, after 10 extra passes | r15, be54220 |
+| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; fails | r15, be54220 |
 | Detailed routing violations | none | none after 7 passes (197 minutes at ten threads, 47.5 GB peak) | r08, 8714cae |
 | Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns at SS (6,191 endpoints, TNS -524.1 ns), hold -0.096 ns at FF (1,184 endpoints, on scan inputs); fails; r08 had no setup repair after the tree | `signoff run`, r08, 8714cae |
 | DRC | no class of error beyond a stock block's | passes on 126 of 630 windows; 59,446 markers in 17 rules that stock blocks break too | `signoff run`, r08, 8714cae |
