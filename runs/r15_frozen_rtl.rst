@@ -166,8 +166,13 @@ With global-route parasitics, before the stage's repair, setup in ``func``
 at SS was -0.187 ns (TNS -217.5 ns) and hold -0.039 ns, against -0.231 ns
 and -0.103 ns for r09 after its route. The stage's own repair then fixed 90
 slew violations (169 buffers) and went on to setup and hold.
-The setup repair had not reported its first pass 10 minutes in, and its
-result is not in this record.
+Its setup repair (10 passes, 40 minutes with incremental routing) took the
+worst setup slack from -0.187 to -0.060 ns and the TNS from -212.7 to -24.5
+ns, with 478 buffers inserted, 102 removed and 1,462 cells resized. Its hold
+repair then inserted 1,042 delay cells for 1,465 endpoints (worst -0.040 ns)
+and met hold with the 10 ps margin. Legalization and the incremental route
+of the touched nets were still running when this record was written, so
+the stage's final report and database are not in it.
 
 Where the next run starts
 =========================

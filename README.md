@@ -47,7 +47,7 @@ runs named, not of a release.
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`, -0.148 ns (TNS -151.7 ns) after hold repair, placement parasitics; fails | r15, ba0784a |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, 5,131 hold buffers (HB4xp67, the kit's delay cell) | r15, ba0784a |
 | Global routing overflow | none | none, after 10 extra passes | r15, be54220 |
-| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; fails | r15, be54220 |
+| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; after it -0.060 ns (TNS -24.5 ns) and hold met by 1,042 delay cells, before legalization; fails | r15, be54220 |
 | Detailed routing violations | none | none after 7 passes (197 minutes at ten threads, 47.5 GB peak) | r08, 8714cae |
 | Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns at SS (6,191 endpoints, TNS -524.1 ns), hold -0.096 ns at FF (1,184 endpoints, on scan inputs); fails; r08 had no setup repair after the tree | `signoff run`, r08, 8714cae |
 | DRC | no class of error beyond a stock block's | passes on 126 of 630 windows; 59,446 markers in 17 rules that stock blocks break too | `signoff run`, r08, 8714cae |
@@ -106,8 +106,9 @@ Open, each with its cause:
   -0.148 ns (TNS -151.7 ns) after the tree's hold repair, because its delay
   cells (118 ps at SS) also sit ahead of long paths. With global-route
   parasitics it had -0.187 ns of setup and -0.039 ns of hold before that
-  stage's own repair, whose result is not in at this commit. The `eco`
-  stage has not yet run with repairs on a routed block.
+  stage's own repair, and -0.060 ns (TNS -24.5 ns) after its setup repair,
+  before its hold repair and legalization, which had not ended at this
+  commit. The `eco` stage has not yet run with repairs on a routed block.
 - The port registers' clock arrives about 100 ps after the mean arrival that
   the port budgets count from (r14: 570 against 467 ps at SS), beyond the
   clocks check's bound of 5% of the period or 30 ps. Each ingress port
