@@ -92,10 +92,12 @@ routed netlist and on r15's repaired netlist.
 
 Open, each with its cause:
 
-- No run of the frozen RTL is routed yet. r15 reached global routing
-  (runs/r15_frozen_rtl.rst); detailed routing, the `eco` stage, the finish
-  stage and the full sign-off run follow from its global route. Detailed
-  routing took over three hours at ten threads and 47 GB on r08.
+- No run of the frozen RTL is routed yet. r15 routed globally with no
+  overflow (runs/r15_frozen_rtl.rst), and the legalization after that
+  stage's repair had not ended at this commit, so no global-route database
+  of it is saved. Detailed routing, the `eco` stage, the finish stage and
+  the full sign-off run follow. Detailed routing took over three hours at
+  ten threads and 47 GB on r08.
 - The block has about 130,000 cells against the planned 50,000. Each held
   register bit of the kit costs a select and an output inverter; clock gates
   on the widest registers took the count from 154,650 to about 130,000.
