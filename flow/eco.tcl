@@ -5,6 +5,7 @@
 # Setup and then hold, at SS and FF, with extracted parasitics
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_recovery.tcl
 load_stage 11_detail_route
 set block [ord::get_db_block]
 
@@ -64,6 +65,14 @@ global_route -start_incremental
 repair_design -max_utilization 72
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Hold cells that stand on paths missing setup and are not needed there
+# (flow/hold_recovery.tcl), with all corners' hold checks in view
+unset_case_analysis [get_ports {scan_en scan_mode}]
+recover_hold_cells 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_worst_slack -max
+report_tns -max
+
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
   -sequence "unbuffer,sizeup,swap,buffer" -max_iterations $iterations \
   -max_utilization 72
@@ -75,6 +84,8 @@ repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Delay cells for hold, as in cts_repair.tcl
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+# First only where setup has room, then the rest wherever it must go
+repair_timing -hold -hold_margin 10 -max_utilization 72
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 legalize

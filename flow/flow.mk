@@ -110,13 +110,13 @@ $(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/placed.odb flow/cts.tcl constraints/func.
 $(FLOW_BUILD)/9_cts_setup.odb: $(FLOW_BUILD)/8_cts.odb flow/cts_setup.tcl
 	$(call RUN_STAGE,cts_setup)
 
-$(FLOW_BUILD)/9_cts_repair.odb: $(FLOW_BUILD)/9_cts_setup.odb flow/cts_repair.tcl
+$(FLOW_BUILD)/9_cts_repair.odb: $(FLOW_BUILD)/9_cts_setup.odb flow/cts_repair.tcl flow/hold_recovery.tcl
 	$(call RUN_STAGE,cts_repair)
 
 export GRT_ITERATIONS       ?= 30
 export GRT_ALLOW_CONGESTION ?= 0
 
-$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_cts_repair.odb flow/global_route.tcl
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_cts_repair.odb flow/global_route.tcl flow/hold_recovery.tcl
 	$(call RUN_STAGE,global_route)
 
 export DROUTE_ITERATIONS ?= 64
@@ -136,7 +136,7 @@ $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/10_global_route.odb flow/detail
 # ECO_ITERATIONS=0 passes the routed block through unchanged
 export ECO_ITERATIONS ?= 400
 
-$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/hold_recovery.tcl
 	$(call RUN_STAGE,eco)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb flow/finish.tcl

@@ -4,6 +4,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_recovery.tcl
 load_stage 9_cts_repair
 set ::clock_tree_built 1
 read_constraints
@@ -57,12 +58,24 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design -max_utilization 72
+# Hold cells on paths that miss setup and are not needed there
+# (flow/hold_recovery.tcl), judged with the scan controls free as in the
+# hold repair
+unset_case_analysis [get_ports {scan_en scan_mode}]
+recover_hold_cells 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
   -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10 -max_utilization 72
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Delay cells for hold, as in cts_repair.tcl
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+# First only where setup has room, then the rest wherever it must go. In
+# r15 the single pass with -allow_setup_violations and the legalization took
+# setup from -0.060 to -0.183 ns (TNS -24.5 to -118.7 ns): one delay cell
+# on the s_axis_tvalid input net stood ahead of 1,278 ingress endpoints.
+repair_timing -hold -hold_margin 10 -max_utilization 72
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
+recover_hold_cells 10
 legalize
 check_placement -verbose
 connect_supplies

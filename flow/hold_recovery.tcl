@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# hold_recovery.tcl    Hold cells taken off paths that miss setup
+# ----------------------------------------------------------------------------
+
+# A hold repair with -allow_setup_violations puts its delay where the fewest
+# cells fix the most endpoints, often on a net that also feeds long paths: in
+# r15 one delay cell on the s_axis_tvalid input net (88 ps at SS) stood ahead
+# of 1,278 ingress endpoints, and two in series (231 ps) after each
+# u_beat_buffer pair_low register. This procedure removes, one at a time and
+# the most critical first, every hold cell on a path that misses setup whose
+# removal still leaves the hold slack through it at least $margin ps at
+# every corner; the hold repair that follows then puts any delay still
+# needed where setup has room. Hold cells are those whose leaf name starts
+# with "hold", as the resizer names them.
+
+proc hold_cell_pins {inst} {
+  set input  [get_pins -of_objects $inst -filter "direction==input"]
+  set output [get_pins -of_objects $inst -filter "direction==output"]
+  if {[llength $input] != 1 || [llength $output] != 1} {
+    return {}
+  }
+  return [list $input $output]
+}
+
+# The cell's delay on the earliest arrival, rise and fall, in ps
+proc hold_cell_delay {input output} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set a [get_property $input  arrival_min_$edge]
+    set y [get_property $output arrival_min_$edge]
+    if {$a eq "" || $y eq "" || abs($a) > 1e20 || abs($y) > 1e20} {
+      return ""
+    }
+    set delay [expr {max($delay, $y - $a)}]
+  }
+  return $delay
+}
+
+proc recover_hold_cells {margin} {
+  # Candidates: every hold cell whose output lies on a path that misses setup
+  set candidates {}
+  foreach inst [get_cells *] {
+    set leaf [lindex [split [get_full_name $inst] /] end]
+    if {![string match hold* $leaf]} continue
+    set pins [hold_cell_pins $inst]
+    if {![llength $pins]} continue
+    set setup [get_property [lindex $pins 1] slack_max]
+    if {$setup < 0} {
+      lappend candidates [list $inst $setup]
+    }
+  }
+  puts "Hold cells on paths that miss setup: [llength $candidates]"
+
+  # One at a time, so that each decision sees the earlier removals
+  set removed 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    # By object, never by pattern: remove_buffers with a pattern that
+    # matches nothing strips every buffer of the design
+    set inst [lindex $candidate 0]
+    if {$inst eq ""} {
+      error "hold recovery: empty candidate"
+    }
+    set pins [hold_cell_pins $inst]
+    lassign $pins input output
+    if {[get_property $output slack_max] >= 0} continue
+    set hold  [get_property $output slack_min]
+    set delay [hold_cell_delay $input $output]
+    if {$delay eq "" || $hold - $delay < $margin} continue
+    remove_buffers $inst
+    incr removed
+  }
+  puts "Hold cells removed: $removed"
+  return $removed
+}
