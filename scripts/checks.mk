@@ -68,3 +68,18 @@ $(TRACE)/%.vcd: $(TRACE)/obj/trace $(foreach file,$(TRACE_CASE),tests/cases/%/$(
 check-ir: $(TRACE)/workload.vcd $(TRACE)/bypass_peak.vcd
 	$(call CHECKS_TOOL,ir_power,IR_TRACE=$(TRACE) IR_OUT=$(CHECKS_BUILD)/ir)
 	$(call CHECKS_RUN,check_ir,IR_OUT=$(CHECKS_BUILD)/ir $(if $(IR_BUMPS),IR_BUMPS=$(IR_BUMPS)))
+
+# ----------------------------------------------------------------------------
+# Drop map
+# ----------------------------------------------------------------------------
+
+# The worst drop in each 2 um bin at the peak load, both rails, from the
+# voltage files of check-ir; red at the 3% limit. The bad input
+# tests/cases/drop_map/bad_line.csv (DROP_MAP_FILES=...) must stop it.
+DROP_MAP_PNG   ?= doc/drop_map.png
+DROP_MAP_FILES ?= $(CHECKS_BUILD)/ir/peak_VDD.voltage.csv $(CHECKS_BUILD)/ir/peak_VDD_SW.voltage.csv
+
+.PHONY: drop-map
+drop-map:
+	$(PYTHON) scripts/drop_map.py --supply 0.7 --limit 3 --bin 2 --scale 3 \
+	  --out $(DROP_MAP_PNG) $(DROP_MAP_FILES)
