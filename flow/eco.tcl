@@ -5,7 +5,6 @@
 # Setup and then hold, at SS and FF, with extracted parasitics
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/hold_recovery.tcl
 load_stage 11_detail_route
 set block [ord::get_db_block]
 
@@ -65,16 +64,13 @@ global_route -start_incremental
 repair_design -max_utilization 72
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Hold cells that stand on paths missing setup and are not needed there
-# (flow/hold_recovery.tcl), with all corners' hold checks in view
-unset_case_analysis [get_ports {scan_en scan_mode}]
-recover_hold_cells 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-report_worst_slack -max
-report_tns -max
-
+# No hold cell is taken off here: on r15's routed block, under incremental
+# global routing, remove_buffers stopped with GRT-0703 (no routing segment
+# at the pin position) and replace_cell with a segmentation fault. The
+# earlier stages take them off (flow/hold_recovery.tcl), and setup repair
+# here removes no buffer.
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
-  -sequence "unbuffer,sizeup,swap,buffer" -max_iterations $iterations \
+  -sequence "sizeup,swap,buffer" -max_iterations $iterations \
   -max_utilization 72
 
 # Scan controls free for hold, as in cts_repair.tcl. The 10 ps margin is

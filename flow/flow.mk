@@ -136,7 +136,7 @@ $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/10_global_route.odb flow/detail
 # ECO_ITERATIONS=0 passes the routed block through unchanged
 export ECO_ITERATIONS ?= 400
 
-$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/hold_recovery.tcl
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl
 	$(call RUN_STAGE,eco)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb flow/finish.tcl
