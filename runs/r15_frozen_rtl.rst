@@ -2,12 +2,14 @@
 .. r15_frozen_rtl.rst    Frozen RTL through global routing
 .. ---------------------------------------------------------------------------
 
-======================================
-r15  Frozen RTL through global routing
-======================================
+=========================
+r15  Frozen RTL to GDS
+=========================
 
 Run r15 took the RTL of ba0784a, at which the RTL is frozen, from synthesis
-through global routing at eight threads. Against r09 its flow keeps the
+through global routing at eight threads with the flow of be54220, and on
+from its global route through detailed routing (ten threads), the finish
+stage and the GDS with the same flow files, unchanged since. Against r09 its flow keeps the
 RTL's register names through synthesis (8877660), repairs slew, setup and
 hold with global-route parasitics before detailed routing (dd234f9), and lets
 hold repair use the kit's delay cells (be54220). Run r14 took the RTL of
@@ -170,9 +172,193 @@ Its setup repair (10 passes, 40 minutes with incremental routing) took the
 worst setup slack from -0.187 to -0.060 ns and the TNS from -212.7 to -24.5
 ns, with 478 buffers inserted, 102 removed and 1,462 cells resized. Its hold
 repair then inserted 1,042 delay cells for 1,465 endpoints (worst -0.040 ns)
-and met hold with the 10 ps margin. Legalization and the incremental route
-of the touched nets were still running when this record was written, so
-the stage's final report and database are not in it.
+and met hold with the 10 ps margin. Legalization (1,689 new cells put in
+their domain's group, 68 moved into their fence, largest move 101 um) and
+the incremental route of the touched nets then ran to the end, and the
+stage saved its database (4,845 s, 6.1 GB). Its final report, with global-route parasitics:
+
+==========================================  ==============================
+Item                                        r15 after the stage
+==========================================  ==============================
+Worst setup slack, ``func``, SS             -0.183 ns (TNS -118.7 ns)
+Worst hold slack                            -0.0003 ns (TNS -0.0003 ns)
+Area                                        33,264 um2 (56%)
+Slew over 320 ps                            2 pins in ``u_apb`` (558 ps),
+                                            5 clamps in ``u_clamp_scan``
+                                            (up to 321 ps)
+==========================================  ==============================
+
+The hold repair undid most of the setup repair. Its worst path after the
+stage runs from ``s_axis_tkeep[60]`` to ``u_ingress/in_count[6]`` through
+three delay cells, 385 ps in all at SS:
+
+.. code-block:: text
+
+   885.5  input external delay (340 ps after the reference arrival)
+  1005.5  hold13899/Y (HB4xp67_ASAP7_75t_R)                    113.5 ps
+  1181.1  u_ingress/hold13900/Y (HB4xp67_ASAP7_75t_R)          107.4 ps
+  1381.4  u_ingress/hold13901/Y (HB4xp67_ASAP7_75t_R)          164.1 ps
+  1474.5  u_ingress/in_count[6]$_DFF_P_/D                     slack -183.4 ps
+
+Hold recovery probes
+====================
+
+Probes on the stage's database with placement parasitics, at two threads
+(scripts not in the repository; the procedure became
+flow/hold_recovery.tcl at 6cf124d). There setup was -0.179 ns (TNS
+-120.5 ns) and hold -0.007 ns. Of 6,760 delay and hold cells, 128 stood on
+paths that miss setup, most with 40 to 80 ps of hold slack through them.
+The endpoints that missed setup, by unit:
+
+==========================  ===========  ============  ==============
+Unit                        Endpoints    TNS (ns)      Worst (ps)
+==========================  ===========  ============  ==============
+``u_ingress``               1,278        -73.3         -179.5
+``u_egress``                1,159        -23.4         -59.6
+``u_edit``                  448          -20.9         -142.8
+``u_action``                111          -1.9          -47.3
+rest                        51           -1.1          -49.0
+==========================  ===========  ============  ==============
+
+One delay cell on the ``s_axis_tvalid`` input net, ahead of the input
+buffer, held back every ingress endpoint that the valid enables (hold
+slack through it 69 ps with placement parasitics), and two in series after
+each ``u_beat_buffer`` pair_low register (231 ps) stood ahead of
+``u_edit``'s stage2_word registers. Removing, most critical first and one at
+a time, each cell whose removal left at least 5 ps of hold slack through it
+took out 66 cells. Hold was then met again by 29 cells placed where setup
+had room:
+
+==========================================  ==================  ==============
+Step                                        Setup (ns, TNS)     Hold (ns)
+==========================================  ==================  ==============
+Stage's database                            -0.179 (-120.5)     -0.007
+66 hold cells removed                       -0.088 (-29.8)      -0.007
+Hold repair where setup has room (29)       -0.088 (-29.8)      +0.010
+==========================================  ==================  ==============
+
+What still misses is ``u_egress`` behind ``m_axis_tready`` (1,145 endpoints,
+-52.5 ps at worst) and ``u_edit``'s stage2_word registers, clocked at
+440 ps against 528 ps at their ``u_beat_buffer`` sources.
+
+A trial of the tree repair of 6cf124d on r15's tree (r16t, four threads,
+2,196 s) runs the hold repair first without ``-allow_setup_violations``. That
+pass alone met hold with the same number of delay cells (5,131), placed
+where setup had more room, and the recovery then found 20 cells on failing
+paths and removed one:
+
+==========================================  ==================  ==============
+Tree repair                                 Setup (ns, TNS)     Hold (ns)
+==========================================  ==================  ==============
+r15 (be54220)                               -0.148 (-151.7)     +0.004
+r16t (6cf124d)                              -0.128 (-63.4)      +0.004
+==========================================  ==================  ==============
+
+Its worst path runs from ``u_beat_buffer/rd_count[6]`` (clock at 522 ps)
+through a delay cell (126 ps) to ``u_edit/stage2_word[0][23]`` (clock at
+440 ps).
+
+Detailed routing
+================
+
+``make detail_route`` ran from the stage's database at ten threads with
+jemalloc and 32 GB of swap beside the 47 GB of memory. It ended with no
+violation after nine passes in 136 minutes (8,161 s, 47.3 GB peak), against
+r08's 197 minutes:
+
+==========  ============  ==========
+Pass        Violations    Minutes
+==========  ============  ==========
+0           52,366        26.8
+1           8,345         43.2
+2           6,431         38.9
+3           390           15.0
+4 to 8      114 to 0      under 5
+==========  ============  ==========
+
+Wire length 1,746,937 um and 1,772,665 vias; ``check_antennas`` found no
+violation (the kit has no antenna rules).
+
+Finish and project checks
+=========================
+
+``eco`` passed the routed block through unchanged (``ECO_ITERATIONS`` = 0),
+and the finish stage (441 s) filled the rows, wrote the final database and
+netlist, and extracted the block. Its own report in ``func``, with both
+corners' SPEF: setup -0.188 ns (TNS -101.0 ns) and hold -0.003 ns (TNS
+-0.006 ns). The GDS was streamed out and the routed picture drawn
+(doc/layout_routed.png).
+
+``make check-sims`` on the final netlist passed: reset (885 checks), scan
+(32 of 32 chains, ``pwr_req`` never changed) and the four-state power run
+(13,003 checks, none unknown, 2 power-downs and 3 power-ups). ``make checks``
+on the final database with its SPEF gave:
+
+=================================  ====================  ==========
+Check                              Figure                Limit
+=================================  ====================  ==========
+SLVT share of instances            22.0%                 35%
+Utilization, PD_AON and PD_SW      54.8% and 58.6%       reported
+``clk`` insertion and skew, SS     572.7 and 101.0 ps    reported
+``apb_pclk`` insertion and skew    209.6 and 23.9 ps     reported
+Drop at 1.25 times peak, VDD       2.64%                 3%
+Drop at 1.25 times peak, VDD_SW    3.20%, fails          3%
+Drop in ``bypass``, VDD            2.68%                 3%
+=================================  ====================  ==========
+
+The peak window (1,018.9 to 1,684.5 ns, one beat a cycle) draws 211.8 mW at
+1.25 times, and ``bypass`` 48.1 mW. The worst VDD_SW drop, 22.4 mV, lies at
+``u_core/u_action/slot_checksum[78]`` (98.5, 132.6 um), under the west
+macros of the upper row; the worst VDD drop, 18.5 mV, in the band at (64.6,
+19.2 um). doc/drop_map.png draws the worst drop in each 2 um bin on both
+rails (``make drop-map``): blue for none, green, yellow, red at 3% and
+above, macros white.
+
+Sign-off run
+============
+
+``signoff run signoff/grw.toml -D build=build/r15 -j 5`` ran on the final
+database from a checkout of 889b95d (the flow files of be54220, unchanged).
+Passed: lock, size, design (14 of 14), bench (16 of 16), structure (7 of 7),
+coverage (7 of 7), equiv (6 of 6), gatesim (24 of 24), LVS (7 of 7, metal
+and vias traced to the cells' pins, macros as black boxes), grid (9 of 9),
+DRC (3 of 3), crossings (11 of 11), mutants (2 of 2), placement (4 of 4),
+parasitics (3 of 3), corners (14 of 14) and power (4 of 4); antenna is not
+applicable (the kit has no antenna rules). Open, each on its pending row:
+rtl (4 of 6), electrical (10 of 19) and slack (56 of 63).
+
+Worst slack of each mode and corner, in ns, from sign-off's reports:
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func       -0.188      +0.041      +0.124      +0.006      +0.005      -0.003
+bypass     -0.188      +0.055      +0.125      +0.004      +0.005      -0.003
+shift      +0.045      +0.214      +0.302      +0.006      +0.005      -0.003
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+In ``func`` at SS 3,298 of 44,135 endpoints miss setup (TNS -105.3 ns), and
+``m_axis_tuser[100]`` leaves its register 15 ps late for the port's budget.
+The worst paths run from ``u_beat_buffer``'s pair_low registers through two
+delay cells in series to ``u_edit``'s stage2_word registers, as in the finish
+stage's report:
+
+.. code-block:: text
+
+   509.2  u_core/u_beat_buffer/pair_low[48]$_DFF_P_/CLK
+   696.8  hold13109/Y (HB4xp67_ASAP7_75t_R)                    127.2 ps
+   838.4  u_core/u_beat_buffer/hold13110/Y (HB4xp67_ASAP7_75t_R) 116.7 ps
+  1444.7  u_core/u_edit/stage2_word[0][24]$_DFF_P_/D, clock at 441.7 ps
+          slack -188.4 ps
+
+Hold misses by 3 ps at FF at three endpoints (``u_beat_buffer`` rd_count to
+``u_edit`` slot_count). Slew exceeds 320 ps at 956 pins at SS, 72 at TT and
+70 at FF, worst 518 ps at two ``u_apb`` pins. The power group passes; the
+macros' share rests on their typical-only views and is an estimate.
+
+The rtl check still finds 188 of 21,489 registers and 9 of 1,775 macro
+inputs without an equal partner in the RTL (the merged and constant
+registers of r14), and no real difference.
 
 Where the next run starts
 =========================

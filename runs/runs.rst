@@ -14,8 +14,10 @@ macros rest on their typical-only views, so they are estimates. r08's row
 gives the finish stage's extracted parasitics and r09's global-route
 parasitics (after hold repair with placement parasitics r08 had -0.194 ns
 and r09 -0.128 ns). r14's row gives its tree-repaired figures, since its
-global route stopped with overflow, and r15's its global route before that
-stage's own repair. Runs r10 to
+global route stopped with overflow. r15's row gives sign-off's slack on its
+final database (extracted, SS for setup, FF for hold) and sign-off's DRC;
+r16t took r15's tree through the tree repair and global route of 6cf124d
+and gives that stage's global-route parasitics. Runs r10 to
 r13 took r05's databases further, and r20, r30 and r40 each placed one group
 of units' changes to 5646141 alone, side by side at three threads. A dash marks a figure that the stage reached does not give. A commit
 with a plus sign means that the run read the working tree while units were
@@ -41,7 +43,8 @@ r40    27f9e47     timing repair   -0.521       -333.2         --      --       
 r08    8714cae     GDS             -0.382       -525.5         -0.096  0         pass  33,576      r08_first_route
 r09    d13830e     global route    -0.231       -406.6         -0.103  0         --    33,451      r09_late_select
 r14    dd234f9     global route    -0.094       -82.7          +0.008  536       --    33,430      r15_frozen_rtl
-r15    be54220     global route    -0.187       -217.5         -0.039  0         --    33,068      r15_frozen_rtl
+r15    be54220     GDS             -0.188       -105.3         -0.003  0         pass  33,264      r15_frozen_rtl
+r16t   6cf124d     global route    -0.150       -58.8          -0.002  0         --    33,211      r15_frozen_rtl
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.

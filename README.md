@@ -17,26 +17,27 @@ unmodified while VDD_SW is off.
 
 ![Layout of the routed block](doc/layout_routed.png)
 
-The picture is run r08 after detailed routing and fill (always-on cells
-orange, switched cells blue, macros grey, fences red), drawn by
-`flow/picture.tcl` and `flow/picture.py` (`make picture`).
+The picture is run r15, the frozen RTL, after detailed routing and fill
+(always-on cells orange, switched cells blue, macros grey, fences red), drawn
+by `flow/picture.tcl` and `flow/picture.py` (`make picture`). The drop map of
+the same database at the peak load, both rails, is doc/drop_map.png (`make
+drop-map`; blue for no drop, through green and yellow, to red at the 3% limit).
 
 ## Targets and results
 
 The following table holds the specification's targets against the measured
 results. Each figure names the run and the commit that made it (runs/runs.rst).
 Slack, power and drop rest on the typical-only SRAM views, so they are
-estimates. Run r08 took the RTL of 43ecfba through the flow of c986a1d to
-794fa2e (runs/r08_first_route.rst) and was routed and streamed out in this
-form at 8714cae. Run r09 took the RTL of c7acf58, with the clock gate enables
-selected last, through global routing (runs/r09_late_select.rst). Run r15
-took the frozen RTL of ba0784a through global routing with the flow of
-be54220 (runs/r15_frozen_rtl.rst). The figures are those of the flow and sign-off
-runs named, not of a release.
+estimates. Run r15 took the frozen RTL of ba0784a through global routing with
+the flow of be54220, and on through detailed routing, the finish stage and
+the GDS with the same flow files (runs/r15_frozen_rtl.rst); its full sign-off
+run and the project's checks ran on that final database from a checkout of
+889b95d. Run r08 took the RTL of 43ecfba to GDS (runs/r08_first_route.rst).
+The figures are those of the flow and sign-off runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff --only lock,design,bench`, be54220 |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff run`, r15, 889b95d |
 | `throughput_pct` (peak load) | at least 100 | 100 | bench workload, be54220 |
 | `header_latency_cycles` | at most 15 | 15 | bench latency, be54220 |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, be54220 |
@@ -48,25 +49,25 @@ runs named, not of a release.
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, 5,131 hold buffers (HB4xp67, the kit's delay cell) | r15, ba0784a |
 | Global routing overflow | none | none, after 10 extra passes | r15, be54220 |
 | Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; after it -0.060 ns (TNS -24.5 ns) and hold met by 1,042 delay cells, before legalization; fails | r15, be54220 |
-| Detailed routing violations | none | none after 7 passes (197 minutes at ten threads, 47.5 GB peak) | r08, 8714cae |
-| Setup and hold with extracted parasitics, `func` | 0 | setup -0.382 ns at SS (6,191 endpoints, TNS -524.1 ns), hold -0.096 ns at FF (1,184 endpoints, on scan inputs); fails; r08 had no setup repair after the tree | `signoff run`, r08, 8714cae |
-| DRC | no class of error beyond a stock block's | passes on 126 of 630 windows; 59,446 markers in 17 rules that stock blocks break too | `signoff run`, r08, 8714cae |
-| LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r08, 8714cae |
-| Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 55% after hold repair (33,068 um2) | r15, ba0784a |
-| Utilization by domain | reported | PD_AON 55.6%, PD_SW 59.1% | `make checks`, r08 routed, 8714cae |
+| Detailed routing violations | none | none after 9 passes (136 minutes at ten threads, 47.3 GB peak) | r15, be54220 |
+| Setup and hold with extracted parasitics, `func` | 0 | setup -0.188 ns at SS (3,298 of 44,135 endpoints, TNS -105.3 ns), from `u_beat_buffer` pair_low through two delay cells to `u_edit` stage2_word; `m_axis_tuser[100]` 15 ps late at the port; hold -0.003 ns at FF (3 endpoints); setup at TT met; fails | `signoff run`, r15, 889b95d |
+| DRC | no class of error beyond a stock block's | passes (3 of 3 items) | `signoff run`, r15, 889b95d |
+| LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r15, 889b95d |
+| Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 55% after hold repair (33,068 um2), 56% routed (33,264 um2) | r15, ba0784a |
+| Utilization by domain | reported | PD_AON 54.8%, PD_SW 58.6% | `make checks`, r15 routed, 889b95d |
 | Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2) | r15, ba0784a |
 | Outline at RTL freeze | 2:1 from 56% | core 335.88 x 167.94 um, die 340.20 x 172.26 um, from 31,580 um2 after scan and repair (cells and taps 19,586 um2, macros 11,994 um2) | r15, ba0784a |
-| SLVT share of instances | at most 35% | 20.3% routed (r08); 23.9% placed (r15) | `make checks`, r08; check_floorplan, r15 |
+| SLVT share of instances | at most 35% | 22.0% | `make checks`, r15 routed, 889b95d |
 | Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, ordered by clock leaf | r08, 4375864 |
-| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed; the same on r15's placed netlist | `make check-sims`, r08 routed netlist, 8714cae; r15 placed, ba0784a |
-| No output unknown after reset | every output known | passes; also on r15's placed netlist | `make check-sims`, r08 routed netlist, 8714cae; r15 placed, ba0784a |
-| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the same on r15's placed netlist; the bench's scan step in OFF is left out (V7) | `make check-sims`, r08 routed netlist, 8714cae; r15 placed, ba0784a |
-| Clock tree, `clk` | reported | 673.1 ps insertion, 188.3 ps skew at SS, extracted | `make checks`, r08 routed, 8714cae |
-| Clock tree, `apb_pclk` | reported | 235.4 ps insertion, 53.8 ps skew at SS, extracted | `make checks`, r08 routed, 8714cae |
-| Static IR at 1.25 times peak, VDD | at most 3% | 4.98% on r08 routed with its old grid, fails; 2.09% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
-| Static IR at 1.25 times peak, VDD_SW | at most 3% | 4.46% on r08 routed with its old grid, fails; 2.75% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
-| Static IR in `bypass`, VDD | at most 3% | 4.96% on r08 routed, fails; 2.08% with the grid of 78ddc92 on r08's placed database | `make check-ir`, r08 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r08: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r08, 8714cae |
+| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-sims`, r15 routed netlist, 889b95d |
+| No output unknown after reset | every output known | passes (885 checks) | `make check-sims`, r15 routed netlist, 889b95d |
+| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7) | `make check-sims`, r15 routed netlist, 889b95d |
+| Clock tree, `clk` | reported | 572.7 ps insertion, 101.0 ps skew at SS, extracted | `make checks`, r15 routed, 889b95d |
+| Clock tree, `apb_pclk` | reported | 209.6 ps insertion, 23.9 ps skew at SS, extracted | `make checks`, r15 routed, 889b95d |
+| Static IR at 1.25 times peak, VDD | at most 3% | 2.64% (18.5 mV, 211.8 mW in the peak window) | `make check-ir`, r15 routed, 889b95d |
+| Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.20% (22.4 mV at `u_action`, under the west macros of the upper row); fails | `make check-ir`, r15 routed, 889b95d |
+| Static IR in `bypass`, VDD | at most 3% | 2.68% (48.1 mW at 1.25 times) | `make check-ir`, r15 routed, 889b95d |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r15: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r15, 889b95d |
 | CI run | about 20 minutes | 45.3 minutes, passes (mutants 19 minutes beside the flow, placement 24) | `make ci` on a clean clone of be54220 |
 
 ## Status
@@ -83,56 +84,51 @@ model and its generated cases; the RTL of every unit at `LANES` = 6 (the
 accepted value nearest the planned cell count); the testbench with its twelve
 runs, passing, with coverage and mutants run in CI; the constraints of the
 three modes; the UPF; and the flow from synthesis to GDS and the hand-off
-views. Run r08 was routed with no violation and streamed out, and on its
-final database sign-off's design, bench, coverage, mutants, size, equiv,
-placement, macros, grid, power, corners, parasitics, antenna, gatesim, DRC
-and LVS checks pass, and structure and crossings pass with the entries of
-a0603cc. The scan, reset and four-state power simulations pass on r08's
-routed netlist and on r15's repaired netlist.
+views. Run r15, the frozen RTL, was routed with no violation and streamed
+out, and the full sign-off run on its final database passes lock, size,
+design, bench, structure, coverage, equiv, gatesim, LVS, grid, DRC,
+crossings, mutants, placement, parasitics, corners and power, with antenna
+not applicable (the kit has no antenna rules). The scan, reset and
+four-state power simulations pass on r15's routed netlist, and the SLVT
+share and the drop at 1.25 times peak on VDD and in `bypass` are within
+their limits there.
 
-Open, each with its cause:
+Open, each with its cause (signoff/pending):
 
-- No run of the frozen RTL is routed yet. r15 routed globally with no
-  overflow (runs/r15_frozen_rtl.rst), and the legalization after that
-  stage's repair had not ended at this commit, so no global-route database
-  of it is saved. Detailed routing, the `eco` stage, the finish stage and
-  the full sign-off run follow. Detailed routing took over three hours at
-  ten threads and 47 GB on r08.
+- Setup fails on the routed block: -0.188 ns at SS in `func` (3,298
+  endpoints, TNS -105.3 ns). The worst paths run from `u_beat_buffer`'s
+  pair_low registers, clocked at about 509 ps, through two delay cells in
+  series (about 230 ps) to `u_edit`'s stage2_word registers, clocked at about
+  441 ps. Hold repair put those cells at the registers' outputs, ahead of
+  every fanout. Hold misses by 3 ps at FF at three endpoints.
+  flow/hold_recovery.tcl (6cf124d) now takes delay cells off failing setup
+  paths where hold allows; on r15's tree it gave -0.128 ns (TNS -63.4 ns)
+  after the tree's hold repair against -0.148 ns (TNS -151.7 ns), and -0.150
+  ns (TNS -58.8 ns) after the global route stage against -0.183 ns (TNS
+  -118.7 ns) (trial r16t, not routed).
+- 956 pins at SS (72 at TT, 70 at FF) exceed the 320 ps slew limit on the
+  routed block, worst 518 ps at two `u_apb` pins.
+- The drop on VDD_SW at 1.25 times peak is 3.20% against 3%, under the west
+  macros of the upper row (doc/drop_map.png).
 - The block has about 130,000 cells against the planned 50,000. Each held
   register bit of the kit costs a select and an output inverter; clock gates
   on the widest registers took the count from 154,650 to about 130,000.
 - The power grid has thin M5 straps between the rails and the M8 and M9 mesh,
   because a via stack from a rail cannot pass under an M8 strap of the other
   net. The specification (section 5.5) names this departure.
-- Setup fails after the clock tree. r15 has -0.049 ns after `cts_setup` and
-  -0.148 ns (TNS -151.7 ns) after the tree's hold repair, because its delay
-  cells (118 ps at SS) also sit ahead of long paths. With global-route
-  parasitics it had -0.187 ns of setup and -0.039 ns of hold before that
-  stage's own repair, and -0.060 ns (TNS -24.5 ns) after its setup repair,
-  before its hold repair and legalization, which had not ended at this
-  commit. The `eco` stage has not yet run with repairs on a routed block.
-- The port registers' clock arrives about 100 ps after the mean arrival that
-  the port budgets count from (r14: 570 against 467 ps at SS), beyond the
-  clocks check's bound of 5% of the period or 30 ps. Each ingress port
-  register then needs 50 to 100 ps of hold delay at FF. r14's 12,554 hold
-  buffers packed the west column to 91-99% and its global route kept 536
-  gcells of overflow; r15's hold repair may use the kit's delay cells.
-- Sign-off's `rtl` check fails on r14's placed netlist on 188 registers and
-  9 macro inputs, against 1,822 and 265 on r08: synthesis merged registers
-  that load the same value and replaced a constant register without reset
-  by a constant. No real difference was found. Keeping every register
-  (`keep`) in the next synthesis leaves the 16 constant bits of
-  `u_walker.chain_q`.
-- The drop at 1.25 times peak is above 3% on r08's routed block with its
-  grid. The grid of 78ddc92 gives 2.09% (VDD) and 2.75% (VDD_SW) on r08's
-  placed database; it is not yet measured on a routed block.
-- CI takes about 50 minutes against its aim of 20: the mutant run (22
-  minutes) and the flow through global placement (synthesis 6, floorplan 7
-  and placement 24 minutes) run side by side.
-- The full sign-off run of r08 failed on its slack, electrical and rtl
-  checks, and its drop, clocks and routing checks had not ended when that
-  session stopped. Every item that fails or cannot run stands in
-  `signoff/pending`.
+- The port registers' clock arrives late against the mean arrival that the
+  port budgets count from (r14: 570 against 467 ps at SS), beyond the clocks
+  check's bound of 5% of the period or 30 ps, and the ingress port
+  registers then need hold delay at FF.
+- Sign-off's `rtl` check fails on r15's routed netlist on 188 of 21,489
+  registers and 9 of 1,775 macro inputs: synthesis merged registers that
+  load the same value and replaced a constant register without reset by a
+  constant. No real difference was found. Keeping every register (`keep`)
+  in the next synthesis leaves the 16 constant bits of `u_walker.chain_q`.
+- The `eco` stage's repair on the routed block has not yet run to the end;
+  see runs/r15_frozen_rtl.rst for its trials.
+- CI takes about 45 minutes against its aim of 20: the mutant run and the
+  flow through global placement run side by side.
 
 ## Using the repository
 
