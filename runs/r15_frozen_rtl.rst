@@ -324,8 +324,34 @@ coverage (7 of 7), equiv (6 of 6), gatesim (24 of 24), LVS (7 of 7, metal
 and vias traced to the cells' pins, macros as black boxes), grid (9 of 9),
 DRC (3 of 3), crossings (11 of 11), mutants (2 of 2), placement (4 of 4),
 parasitics (3 of 3), corners (14 of 14) and power (4 of 4); antenna is not
-applicable (the kit has no antenna rules). Open, each on its pending row:
-rtl (4 of 6), electrical (10 of 19) and slack (56 of 63).
+applicable (the kit has no antenna rules), and constrained (26 of 26),
+exceptions (3 of 3), sdc (30 of 30), macros (11 of 11) and goals (2 of 2)
+pass too. Open, each on its pending row: rtl (4 of 6), electrical (10 of
+19), slack (56 of 63), clocks (15 of 24) and ir (2 of 3). Routing passed
+every item but one, which asked that its stale open row be removed, and
+record stopped with an error, since runs/signoff.csv did not exist. The run
+took 2 hours 41 minutes, most of it in sign-off's constraint audits, one
+mode at a time. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL grw (not signed off): 22 passed; failed: routing, record;
+   open: rtl, ir, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Its main figures: power 103.19 mW, 130,448 synthesized cells, cell area
+21,042 um2 in a core of 59,720 um2, wire 1,746,937 um, 133,110 timed
+endpoints and 39 timing exceptions covering 2,830 endpoints.
+``signoff run --record --only bench,size,placement`` then wrote
+runs/signoff.csv with the 12 figures of those groups.
+
+Clocks: port skew at SS is 51.6 ps against at most 42.7 ps (5% of the
+period): 242 of 2,755 port registers stand off the mean, worst
+``u_egress/skid_q[641]`` at 529.7 ps against 478.1 ps (TT 50.7 ps, FF
+49.2 ps). One register clock pin has 64.2 ps of slew at TT against 60 ps.
+Drop: VDD and VDD_SW pass, and VSS drops 3.74% at the workload against
+2.4%, 26.2 mV at ``clkload54`` (16.6, 18.9 um), in the south-west corner
+of the always-on band.
 
 Worst slack of each mode and corner, in ns, from sign-off's reports:
 
@@ -360,13 +386,41 @@ The rtl check still finds 188 of 21,489 registers and 9 of 1,775 macro
 inputs without an equal partner in the RTL (the merged and constant
 registers of r14), and no real difference.
 
+Eco stage trials
+================
+
+Three runs of the ``eco`` stage with repairs started from r15's routed
+database (build folder r15e), at eight threads, beside the sign-off run:
+
+- With flow/hold_recovery.tcl as written for the earlier stages, the first
+  ``remove_buffers`` under incremental global routing stopped the stage with
+  GRT-0703 (no routing segment at the pin position).
+- Swapping the delay cells to BUFx2 with ``replace_cell`` instead, and
+  swapping back where hold then failed, ended in a segmentation fault within
+  the loop over the 211 candidates, with no stack trace.
+- Without the recovery, and with setup repair restricted to sizing, pin
+  swaps and buffering (89cd422): ``repair_design`` fixed 294 slew
+  violations with 324 buffers; setup repair resized 2,131 cells and swapped
+  pins on 258, and took setup from -0.188 to -0.034 ns (TNS -100.8 to -1.6
+  ns, 206 endpoints) with the stage's parasitics, where the nets that it
+  changed are estimated (EST-0027: wire load models); hold repair then met
+  hold with 453 delay cells. Legalization moved no cell more than 12.7 um,
+  and 9,741 nets lost their wires. The incremental global route of those
+  nets (``global_route -end_incremental``) had run for over an hour, at
+  one to two threads, when the session ended it, so this trial has no
+  routed result.
+
 Where the next run starts
 =========================
 
-Detailed routing follows from r15's global route, then the ``eco`` stage, the
-finish stage, the GDS and a full sign-off run. The next synthesis sets
-``keep`` on every register. The port registers' clock arrival, late by about
-100 ps against the mean, fails the clocks check's bound (5% of the period or
-30 ps) and drives the hold buffers at the ports. The freeze outline (335.88 x
-167.94 um, from r15's placed area at 56%) is smaller than the trial outline,
-so the side columns must then hold the port registers with their hold delay.
+r15's routed block misses setup through the delay cells that hold repair
+put at register outputs ahead of every fanout, and through the clock skew
+between ``u_beat_buffer`` (about 509 ps) and ``u_edit``'s stage2_word
+registers (about 441 ps). The next run starts from the tree repair and
+global route of 6cf124d (r16t reached global routing with -0.150 ns, TNS
+-58.8 ns), puts each hold delay on the branch that needs it (for example
+``insert_buffer -load_pins``) rather than at the driver, and balances the
+port registers' clock to the mean arrival. The next synthesis sets ``keep``
+on every register. The freeze outline (335.88 x 167.94 um, from r15's
+placed area at 56%) is smaller than the trial outline, so the side columns
+must then hold the port registers with their hold delay.

@@ -47,6 +47,9 @@ r15    be54220     GDS             -0.188       -105.3         -0.003  0        
 r16t   6cf124d     global route    -0.150       -58.8          -0.002  0         --    33,211      r15_frozen_rtl
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
+runs/signoff.csv holds the figures that sign-off's record check compares
+with; it is written by ``signoff run --record`` and is not edited by hand.
+
 The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.
 Survivor 110 of the mutant group on c7acf58 is answered in m04_survivor_110.
 Trains of one-beat appending frames against the template unit are recorded in m05_template_train.

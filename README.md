@@ -43,15 +43,19 @@ The figures are those of the flow and sign-off runs named, not of a release.
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, be54220 |
 | Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff --only coverage`, be54220 |
 | Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06) | `signoff --only mutants`, ba0784a |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,459 | r15, ba0784a |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 130,459 synthesized; 149,541 routed, with the clock, repair and delay cells (LVT 36,941, RVT 79,638, SLVT 32,962), and 11 macros | r15, ba0784a; `make checks`, r15 routed, 889b95d |
 | Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`, -0.148 ns (TNS -151.7 ns) after hold repair, placement parasitics; fails | r15, ba0784a |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, 5,131 hold buffers (HB4xp67, the kit's delay cell) | r15, ba0784a |
 | Global routing overflow | none | none, after 10 extra passes | r15, be54220 |
-| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; after it -0.060 ns (TNS -24.5 ns) and hold met by 1,042 delay cells, before legalization; fails | r15, be54220 |
+| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; after its setup repair -0.060 ns (TNS -24.5 ns); after its hold repair (1,042 delay cells), legalization and the touched nets' route -0.183 ns (TNS -118.7 ns) and hold -0.0003 ns; fails | r15, be54220 |
 | Detailed routing violations | none | none after 9 passes (136 minutes at ten threads, 47.3 GB peak) | r15, be54220 |
 | Setup and hold with extracted parasitics, `func` | 0 | setup -0.188 ns at SS (3,298 of 44,135 endpoints, TNS -105.3 ns), from `u_beat_buffer` pair_low through two delay cells to `u_edit` stage2_word; `m_axis_tuser[100]` 15 ps late at the port; hold -0.003 ns at FF (3 endpoints); setup at TT met; fails | `signoff run`, r15, 889b95d |
+| Setup and hold in `bypass` and `shift` | 0 | `bypass`: setup -0.188 ns at SS, hold -0.003 ns at FF; `shift`: setup +0.045 ns at SS, hold -0.003 ns at FF; each mode's TT and FF setup met (runs/r15_frozen_rtl.rst) | `signoff run`, r15, 889b95d |
+| Slew, capacitance | within the kit's limits | slew over 320 ps at 956 pins at SS, 72 at TT, 70 at FF (worst 518 ps, `u_apb`); fails | `signoff run`, r15, 889b95d |
 | DRC | no class of error beyond a stock block's | passes (3 of 3 items) | `signoff run`, r15, 889b95d |
+| Routing check | passes | 6 of 7 items pass; the seventh asked that a stale open row be removed, which is done | `signoff run`, r15, 889b95d |
+| Antennas | none | none (`check_antennas`; the kit has no antenna rules, sign-off's check not applicable) | r15, be54220 |
 | LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r15, 889b95d |
 | Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 55% after hold repair (33,068 um2), 56% routed (33,264 um2) | r15, ba0784a |
 | Utilization by domain | reported | PD_AON 54.8%, PD_SW 58.6% | `make checks`, r15 routed, 889b95d |
@@ -63,7 +67,11 @@ The figures are those of the flow and sign-off runs named, not of a release.
 | No output unknown after reset | every output known | passes (885 checks) | `make check-sims`, r15 routed netlist, 889b95d |
 | Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7) | `make check-sims`, r15 routed netlist, 889b95d |
 | Clock tree, `clk` | reported | 572.7 ps insertion, 101.0 ps skew at SS, extracted | `make checks`, r15 routed, 889b95d |
+| Port skew, `clk` | within 5% of the period (42.7 ps) of the mean | 51.6 ps at SS (`u_egress/skid_q[641]` at 529.7 against 478.1 ps), 242 of 2,755 port registers over; 50.7 ps at TT, 49.2 ps at FF; fails | `signoff run`, r15, 889b95d |
+| Clock slew | at most 60 ps | 64.2 ps at TT at one register clock pin (`g_lane[4]` key_q); fails | `signoff run`, r15, 889b95d |
 | Clock tree, `apb_pclk` | reported | 209.6 ps insertion, 23.9 ps skew at SS, extracted | `make checks`, r15 routed, 889b95d |
+| Power at the workload, TT | reported | 103.19 mW, macros by the specification's figures (estimate) | `signoff run`, r15, 889b95d |
+| Static drop at the workload (sign-off) | at most 2.4% per net | VDD and VDD_SW pass; VSS 3.74% (26.2 mV at the band's south-west corner); fails | `signoff run`, r15, 889b95d |
 | Static IR at 1.25 times peak, VDD | at most 3% | 2.64% (18.5 mV, 211.8 mW in the peak window) | `make check-ir`, r15 routed, 889b95d |
 | Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.20% (22.4 mV at `u_action`, under the west macros of the upper row); fails | `make check-ir`, r15 routed, 889b95d |
 | Static IR in `bypass`, VDD | at most 3% | 2.68% (48.1 mW at 1.25 times) | `make check-ir`, r15 routed, 889b95d |
@@ -87,8 +95,11 @@ three modes; the UPF; and the flow from synthesis to GDS and the hand-off
 views. Run r15, the frozen RTL, was routed with no violation and streamed
 out, and the full sign-off run on its final database passes lock, size,
 design, bench, structure, coverage, equiv, gatesim, LVS, grid, DRC,
-crossings, mutants, placement, parasitics, corners and power, with antenna
-not applicable (the kit has no antenna rules). The scan, reset and
+crossings, mutants, placement, parasitics, corners, power, constrained,
+exceptions, sdc, macros, goals and, with its stale open row since removed,
+routing; antenna, levels and faults are not applicable. Its verdict was
+SIGNOFF FAIL: record (no runs/signoff.csv then) and routing (that stale
+row) failed, and rtl, ir, slack, clocks and electrical are open. The scan, reset and
 four-state power simulations pass on r15's routed netlist, and the SLVT
 share and the drop at 1.25 times peak on VDD and in `bypass` are within
 their limits there.
@@ -108,6 +119,14 @@ Open, each with its cause (signoff/pending):
   -118.7 ns) (trial r16t, not routed).
 - 956 pins at SS (72 at TT, 70 at FF) exceed the 320 ps slew limit on the
   routed block, worst 518 ps at two `u_apb` pins.
+- Port skew is 51.6 ps at SS against 42.7 ps (242 of 2,755 port registers,
+  the egress skid registers clocked late), and one register clock pin has
+  64.2 ps of slew at TT against 60 ps.
+- Sign-off's static drop on VSS is 3.74% at the workload against 2.4%, in
+  the south-west corner of the always-on band.
+- runs/signoff.csv, which the record check compares with, was written by
+  `signoff run --record --only bench,size,placement` (12 figures); power,
+  slack and wire length wait for a full run with `--record`.
 - The drop on VDD_SW at 1.25 times peak is 3.20% against 3%, under the west
   macros of the upper row (doc/drop_map.png).
 - The block has about 130,000 cells against the planned 50,000. Each held
@@ -116,17 +135,15 @@ Open, each with its cause (signoff/pending):
 - The power grid has thin M5 straps between the rails and the M8 and M9 mesh,
   because a via stack from a rail cannot pass under an M8 strap of the other
   net. The specification (section 5.5) names this departure.
-- The port registers' clock arrives late against the mean arrival that the
-  port budgets count from (r14: 570 against 467 ps at SS), beyond the clocks
-  check's bound of 5% of the period or 30 ps, and the ingress port
-  registers then need hold delay at FF.
 - Sign-off's `rtl` check fails on r15's routed netlist on 188 of 21,489
   registers and 9 of 1,775 macro inputs: synthesis merged registers that
   load the same value and replaced a constant register without reset by a
   constant. No real difference was found. Keeping every register (`keep`)
   in the next synthesis leaves the 16 constant bits of `u_walker.chain_q`.
-- The `eco` stage's repair on the routed block has not yet run to the end;
-  see runs/r15_frozen_rtl.rst for its trials.
+- The `eco` stage's repair on the routed block has not yet run to the end:
+  buffer removal and cell swaps under incremental global routing stopped it,
+  and without them the incremental route of the 9,741 touched nets had not
+  ended after an hour (runs/r15_frozen_rtl.rst).
 - CI takes about 45 minutes against its aim of 20: the mutant run and the
   flow through global placement run side by side.
 
