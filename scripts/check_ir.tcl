@@ -101,8 +101,8 @@ proc top_wires {net_name} {
   }
   return $wires
 }
-proc write_sources {net_name file} {
-  global bumps bump_um supply_v
+proc write_sources {net_name file nominal_v} {
+  global bumps bump_um
   set half   [expr {round($bump_um / 2 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set wires  [top_wires $net_name]
   set fed    0
@@ -122,7 +122,7 @@ proc write_sources {net_name file} {
       }
     }
     if {$covered} {
-      puts $stream "$x, $y, $bump_um, $supply_v"
+      puts $stream "$x, $y, $bump_um, $nominal_v"
       incr fed
     } else {
       lappend unfed [format "(%.2f, %.2f)" $x $y]
@@ -183,10 +183,12 @@ proc window_rate {workload} {
 # Drop
 # ----------------------------------------------------------------------------
 
-# Worst drop at any instance supply pin of the net, in % of the supply
+# Worst drop at any instance supply pin of the net, in % of the supply. On
+# VSS the drop is the rise above 0 V.
 proc worst_drop {net_name stem} {
   global supply_v
-  lassign [write_sources $net_name $stem.vsrc] fed unfed
+  set nominal_v [expr {$net_name eq "VSS" ? 0.0 : $supply_v}]
+  lassign [write_sources $net_name $stem.vsrc $nominal_v] fed unfed
   puts "$net_name: $fed bumps on its straps, [llength $unfed] with no strap under them [join $unfed]"
   if {$fed == 0} {
     error "no bump of $net_name lies on its top-layer straps"
@@ -208,7 +210,7 @@ proc worst_drop {net_name stem} {
       close $stream
       error "unparsed voltage line '$line'"
     }
-    set drop [expr {$supply_v - $volts}]
+    set drop [expr {abs($nominal_v - $volts)}]
     if {$drop > $worst} {
       set worst $drop
       set where "[lindex $fields 0] ([lindex $fields 3], [lindex $fields 4])"
@@ -223,9 +225,9 @@ proc worst_drop {net_name stem} {
   return [expr {100.0 * $worst / $supply_v}]
 }
 
-# Peak load on both rails, then VDD in bypass. A window that does not carry
+# Peak load on every rail, then VDD in bypass. A window that does not carry
 # one beat a cycle is not the peak load, and fails with its figure.
-foreach {workload nets} {peak {VDD VDD_SW} bypass {VDD}} {
+foreach {workload nets} {peak {VDD VDD_SW VSS} bypass {VDD}} {
   set total [load_power $workload]
   lassign [window_rate $workload] from_ns to_ns cycles beats
   set rate [expr {$cycles > 0 ? double($beats) / $cycles : 0.0}]
