@@ -122,8 +122,8 @@ puts "Cells moved into their fence: [move_into_fences]"
 # registers on port paths must arrive within 5% of the period of the mean
 # over all clk registers, most of which sit behind the PD_SW gate. Always-on
 # leaf nets that arrive early at SS get buffers between their driver and
-# their registers, about one for each 25 ps, in rounds until each is within
-# 10 ps of the mean or three rounds have passed.
+# their registers, about one for each 30 ps, in rounds until each is within
+# 15 ps of a target 20 ps ahead of the mean or three rounds have passed.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

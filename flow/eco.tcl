@@ -32,14 +32,19 @@ report_tns -min
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each net's pins and their cells' masters and places, to find the nets
-# that the repair touches
+# Each net's pins and their shapes' places. A cell swapped for another Vt
+# of the same size keeps its pins where they were, so its nets keep their
+# wires; on r15's routed block 1,310 of the 2,131 resized cells were such
+# swaps, and comparing masters too sent 9,741 nets to be routed again.
 proc net_state {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                    [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set box [$iterm getBBox]
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
   }
   return [lsort $pins]
 }
@@ -48,6 +53,15 @@ set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   dict set before [$net getName] [net_state $net]
+}
+
+# Each placed cell's width and place, so that legalization can leave the
+# cells that the repair did not move or widen where they are
+set footprint [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  dict set footprint [$inst getName] \
+    [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
 }
 
 # The layers and adjustments of the global route stage
@@ -84,7 +98,26 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -max_utilization 72
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Slew and capacitance again, for the cells that the repairs added
+repair_design -max_utilization 72
+
+# Only new, moved and widened cells are legalized: the others are locked
+# around it. Unlocked, r15's legalization moved cells by up to 12.7 um.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprint $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $footprint $name] ne \
+        [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "Cells locked for legalization: [llength $locked]"
 legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 connect_supplies
 
@@ -101,6 +134,7 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "Nets routed again: $touched"
+puts "Global route of the touched nets from [clock format [clock seconds] -format %T]"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
@@ -137,13 +171,16 @@ proc route_touched {} {
   }
   error "eco routing failed after four attempts"
 }
+puts "Detailed route from [clock format [clock seconds] -format %T]"
 route_touched
+puts "Routed at [clock format [clock seconds] -format %T]"
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 read_extracted $build/eco_after.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -77,6 +77,11 @@ repair_timing -hold -hold_margin 10 -max_utilization 72
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 recover_hold_cells 10
 legalize
+# Legalization moves new cells into their fence, up to 101 um on r16t, and
+# r16t kept 105 pins over the slew limit at SS. Slew is repaired once more
+# on the legal placement.
+repair_design -max_utilization 72
+legalize
 check_placement -verbose
 connect_supplies
 global_route -end_incremental \
