@@ -410,6 +410,60 @@ database (build folder r15e), at eight threads, beside the sign-off run:
   one to two threads, when the session ended it, so this trial has no
   routed result.
 
+r16t routed and eco trials on the new stage
+===========================================
+
+r16t, r15's tree taken through the tree repair and global route of 6cf124d,
+was routed at ten threads with jemalloc. The router ended with no violation
+after 12 passes (37,912 after the first, 417 after the fourth, 1 from the
+ninth to the eleventh) in 108 minutes, at a peak of 47.3 GB, with 1,749,325
+um of wire and 1,775,849 vias. It was neither finished nor signed off.
+
+The eco stage of 962a574 compares each net's pin shapes rather than its
+cells' masters, so a cell swapped only for another Vt keeps its nets'
+wires, and it locks every cell that the repair did not move or widen while
+it legalizes the rest. The following table compares its trials with the
+one before (r15e).
+
+=====================================  ==========  ==========  ==========
+Item                                   r15e        r15f        r16e
+=====================================  ==========  ==========  ==========
+Routed block                           r15         r15         r16t
+Slew repairs before the timing repair  294 nets    294 nets    290 nets
+Resized cells (of them Vt swaps)       2,131       2,131       1,348
+                                       (1,310)     (1,310)     (518)
+Hold cells                             453         453         457
+Cells locked in legalization           none        148,831     148,349
+Nets routed again                      9,741       3,101       3,198
+Their global route                     over 1 h    9 s         10 s
+Detailed route                         not run     killed      stopped
+=====================================  ==========  ==========  ==========
+
+r15f's router was killed for want of memory: r16t's route held most of the
+machine's 47 GB beside it. r16e ran alone at eight threads and stopped with
+``checkConnectivity break, net apb_pwrite`` and a segmentation fault at a
+peak of 48.9 GB, after 76 minutes in the stage, of which legalization took
+about 25. The input buffer on ``apb_pwrite`` had gained a slew repair buffer
+(``u_apb/load_slew6616``) on its output. The cause was not found, and the
+stage has still not produced a routed result. The repairs' own setup figure
+(-0.034 ns on r15) rests on estimated parasitics for the changed nets.
+
+Two flow changes of 962a574 have not been through a routed run. The tree
+stage balances the always-on band to 20 ps ahead of the mean and counts a
+delay buffer as 30 ps, because a probe of r15's routed block at SS (sign-off's
+parasitics, no derate) found the band's port leaf nets with one delay
+buffer 35 ps after the mean and those with none 23 ps after it. On r15's
+placement (trial r17c, tree stage only) it delayed 68 leaf nets in its first
+round, against 235. The global route stage repairs slew once more after its
+legalization, which moved new cells up to 101 um into their fences and left
+105 pins over the limit at SS on r16t.
+
+check-ir judges VSS too since ee324ee. On r15's routed block it reads
+4.19% at 1.25 times peak (29.3 mV at the band's west end). In the band the
+VSS straps on M9 are 0.48 um wide against 1.6 um for VDD at the same 4.32 um
+pitch, so the south row's VSS bumps feed the band through narrow straps.
+The M9 spacing table would allow 0.98 um for both nets.
+
 Where the next run starts
 =========================
 

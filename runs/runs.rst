@@ -45,6 +45,7 @@ r09    d13830e     global route    -0.231       -406.6         -0.103  0        
 r14    dd234f9     global route    -0.094       -82.7          +0.008  536       --    33,430      r15_frozen_rtl
 r15    be54220     GDS             -0.188       -105.3         -0.003  0         pass  33,264      r15_frozen_rtl
 r16t   6cf124d     global route    -0.150       -58.8          -0.002  0         --    33,211      r15_frozen_rtl
+r16t   6cf124d     detailed route  --           --             --      0         --    33,211      r15_frozen_rtl
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares

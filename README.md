@@ -74,6 +74,7 @@ The figures are those of the flow and sign-off runs named, not of a release.
 | Static drop at the workload (sign-off) | at most 2.4% per net | VDD and VDD_SW pass; VSS 3.74% (26.2 mV at the band's south-west corner); fails | `signoff run`, r15, 889b95d |
 | Static IR at 1.25 times peak, VDD | at most 3% | 2.64% (18.5 mV, 211.8 mW in the peak window) | `make check-ir`, r15 routed, 889b95d |
 | Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.20% (22.4 mV at `u_action`, under the west macros of the upper row); fails | `make check-ir`, r15 routed, 889b95d |
+| Static IR at 1.25 times peak, VSS | at most 3% | 4.19% (29.3 mV at the band's west end); fails | `make check-ir`, r15 routed, ee324ee |
 | Static IR in `bypass`, VDD | at most 3% | 2.68% (48.1 mW at 1.25 times) | `make check-ir`, r15 routed, 889b95d |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r15: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r15, 889b95d |
 | CI run | about 20 minutes | 45.3 minutes, passes (mutants 19 minutes beside the flow, placement 24) | `make ci` on a clean clone of be54220 |
@@ -140,10 +141,24 @@ Open, each with its cause (signoff/pending):
   load the same value and replaced a constant register without reset by a
   constant. No real difference was found. Keeping every register (`keep`)
   in the next synthesis leaves the 16 constant bits of `u_walker.chain_q`.
-- The `eco` stage's repair on the routed block has not yet run to the end:
-  buffer removal and cell swaps under incremental global routing stopped it,
-  and without them the incremental route of the 9,741 touched nets had not
-  ended after an hour (runs/r15_frozen_rtl.rst).
+- The `eco` stage's repair on the routed block has not yet run to the end.
+  It now keeps the wires of cells swapped only for another Vt and locks the
+  cells that the repair left alone while it legalizes, which took the nets
+  routed again on r15 from 9,741 to 3,101 and their global route to 9 s. Its
+  detailed route was stopped for want of memory beside another route
+  (r15f), and on r16t's routed block (r16e) it stopped with a connectivity
+  error on `apb_pwrite` and a segmentation fault at 48.9 GB
+  (runs/r15_frozen_rtl.rst).
+- Run r16t (r15's tree, with the hold recovery of 6cf124d) is routed with no
+  violation after 12 passes (108 minutes, 1,749,325 um of wire), but has not
+  been finished or signed off.
+- The tree stage now balances the always-on band 20 ps ahead of the mean
+  arrival, and the global route stage repairs slew once more after its
+  legalization (962a574). Neither has been through a routed run; on r15's
+  placement the tree stage delayed 68 band leaf nets, against 235 before.
+- The drop on VSS at 1.25 times peak is 4.19% against 3%, at the band's
+  west end, where the VSS straps on M9 are 0.48 um wide against 1.6 um for
+  VDD.
 - CI takes about 45 minutes against its aim of 20: the mutant run and the
   flow through global placement run side by side.
 
