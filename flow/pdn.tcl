@@ -37,6 +37,26 @@ set_voltage_domain -name SW  -power VDD_SW -ground VSS -region PD_SW
 # PD_SW's M8 starts with VDD_SW 4.32 um above the fence, in the channel under
 # the south macros. Starting with VSS put the first VDD_SW strap over the
 # macros, and the channel's cells drew through 12 um of thin M5.
+#
+# The always-on grid's M8 lines lie at 2.16 + 4.32k um from the core's
+# corner, VSS first. The band's topmost VSS line crosses the PD_SW fence, so
+# pdngen leaves it out, and the band's top rows drew VSS through the M5
+# straps from the line 8.64 um below: on r15's routed block their drop at
+# 1.25 times peak reached 29 mV, against about 13 mV in the rows just above
+# the fence. One more VSS strap, 0.98 um wide, runs the length of the band
+# with its top edge 0.62 um under the fence. pdngen keeps it only if its gap
+# to the VDD strap below exceeds 1.5 um (1.0 um for the 1.6 um strap, 0.5 um
+# for this one); a 1.6 um strap would need 2.0 um and does not fit.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set band_height [expr {double([[lindex [[$block findRegion PD_SW] getBoundaries] 0] yMin]
+                              - [[$block getCoreArea] yMin]) / $dbu}]
+set vdd_line    [expr {6.48 + 8.64 * floor(($band_height - 0.8 - 6.48) / 8.64)}]
+set top_line    [expr {$band_height - 0.62 - 0.49}]
+if {$top_line - 0.49 - ($vdd_line + 0.8) <= 1.5} {
+  error "pdn: no room for the band's top VSS strap under the fence ($band_height um)"
+}
+
 foreach {grid domain x_offset y_offset m9_pitch m8_first} {
   aon_grid Core 2.16 2.16 4.32 GROUND
   sw_grid  SW   7.56 4.32 8.64 POWER
@@ -49,6 +69,8 @@ foreach {grid domain x_offset y_offset m9_pitch m8_first} {
   if {$grid eq "aon_grid"} {
     add_pdn_stripe -grid $grid -layer M9 -width 1.6  -pitch $m9_pitch -offset $x_offset -nets VDD
     add_pdn_stripe -grid $grid -layer M9 -width 0.48 -pitch $m9_pitch -offset [expr {$x_offset + $m9_pitch / 2}] -nets VSS
+    add_pdn_stripe -grid $grid -layer M8 -width 0.98 -pitch $band_height -offset $top_line \
+      -number_of_straps 1 -nets VSS
   } else {
     add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch $m9_pitch -offset $x_offset
   }
