@@ -16,8 +16,9 @@ parasitics (after hold repair with placement parasitics r08 had -0.194 ns
 and r09 -0.128 ns). r14's row gives its tree-repaired figures, since its
 global route stopped with overflow. r15's row gives sign-off's slack on its
 final database (extracted, SS for setup, FF for hold) and sign-off's DRC;
-r16t took r15's tree through the tree repair and global route of 6cf124d
-and gives that stage's global-route parasitics. Runs r10 to
+r16t took r15's tree through the tree repair and global route of 6cf124d;
+its global-route row gives that stage's parasitics and its GDS row sign-off's
+figures on its final database (checkout of 3af2dff). Runs r10 to
 r13 took r05's databases further, and r20, r30 and r40 each placed one group
 of units' changes to 5646141 alone, side by side at three threads. A dash marks a figure that the stage reached does not give. A commit
 with a plus sign means that the run read the working tree while units were
@@ -46,6 +47,7 @@ r14    dd234f9     global route    -0.094       -82.7          +0.008  536      
 r15    be54220     GDS             -0.188       -105.3         -0.003  0         pass  33,264      r15_frozen_rtl
 r16t   6cf124d     global route    -0.150       -58.8          -0.002  0         --    33,211      r15_frozen_rtl
 r16t   6cf124d     detailed route  --           --             --      0         --    33,211      r15_frozen_rtl
+r16t   6cf124d     GDS             -0.150       -75.5          -0.004  0         pass  33,211      r16_hold_recovery
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -55,3 +57,4 @@ The mutant runs are recorded in m01_mutants, m02_mutants and m03_mutants.
 Survivor 110 of the mutant group on c7acf58 is answered in m04_survivor_110.
 Trains of one-beat appending frames against the template unit are recorded in m05_template_train.
 Survivor 100 of the mutant group on ba0784a is answered in m06_survivor_100.
+The ground strap along the always-on band is judged in r16_hold_recovery.

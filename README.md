@@ -17,7 +17,7 @@ unmodified while VDD_SW is off.
 
 ![Layout of the routed block](doc/layout_routed.png)
 
-The picture is run r15, the frozen RTL, after detailed routing and fill
+The picture is run r16t, the frozen RTL, after detailed routing and fill
 (always-on cells orange, switched cells blue, macros grey, fences red), drawn
 by `flow/picture.tcl` and `flow/picture.py` (`make picture`). The drop map of
 the same database at the peak load, both rails, is doc/drop_map.png (`make
@@ -30,54 +30,59 @@ results. Each figure names the run and the commit that made it (runs/runs.rst).
 Slack, power and drop rest on the typical-only SRAM views, so they are
 estimates. Run r15 took the frozen RTL of ba0784a through global routing with
 the flow of be54220, and on through detailed routing, the finish stage and
-the GDS with the same flow files (runs/r15_frozen_rtl.rst); its full sign-off
-run and the project's checks ran on that final database from a checkout of
-889b95d. Run r08 took the RTL of 43ecfba to GDS (runs/r08_first_route.rst).
-The figures are those of the flow and sign-off runs named, not of a release.
+the GDS with the same flow files (runs/r15_frozen_rtl.rst). Run r16t took
+r15's clock tree through the tree repair and global route of 6cf124d, whose
+hold recovery takes delay cells off paths that miss setup, and was routed
+with no violation; its finish stage and GDS used the flow files of febb7b9,
+and its full sign-off run, the gate-level simulations and the project's checks
+ran on its final database from a checkout of 3af2dff
+(runs/r16_hold_recovery.rst). Run r08 took the RTL of 43ecfba to GDS
+(runs/r08_first_route.rst). The figures are those of the flow and sign-off
+runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff run`, r15, 889b95d |
-| `throughput_pct` (peak load) | at least 100 | 100 | bench workload, be54220 |
-| `header_latency_cycles` | at most 15 | 15 | bench latency, be54220 |
-| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, be54220 |
-| Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff --only coverage`, be54220 |
-| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06) | `signoff --only mutants`, ba0784a |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,459 synthesized; 149,541 routed, with the clock, repair and delay cells (LVT 36,941, RVT 79,638, SLVT 32,962), and 11 macros | r15, ba0784a; `make checks`, r15 routed, 889b95d |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff run`, r16t, 3af2dff |
+| `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
+| `header_latency_cycles` | at most 15 | 15 | `signoff run`, r16t, 3af2dff |
+| Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
+| Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff run`, r16t, 3af2dff |
+| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06) | `signoff run`, r16t, 3af2dff |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
 | Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
-| Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`, -0.148 ns (TNS -151.7 ns) after hold repair, placement parasitics; fails | r15, ba0784a |
-| Hold after the tree's repair, SS and FF | 0 | +0.004 ns, 5,131 hold buffers (HB4xp67, the kit's delay cell) | r15, ba0784a |
-| Global routing overflow | none | none, after 10 extra passes | r15, be54220 |
-| Setup and hold at global route, `func` | 0 | setup -0.187 ns (TNS -217.5 ns), hold -0.039 ns, before the stage's own repair; after its setup repair -0.060 ns (TNS -24.5 ns); after its hold repair (1,042 delay cells), legalization and the touched nets' route -0.183 ns (TNS -118.7 ns) and hold -0.0003 ns; fails | r15, be54220 |
-| Detailed routing violations | none | none after 9 passes (136 minutes at ten threads, 47.3 GB peak) | r15, be54220 |
-| Setup and hold with extracted parasitics, `func` | 0 | setup -0.188 ns at SS (3,298 of 44,135 endpoints, TNS -105.3 ns), from `u_beat_buffer` pair_low through two delay cells to `u_edit` stage2_word; `m_axis_tuser[100]` 15 ps late at the port; hold -0.003 ns at FF (3 endpoints); setup at TT met; fails | `signoff run`, r15, 889b95d |
-| Setup and hold in `bypass` and `shift` | 0 | `bypass`: setup -0.188 ns at SS, hold -0.003 ns at FF; `shift`: setup +0.045 ns at SS, hold -0.003 ns at FF; each mode's TT and FF setup met (runs/r15_frozen_rtl.rst) | `signoff run`, r15, 889b95d |
-| Slew, capacitance | within the kit's limits | slew over 320 ps at 956 pins at SS, 72 at TT, 70 at FF (worst 518 ps, `u_apb`); fails | `signoff run`, r15, 889b95d |
-| DRC | no class of error beyond a stock block's | passes (3 of 3 items) | `signoff run`, r15, 889b95d |
-| Routing check | passes | 6 of 7 items pass; the seventh asked that a stale open row be removed, which is done | `signoff run`, r15, 889b95d |
-| Antennas | none | none (`check_antennas`; the kit has no antenna rules, sign-off's check not applicable) | r15, be54220 |
-| LVS | passes | passes: metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r15, 889b95d |
-| Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 55% after hold repair (33,068 um2), 56% routed (33,264 um2) | r15, ba0784a |
-| Utilization by domain | reported | PD_AON 54.8%, PD_SW 58.6% | `make checks`, r15 routed, 889b95d |
+| Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails | r15, ba0784a; r16t, 6cf124d |
+| Hold after the tree's repair, SS and FF | 0 | +0.004 ns, with HB4xp67 delay cells (the kit's delay cell) | r16t, 6cf124d |
+| Global routing overflow | none | none | r16t, 6cf124d |
+| Setup and hold at global route, `func` | 0 | after the stage's repairs, legalization and the touched nets' route: setup -0.150 ns (TNS -58.8 ns), hold -0.002 ns; fails | r16t, 6cf124d |
+| Detailed routing violations | none | none after 12 passes (108 minutes at ten threads, 47.3 GB peak) | r16t, 6cf124d |
+| Setup and hold with extracted parasitics, `func` | 0 | setup -0.150 ns at SS (2,496 of 44,135 endpoints, TNS -75.5 ns), from `u_beat_buffer` rd_count through one delay cell and 17 gates to `u_edit` stage2_word; `m_axis_tuser[97]` 0.4 ps late at the port; hold -0.004 ns at FF (9 endpoints, `s_axis_tkeep[47]` to `u_ingress`); hold at SS +0.006 ns; setup at TT +0.053 ns and at FF +0.103 ns; fails | `signoff run`, r16t, 3af2dff |
+| Setup and hold in `bypass` and `shift` | 0 | `bypass`: setup -0.150 ns at SS, hold -0.002 ns at FF; `shift`: setup +0.067 ns at SS, hold -0.004 ns at FF; each mode's TT and FF setup and SS hold met; fails | `signoff run`, r16t, 3af2dff |
+| Slew, capacitance | within the kit's limits | slew over 320 ps at 1,018 pins at SS, 68 at TT, 83 at FF (worst 500 ps, `u_apb`); capacitance within its limits; fails | `signoff run`, r16t, 3af2dff |
+| DRC | no class of error beyond a stock block's | passes (3 of 3 items): 258 rules on 126 of 630 windows; 58,279 markers in 17 rules that stock blocks break too, not judged; no GDS wire or cell missing | `signoff run`, r16t, 3af2dff |
+| Routing check | passes | passes (6 of 6 items) | `signoff run`, r16t, 3af2dff |
+| Antennas | none | none (`check_antennas` after detailed routing; the kit has no antenna rules, sign-off's check not applicable) | r16t, 6cf124d |
+| LVS | passes | passes: 0 shorts, 0 of 149,509 nets open, 0 of 1,570 port labels missing; metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r16t, 3af2dff |
+| Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 56% routed (33,211 um2) | r15, ba0784a; r16t, 6cf124d |
+| Utilization by domain | reported | PD_AON 54.8%, PD_SW 58.5% | `make checks`, r16t routed, 3af2dff |
 | Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2) | r15, ba0784a |
 | Outline at RTL freeze | 2:1 from 56% | core 335.88 x 167.94 um, die 340.20 x 172.26 um, from 31,580 um2 after scan and repair (cells and taps 19,586 um2, macros 11,994 um2) | r15, ba0784a |
-| SLVT share of instances | at most 35% | 22.0% | `make checks`, r15 routed, 889b95d |
-| Scan chains | one domain and clock, at most 1,000 flops | 32 chains of at most 690 flops, ordered by clock leaf | r08, 4375864 |
-| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-sims`, r15 routed netlist, 889b95d |
-| No output unknown after reset | every output known | passes (885 checks) | `make check-sims`, r15 routed netlist, 889b95d |
-| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7) | `make check-sims`, r15 routed netlist, 889b95d |
-| Clock tree, `clk` | reported | 572.7 ps insertion, 101.0 ps skew at SS, extracted | `make checks`, r15 routed, 889b95d |
-| Port skew, `clk` | within 5% of the period (42.7 ps) of the mean | 51.6 ps at SS (`u_egress/skid_q[641]` at 529.7 against 478.1 ps), 242 of 2,755 port registers over; 50.7 ps at TT, 49.2 ps at FF; fails | `signoff run`, r15, 889b95d |
-| Clock slew | at most 60 ps | 64.2 ps at TT at one register clock pin (`g_lane[4]` key_q); fails | `signoff run`, r15, 889b95d |
-| Clock tree, `apb_pclk` | reported | 209.6 ps insertion, 23.9 ps skew at SS, extracted | `make checks`, r15 routed, 889b95d |
-| Power at the workload, TT | reported | 103.19 mW, macros by the specification's figures (estimate) | `signoff run`, r15, 889b95d |
-| Static drop at the workload (sign-off) | at most 2.4% per net | VDD and VDD_SW pass; VSS 3.74% (26.2 mV at the band's south-west corner); fails | `signoff run`, r15, 889b95d |
-| Static IR at 1.25 times peak, VDD | at most 3% | 2.64% (18.5 mV, 211.8 mW in the peak window) | `make check-ir`, r15 routed, 889b95d |
-| Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.20% (22.4 mV at `u_action`, under the west macros of the upper row); fails | `make check-ir`, r15 routed, 889b95d |
-| Static IR at 1.25 times peak, VSS | at most 3% | 4.19% (29.3 mV at the band's west end); fails | `make check-ir`, r15 routed, ee324ee |
-| Static IR in `bypass`, VDD | at most 3% | 2.68% (48.1 mW at 1.25 times) | `make check-ir`, r15 routed, 889b95d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r15: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF | `make gds views`, r15, 889b95d |
-| CI run | about 20 minutes | 45.3 minutes, passes (mutants 19 minutes beside the flow, placement 24) | `make ci` on a clean clone of be54220 |
+| SLVT share of instances | at most 35% | 22.5% | `make checks`, r16t routed, 3af2dff |
+| Scan chains | one domain and clock, at most 1,000 flops | 32 chains of 349 to 690 flops, ordered by clock leaf | r15, ba0784a |
+| Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-sims`, r16t routed netlist, 3af2dff |
+| No output unknown after reset | every output known | passes (885 checks) | `make check-sims`, r16t routed netlist, 3af2dff |
+| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7) | `make check-sims`, r16t routed netlist, 3af2dff |
+| Clock tree, `clk` | reported | 569.2 ps insertion, 92.3 ps skew at SS, extracted | `make checks`, r16t routed, 3af2dff |
+| Port skew, `clk` | within 5% of the period (42.7 ps) of the mean | 48.9 ps at SS (`u_ingress/skid_q[346]` at 525.5 against 476.6 ps), 313 of 2,755 port registers over; 46.1 ps at TT, 44.2 ps at FF; fails | `signoff run`, r16t, 3af2dff |
+| Clock slew | at most 60 ps | passes | `signoff run`, r16t, 3af2dff |
+| Clock tree, `apb_pclk` | reported | 206.0 ps insertion, 24.7 ps skew at SS, extracted | `make checks`, r16t routed, 3af2dff |
+| Power at the workload, TT | reported | 103.20 mW, macros by the specification's figures (estimate) | `signoff run`, r16t, 3af2dff |
+| Static drop at the workload (sign-off) | at most 2.4% per net | VDD and VDD_SW pass; VSS 3.74% (26.2 mV in the top rows of the band's west end); fails | `signoff run`, r16t, 3af2dff |
+| Static IR at 1.25 times peak, VDD | at most 3% | 2.64% (18.5 mV; the peak window's 169.5 mW taken 1.25 times) | `make check-ir`, r16t routed, 3af2dff |
+| Static IR at 1.25 times peak, VDD_SW | at most 3% | 3.17% (22.2 mV at `u_action`, beside the west macros of the upper row); fails | `make check-ir`, r16t routed, 3af2dff |
+| Static IR at 1.25 times peak, VSS | at most 3% | 4.20% (29.4 mV in the top rows of the band's west end); fails; the grid of 3af2dff put into r15's routed block gives 3.88% | `make check-ir`, r16t routed, 3af2dff |
+| Static IR in `bypass`, VDD | at most 3% | 2.67% (38.5 mW taken 1.25 times) | `make check-ir`, r16t routed, 3af2dff |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for r16t: GDS, abstract LEF, netlist, SS and FF Liberty (one corner a session), SPEF and the `func` SDC | `make gds views`, r16t, 3af2dff |
+| CI run | about 20 minutes | 33.3 minutes, passes | CI on febb7b9 |
 
 ## Status
 
@@ -85,81 +90,71 @@ The RTL is frozen at ba0784a: `rtl/` and `design.json` change from there on
 only by an ECO. At freeze the placed database after scan and repair (r15)
 holds 19,586 um2 of cells and taps and 11,994 um2 of macros, 31,580 um2 in
 all, which at 56% gives a core of 335.88 x 167.94 um and a die of 340.20 x
-172.26 um (2:1, long edges north and south). Every run so far, r15 included,
-was placed in the trial core of 345.6 x 172.8 um, where that area is at 53%.
+172.26 um (2:1, long edges north and south). Every run so far, r15 and r16t
+included, was placed in the trial core of 345.6 x 172.8 um, where that area
+is at 53%.
 
 Closed: the specification, interface and review documents; the reference
 model and its generated cases; the RTL of every unit at `LANES` = 6 (the
 accepted value nearest the planned cell count); the testbench with its twelve
 runs, passing, with coverage and mutants run in CI; the constraints of the
-three modes; the UPF; and the flow from synthesis to GDS and the hand-off
-views. Run r15, the frozen RTL, was routed with no violation and streamed
-out, and the full sign-off run on its final database passes lock, size,
-design, bench, structure, coverage, equiv, gatesim, LVS, grid, DRC,
-crossings, mutants, placement, parasitics, corners, power, constrained,
-exceptions, sdc, macros, goals and, with its stale open row since removed,
-routing; antenna, levels and faults are not applicable. Its verdict was
-SIGNOFF FAIL: record (no runs/signoff.csv then) and routing (that stale
-row) failed, and rtl, ir, slack, clocks and electrical are open. The scan, reset and
-four-state power simulations pass on r15's routed netlist, and the SLVT
-share and the drop at 1.25 times peak on VDD and in `bypass` are within
-their limits there.
+three modes; the UPF; the flow from synthesis to GDS and the hand-off views;
+and the first full pass of the frozen RTL. Run r16t was routed with no
+violation and streamed out, and the full sign-off run on its final database
+passes lock, size, structure, design, bench, equiv, coverage, LVS,
+placement, gatesim, crossings, mutants, DRC, grid, power, parasitics,
+corners, macros, constrained, exceptions, sdc, routing and goals; antenna,
+levels and faults are not applicable. Its verdict is SIGNOFF FAIL: record
+failed only because its pending row, which waited for a full run with
+`--record`, had nothing left under it, and the row is removed; rtl, ir,
+slack, clocks and electrical are open. The scan, reset and four-state power
+simulations pass on r16t's routed netlist, and the SLVT share and the drop at
+1.25 times peak on VDD and in `bypass` are within their limits there.
 
 Open, each with its cause (signoff/pending):
 
-- Setup fails on the routed block: -0.188 ns at SS in `func` (3,298
-  endpoints, TNS -105.3 ns). The worst paths run from `u_beat_buffer`'s
-  pair_low registers, clocked at about 509 ps, through two delay cells in
-  series (about 230 ps) to `u_edit`'s stage2_word registers, clocked at about
-  441 ps. Hold repair put those cells at the registers' outputs, ahead of
-  every fanout. Hold misses by 3 ps at FF at three endpoints.
-  flow/hold_recovery.tcl (6cf124d) now takes delay cells off failing setup
-  paths where hold allows; on r15's tree it gave -0.128 ns (TNS -63.4 ns)
-  after the tree's hold repair against -0.148 ns (TNS -151.7 ns), and -0.150
-  ns (TNS -58.8 ns) after the global route stage against -0.183 ns (TNS
-  -118.7 ns) (trial r16t, not routed).
-- 956 pins at SS (72 at TT, 70 at FF) exceed the 320 ps slew limit on the
-  routed block, worst 518 ps at two `u_apb` pins.
-- Port skew is 51.6 ps at SS against 42.7 ps (242 of 2,755 port registers,
-  the egress skid registers clocked late), and one register clock pin has
-  64.2 ps of slew at TT against 60 ps.
+- Setup fails on the routed block: -0.150 ns at SS in `func` and `bypass`
+  (2,496 endpoints in `func`, TNS -75.5 ns), against -0.188 ns on r15. The
+  worst paths run from `u_beat_buffer`'s registers on the register tree
+  (clocked at about 508 ps) through a delay cell and 17 gates to `u_edit`'s
+  stage2_word registers on their gated clock (about 441 ps). Hold misses by
+  4 ps at FF at nine endpoints. No repair ran on the routed block.
+- 1,018 pins at SS (68 at TT, 83 at FF) exceed the 320 ps slew limit on the
+  routed block, worst 500 ps at two `u_apb` pins.
+- Port skew is 48.9 ps at SS against 42.7 ps (313 of 2,755 port registers,
+  the ingress and egress skid registers clocked late). r16t keeps r15's tree.
 - Sign-off's static drop on VSS is 3.74% at the workload against 2.4%, in
-  the south-west corner of the always-on band.
-- runs/signoff.csv, which the record check compares with, was written by
-  `signoff run --record --only bench,size,placement` (12 figures); power,
-  slack and wire length wait for a full run with `--record`.
-- The drop on VDD_SW at 1.25 times peak is 3.20% against 3%, under the west
-  macros of the upper row (doc/drop_map.png).
+  the top rows of the always-on band's west end, and check-ir reads 4.20% on
+  VSS and 3.17% on VDD_SW at 1.25 times peak against 3%. The band's
+  topmost VSS strap on M8 crossed the PD_SW fence and was left out by the
+  grid generator; flow/pdn.tcl (3af2dff) now draws one under the fence,
+  which takes check-ir's VSS figure on r15's routed block from 4.19% to
+  3.88% (runs/r16_hold_recovery.rst). No routed run has it yet; what remains
+  lies in the west column, 40 um from the nearest VSS bumps.
+- Sign-off's `rtl` check fails on 188 of 21,489 registers and 9 of 1,775
+  macro inputs: synthesis merged registers that load the same value and
+  replaced a constant register without reset by a constant. No real
+  difference was found. Keeping every register (`keep`) in the next
+  synthesis leaves the 16 constant bits of `u_walker.chain_q`.
 - The block has about 130,000 cells against the planned 50,000. Each held
   register bit of the kit costs a select and an output inverter; clock gates
   on the widest registers took the count from 154,650 to about 130,000.
 - The power grid has thin M5 straps between the rails and the M8 and M9 mesh,
   because a via stack from a rail cannot pass under an M8 strap of the other
   net. The specification (section 5.5) names this departure.
-- Sign-off's `rtl` check fails on r15's routed netlist on 188 of 21,489
-  registers and 9 of 1,775 macro inputs: synthesis merged registers that
-  load the same value and replaced a constant register without reset by a
-  constant. No real difference was found. Keeping every register (`keep`)
-  in the next synthesis leaves the 16 constant bits of `u_walker.chain_q`.
 - The `eco` stage's repair on the routed block has not yet run to the end.
-  It now keeps the wires of cells swapped only for another Vt and locks the
+  It keeps the wires of cells swapped only for another Vt and locks the
   cells that the repair left alone while it legalizes, which took the nets
-  routed again on r15 from 9,741 to 3,101 and their global route to 9 s. Its
-  detailed route was stopped for want of memory beside another route
-  (r15f), and on r16t's routed block (r16e) it stopped with a connectivity
-  error on `apb_pwrite` and a segmentation fault at 48.9 GB
-  (runs/r15_frozen_rtl.rst).
-- Run r16t (r15's tree, with the hold recovery of 6cf124d) is routed with no
-  violation after 12 passes (108 minutes, 1,749,325 um of wire), but has not
-  been finished or signed off.
-- The tree stage now balances the always-on band 20 ps ahead of the mean
+  routed again on r15 from 9,741 to 3,101. On r16t's routed block (r16e) its
+  detailed route stopped with a connectivity error on `apb_pwrite` and a
+  segmentation fault at 48.9 GB (runs/r15_frozen_rtl.rst).
+- The tree stage balances the always-on band 20 ps ahead of the mean
   arrival, and the global route stage repairs slew once more after its
-  legalization (962a574). Neither has been through a routed run; on r15's
-  placement the tree stage delayed 68 band leaf nets, against 235 before.
-- The drop on VSS at 1.25 times peak is 4.19% against 3%, at the band's
-  west end, where the VSS straps on M9 are 0.48 um wide against 1.6 um for
-  VDD.
-- CI takes about 45 minutes against its aim of 20: the mutant run and the
+  legalization (962a574). Run r17 takes them and the new ground strap from
+  placement through global routing; it has not been routed.
+- Every run so far was placed in the trial outline, not the outline at
+  freeze.
+- CI takes about 33 minutes against its aim of 20: the mutant run and the
   flow through global placement run side by side.
 
 ## Using the repository
