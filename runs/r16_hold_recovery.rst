@@ -104,12 +104,13 @@ VDD_SW 3.20%, VSS 4.19%), so the method adds no error of its own. The
 scripts are probes and are not in the repository.
 
 ==========================================  ======  ======  ======  =======
-Grid (VSS at 1.25 times peak, %)            VDD     VDD_SW  VSS     Bypass
+Grid (drop at 1.25 times peak, %)           VDD     VDD_SW  VSS     Bypass
 ==========================================  ======  ======  ======  =======
 r15 as drawn                                2.64    3.20    4.19    2.68
 Band M9 straps VDD and VSS 0.98 um wide     3.03    3.20    3.91    3.03
 Band M9 moved 2.16 um, VSS joined on M9     4.75    3.20    4.01    4.76
 Band top VSS strap on M8 (3af2dff)          2.64    3.20    3.88    2.68
+Band top strap, PD_SW VSS M9 at 16.0 um     2.64    3.20    3.57    2.68
 ==========================================  ======  ======  ======  =======
 
 In the first two the west column's VDD feed strap could not be drawn, so
@@ -128,3 +129,15 @@ west column (``u_ingress/_4841_``, 12.2 um by 24.8 um, 27.2 mV), where the
 nearest VSS bumps stand 40 um away at (60, 20) and (20, 60) and the (20, 60)
 bump feeds one strap, while the VDD bump at (20, 20) stands beside it. The
 new strap has not yet been through a placement or a route.
+
+Two more causes lie in the west column, found from the same probes. The
+(20, 60) bump's pad covers one VSS strap on M9, PD_SW's at 21.6 um; the
+column's own VSS straps on M9 (6.5 um and 10.8 um, 0.48 um wide) lie west of
+it. One more PD_SW VSS strap on M9, 1.6 um wide at 16.0 um, the length of
+PD_SW, gives that bump a second strap and takes check-ir's VSS figure to
+3.57%; it is a probe and not in flow/pdn.tcl. Above the band the column
+also has M5 straps only at 2.4 um and 7.8 um: pdngen drops the third pair
+(13.2 um) there, so the column's cells east of 8 um reach their M5 strap
+along the rails. In 4 um bins the column reads 15 to 25 mV at 20 to 48 um
+up, against about 10 mV just east of its edge. The worst point stays at
+``u_ingress/_4841_`` (12.2 um by 24.8 um, 25.0 mV).

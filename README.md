@@ -129,8 +129,10 @@ Open, each with its cause (signoff/pending):
   topmost VSS strap on M8 crossed the PD_SW fence and was left out by the
   grid generator; flow/pdn.tcl (3af2dff) now draws one under the fence,
   which takes check-ir's VSS figure on r15's routed block from 4.19% to
-  3.88% (runs/r16_hold_recovery.rst). No routed run has it yet; what remains
-  lies in the west column, 40 um from the nearest VSS bumps.
+  3.88% (runs/r16_hold_recovery.rst). No routed run has it yet. What
+  remains lies in the west column: the (20, 60) bump's pad covers one VSS
+  strap, and the column has no M5 strap east of 8 um above the band. A probe
+  with one more PD_SW VSS strap on M9 reads 3.57%.
 - Sign-off's `rtl` check fails on 188 of 21,489 registers and 9 of 1,775
   macro inputs: synthesis merged registers that load the same value and
   replaced a constant register without reset by a constant. No real
