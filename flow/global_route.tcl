@@ -57,7 +57,13 @@ report_tns -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design -max_utilization 72
+# Slew is repaired to 15% under the limit. r16t, repaired to the limit here,
+# had 96 pins over 320 ps at SS with global-route parasitics (read again on
+# its saved database) and 1,018 with sign-off's extracted ones; 732 of those
+# lay within 30 ps of the limit, and three sampled pins in the band read 47
+# to 60% higher after extraction.
+set slew_margin 15
+repair_design -max_utilization 72 -slew_margin $slew_margin
 # Hold cells on paths that miss setup and are not needed there
 # (flow/hold_recovery.tcl), judged with the scan controls free as in the
 # hold repair
@@ -80,7 +86,7 @@ legalize
 # Legalization moves new cells into their fence, up to 101 um on r16t, and
 # r16t kept 105 pins over the slew limit at SS. Slew is repaired once more
 # on the legal placement.
-repair_design -max_utilization 72
+repair_design -max_utilization 72 -slew_margin $slew_margin
 legalize
 check_placement -verbose
 connect_supplies
