@@ -95,8 +95,8 @@ Slew after extraction
 
 Sign-off counts 1,018 pins over the 320 ps slew limit at SS on r16t. Read
 again on r16t's saved global-route database with global-route parasitics,
-96 pins are over. Of sign-off's 1,018, 732 lie within 30 ps of the limit
-and 253 within 80 ps; 685 are in ``u_core`` (400 in ``u_edit``), 197 in
+96 pins are over. Of sign-off's 1,018, 732 lie within 30 ps of the limit,
+253 more within 80 ps and 33 beyond; 685 are in ``u_core`` (400 in ``u_edit``), 197 in
 ``u_egress`` and 82 in ``u_apb``. Three sampled pins in the band
 (``u_apb/_4114_/A1``, ``u_apb/_3932_/A3``, ``u_egress/_09682_/B2``) read
 290, 301 and 297 ps with global-route parasitics and 464, 456 and 437 ps
