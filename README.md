@@ -120,7 +120,9 @@ Open, each with its cause (signoff/pending):
   stage2_word registers on their gated clock (about 441 ps). Hold misses by
   4 ps at FF at nine endpoints. No repair ran on the routed block.
 - 1,018 pins at SS (68 at TT, 83 at FF) exceed the 320 ps slew limit on the
-  routed block, worst 500 ps at two `u_apb` pins.
+  routed block, worst 500 ps at two `u_apb` pins; with global-route
+  parasitics 96 were over. The global route stage now repairs slew to 15%
+  under the limit (46943b6).
 - Port skew is 48.9 ps at SS against 42.7 ps (313 of 2,755 port registers,
   the ingress and egress skid registers clocked late). r16t keeps r15's tree.
 - Sign-off's static drop on VSS is 3.74% at the workload against 2.4%, in
@@ -152,8 +154,9 @@ Open, each with its cause (signoff/pending):
   segmentation fault at 48.9 GB (runs/r15_frozen_rtl.rst).
 - The tree stage balances the always-on band 20 ps ahead of the mean
   arrival, and the global route stage repairs slew once more after its
-  legalization (962a574). Run r17 takes them and the new ground strap from
-  placement through global routing; it has not been routed.
+  legalization (962a574). Run r17 takes them, the slew margin and the new
+  ground strap from placement towards global routing; it has not been
+  routed.
 - Every run so far was placed in the trial outline, not the outline at
   freeze.
 - CI takes about 33 minutes against its aim of 20: the mutant run and the
