@@ -48,6 +48,7 @@ r15    be54220     GDS             -0.188       -105.3         -0.003  0        
 r16t   6cf124d     global route    -0.150       -58.8          -0.002  0         --    33,211      r15_frozen_rtl
 r16t   6cf124d     detailed route  --           --             --      0         --    33,211      r15_frozen_rtl
 r16t   6cf124d     GDS             -0.150       -75.5          -0.004  0         pass  33,211      r16_hold_recovery
+r17    3af2dff     tree repair     -0.143       -100.8         +0.003  --        --    33,026      r17_band_lead
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -58,3 +59,4 @@ Survivor 110 of the mutant group on c7acf58 is answered in m04_survivor_110.
 Trains of one-beat appending frames against the template unit are recorded in m05_template_train.
 Survivor 100 of the mutant group on ba0784a is answered in m06_survivor_100.
 The ground strap along the always-on band is judged in r16_hold_recovery.
+Run r17 (the band ahead of the mean, placed in a clean clone) is recorded in r17_band_lead.

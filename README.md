@@ -156,7 +156,10 @@ Open, each with its cause (signoff/pending):
   arrival, and the global route stage repairs slew once more after its
   legalization (962a574). Run r17 takes them, the slew margin and the new
   ground strap from placement towards global routing; it has not been
-  routed.
+  routed. After the tree's repair its setup reads -0.143 ns (TNS -100.8 ns)
+  against r16t's -0.128 ns (TNS -63.4 ns): with the band ahead, the register
+  tree's late leaves stand about 80 ps after the gated registers
+  (runs/r17_band_lead.rst).
 - Every run so far was placed in the trial outline, not the outline at
   freeze.
 - CI takes about 33 minutes against its aim of 20: the mutant run and the
