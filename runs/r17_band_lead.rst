@@ -41,3 +41,11 @@ against 441 ps). The tree stage brought each clock gate's registers within
 leaves stand about 80 ps after the gated registers. Why this skew grew
 against r15's tree was not traced. Whether the port skew falls can be
 judged only on a routed block; r17 has not been routed.
+
+The global route stage had not ended when this record was written. Its
+global route had no overflow (34.28% of the resources used), and with
+global-route parasitics setup read -0.169 ns (TNS -224.6 ns) and hold
+-0.025 ns before its repairs. Slew repair to 15% under the limit inserted
+579 buffers on 290 nets (323 pins over its target), setup repair reached
+-0.053 ns with 1,070 endpoints left, and hold repair met a 10 ps margin
+with 455 delay cells; legalization was running.
