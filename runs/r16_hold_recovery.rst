@@ -10,11 +10,11 @@ Run r16t took r15's clock tree (the frozen RTL of ba0784a) through the tree
 repair and global route of 6cf124d, whose hold recovery (flow/hold_recovery.tcl)
 takes delay cells off paths that miss setup where hold allows. Its detailed
 route ended with no violation after 12 passes (108 minutes at ten threads,
-47.3 GB peak, 1,749,325 um of wire). This session passed the routed block
-through the ``eco`` stage unchanged (``ECO_ITERATIONS=0``), then ran the
-finish stage and the GDS with the flow files of febb7b9, and the full
-sign-off run, the gate-level simulations and the project's checks on its
-final database from a checkout of 3af2dff. Slack, power and drop rest on
+47.3 GB peak, 1,749,325 um of wire). The routed block then went through
+the ``eco`` stage unchanged (``ECO_ITERATIONS=0``), the finish stage and the
+GDS with the flow files of febb7b9. The full sign-off run, the gate-level
+simulations and the project's checks ran on its final database from a
+checkout of 3af2dff. Slack, power and drop rest on
 the typical-only SRAM views, so they are estimates.
 
 Sign-off run
