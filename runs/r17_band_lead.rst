@@ -42,10 +42,11 @@ leaves stand about 80 ps after the gated registers. Why this skew grew
 against r15's tree was not traced. Whether the port skew falls can be
 judged only on a routed block; r17 has not been routed.
 
-The global route stage had not ended when this record was written. Its
-global route had no overflow (34.28% of the resources used), and with
+In the global route stage the global route had no overflow (34.28% of the resources used), and with
 global-route parasitics setup read -0.169 ns (TNS -224.6 ns) and hold
 -0.025 ns before its repairs. Slew repair to 15% under the limit inserted
 579 buffers on 290 nets (323 pins over its target), setup repair reached
 -0.053 ns with 1,070 endpoints left, and hold repair met a 10 ps margin
-with 455 delay cells; legalization was running.
+with 455 delay cells. The stage ended after 92 minutes with setup -0.113 ns
+(TNS -125.7 ns) and hold -0.007 ns, against r16t's -0.150 ns (TNS -58.8
+ns) and -0.002 ns; its database has not been routed.

@@ -49,6 +49,7 @@ r16t   6cf124d     global route    -0.150       -58.8          -0.002  0        
 r16t   6cf124d     detailed route  --           --             --      0         --    33,211      r15_frozen_rtl
 r16t   6cf124d     GDS             -0.150       -75.5          -0.004  0         pass  33,211      r16_hold_recovery
 r17    3af2dff     tree repair     -0.143       -100.8         +0.003  --        --    33,026      r17_band_lead
+r17    46943b6     global route    -0.113       -125.7         -0.007  0         --    --          r17_band_lead
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
