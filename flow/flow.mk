@@ -121,22 +121,26 @@ $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_cts_repair.odb flow/global_ro
 
 export DROUTE_ITERATIONS ?= 64
 
-# r08's router grew to 47 GB in its first pass at 12 threads and was killed
-# for want of memory; its memory follows the thread count, so it keeps the
-# eight threads of every stage. It runs with jemalloc (Debian's libjemalloc2)
+# The router's memory follows its batches, not its threads. A batch keeps
+# every worker it has routed until the batch ends (r08 reached 47 GB at 12
+# threads, r16t 47.3 GB at ten), and flow/route_passes.tcl sets the worker
+# size of the first passes. The router runs with jemalloc (libjemalloc2)
 # where that is installed: pin access took 5.8 minutes against 7.7 with
 # glibc's malloc, and ten times longer with glibc held to two arenas.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 $(FLOW_BUILD)/11_detail_route.odb $(FLOW_BUILD)/11_eco.odb: export LD_PRELOAD := $(JEMALLOC)
 
-$(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/10_global_route.odb flow/detail_route.tcl
+$(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/10_global_route.odb flow/detail_route.tcl \
+                                    flow/route_passes.tcl
 	$(call RUN_STAGE,detail_route)
 
-# Setup repair on the routed block, then the touched nets routed again;
-# ECO_ITERATIONS=0 passes the routed block through unchanged
+# Setup repair on the routed block, then the touched nets routed again
+# (ECO_ROUTE=incremental) or every signal net (full); ECO_ITERATIONS=0
+# passes the routed block through unchanged
 export ECO_ITERATIONS ?= 400
+export ECO_ROUTE      ?= incremental
 
-$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/route_passes.tcl
 	$(call RUN_STAGE,eco)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb flow/finish.tcl
