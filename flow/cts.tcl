@@ -209,7 +209,12 @@ puts "Cells moved into their fence: [move_into_fences]"
 # Each first-level branch whose registers arrive early at SS against the
 # latest one gets a delay chain at its input, one buffer for each 24 ps,
 # in rounds. Then each second-level driver is brought up to the arrival
-# that three in four of them reach.
+# that 19 in 20 of them reach, with chains rounded to the nearest buffer.
+# r18 brought them only up to the arrival that three in four reached, and
+# only by whole buffers below the lag: its second-level drivers spread from
+# 333.9 to 384.1 ps (5% to 95%: 346.4 to 372.3 ps), registers from 330.9 to
+# 389.2 ps, and its worst path at global route launched 69 ps after its
+# capture.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -233,27 +238,31 @@ proc arrivals_below {drivers latencies} {
   return $arrivals
 }
 
+# A chain of the whole number of buffers nearest the lag, where that is
+# one or more; rounding down instead leaves up to a buffer's delay short
 proc delay_early {arrivals target tolerance} {
   global delay_master delay_step
   set delayed 0
   dict for {driver arrival} $arrivals {
     set lag [expr {$target - $arrival}]
     if {$lag <= $tolerance} continue
-    delay_pin [clock_input $driver] [expr {max(1, int($lag / $delay_step))}] $delay_master
+    set count [expr {round($lag / $delay_step)}]
+    if {$count < 1} continue
+    delay_pin [clock_input $driver] $count $delay_master
     incr delayed
   }
   return $delayed
 }
 
-# Each round's chains fall short of the lag rather than pass it, and the
-# target is the first round's, so a branch is never pushed past the others
+# The target is the first round's, so a branch is pushed past the others by
+# at most half a buffer's delay
 set arrivals [arrivals_below $first_level [slow_latencies]]
 set target   [tcl::mathfunc::max {*}[dict values $arrivals]]
 for {set round 1} {$round <= 3} {incr round} {
   dict for {driver arrival} $arrivals {
     puts [format "First level round %d: %-40s %6.1f ps" $round [$driver getName] $arrival]
   }
-  if {[delay_early $arrivals $target 8.0] == 0} break
+  if {[delay_early $arrivals $target [expr {$delay_step / 2}]] == 0} break
   estimate_parasitics -placement
   set arrivals [arrivals_below $first_level [slow_latencies]]
 }
@@ -261,9 +270,9 @@ for {set round 1} {$round <= 3} {incr round} {
 set second_drivers [concat {*}[dict values $second_level]]
 set arrivals [arrivals_below $second_drivers [slow_latencies]]
 set sorted   [lsort -real [dict values $arrivals]]
-set target   [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
+set target   [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
 for {set round 1} {$round <= 3} {incr round} {
-  set delayed [delay_early $arrivals $target 8.0]
+  set delayed [delay_early $arrivals $target [expr {$delay_step / 2}]]
   puts [format "Second level round %d: %d drivers from %.1f to %.1f ps, target %.1f ps, %d delayed" \
           $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $delayed]
   if {$delayed == 0} break

@@ -40,13 +40,22 @@ report_tns -min
 # freed for hold repair alone: r14 took 12,554 BUFx2, 1,887 of them in the
 # west column, whose port registers each need 50 to 100 ps at FF.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-# First only where setup has room, then the rest wherever it must go; a
-# delay cell of the second pass that stands on a path missing setup without
+# The resizer puts a delay cell at the first driver along the path whose
+# loads it serves and whose setup slack, less the setup margin, covers the
+# hold miss: the nearer the start point, the more endpoints one cell
+# serves. In r18 such a cell (hold11865, 130 ps) stood at the u_beat_buffer
+# rd_count[0] register's output, on the worst setup path at global route;
+# worst setup went from -0.101 ns here to -0.137 ns there. The first pass
+# therefore keeps 40 ps of setup, which moves its delay cells further along
+# the path, nearer the endpoint that needs them; the second keeps setup
+# met, and the third puts the rest wherever it must go; a
+# delay cell of the last pass that stands on a path missing setup without
 # being needed there is taken off again (flow/hold_recovery.tcl). In r15 the
 # single pass with -allow_setup_violations took setup from -0.049 to
 # -0.148 ns (TNS -151.7 ns). On r15's tree the first pass alone placed the
 # same number of cells (5,131) where setup had more room, and the recovery
 # removed one: -0.128 ns (TNS -63.4 ns), hold +0.004 ns (runs/r15).
+repair_timing -hold -hold_margin 10 -setup_margin 40 -max_utilization 72
 repair_timing -hold -hold_margin 10 -max_utilization 72
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 recover_hold_cells 10

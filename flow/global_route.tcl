@@ -75,10 +75,12 @@ repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Delay cells for hold, as in cts_repair.tcl
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-# First only where setup has room, then the rest wherever it must go. In
+# First where 40 ps of setup is kept, then where setup stays met, then the
+# rest wherever it must go (cts_repair.tcl). In
 # r15 the single pass with -allow_setup_violations and the legalization took
 # setup from -0.060 to -0.183 ns (TNS -24.5 to -118.7 ns): one delay cell
 # on the s_axis_tvalid input net stood ahead of 1,278 ingress endpoints.
+repair_timing -hold -hold_margin 10 -setup_margin 40 -max_utilization 72
 repair_timing -hold -hold_margin 10 -max_utilization 72
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 72
 recover_hold_cells 10
