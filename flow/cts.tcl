@@ -138,6 +138,29 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -clk_nets       $clock_nets
 
+# The tree builder names its buffers and nets after the net it buffers, so
+# that a buffer below u_core/u_edit/slot_clk is named
+# clkbuf_leaf_54_u_core/u_edit/slot_clk: a flat name with slashes that no
+# hierarchy matches. OpenROAD's timer, reading sign-off's extraction of
+# r16t, left 3,648 drivers without parasitics, and every one that it named
+# was a tree buffer of such a name. They take underscores instead.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk(buf|inv)_} $name] && [string first / $name] >= 0} {
+    $inst rename [string map {/ _} $name]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regexp {^clknet_} $name] && [string first / $name] >= 0} {
+    $net rename [string map {/ _} $name]
+    incr renamed
+  }
+}
+puts "Tree cells and nets renamed without slashes: $renamed"
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------

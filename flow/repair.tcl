@@ -16,6 +16,20 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell to a module. u_walker's tied 120 pins across
+# the block (r18's placement: ties of 120, 54 and 26 loads). On r16t's
+# extraction, 28 of the 1,018 pins over the slew limit at SS were its loads,
+# the only ones that the estimate corrected in setup.tcl does not flag at
+# 272 ps. Each load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 

@@ -69,6 +69,24 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   # Clock nets are routed on M5 to M7: M6's 12 ohm/um, not the platform's 51
   set_wire_rc -clock -layer M6
+  # Signal wire capacitance of the global-route estimate. The platform's
+  # figures match a wire with a free track on each side; r16t's long signal
+  # wires on M4 to M7 ran beside neighbours at minimum spacing, with 72% of
+  # their extracted capacitance in coupling. On the 279 nets with a pin over
+  # the slew limit after extraction, capacitance read 1.29 times the
+  # estimate (median), while length (0.95) and resistance (0.98) matched,
+  # and the output slew followed the capacitance (correlation 0.97). M4 to
+  # M7 take the 75th percentile of the extracted capacitance per routed um
+  # on r16t's nets of 30 um or more, and M3 its fit over all nets; the
+  # extracted slew then read 0.97 times the estimate (median) on the pins
+  # near the limit, against 1.16 before (runs/r16_slew_estimate.rst). Resistance
+  # stays the platform's. Set after set_wire_rc, so that the placement
+  # estimate of clock wires keeps M6's figures.
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.608E-01
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.160E-01
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 2.290E-01
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.450E-01
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.270E-01
   set_dont_use $dont_use_cells
 }
 

@@ -65,3 +65,4 @@ The ground strap along the always-on band is judged in r16_hold_recovery.
 Run r17 (the band ahead of the mean, placed in a clean clone) is recorded in r17_band_lead.
 The detailed router's memory on r16t's block is measured in r16_router_memory.
 Run r18 (the freeze outline and the two-level clock structure) is recorded in r18_frozen_outline.
+The global-route slew estimate of r16t is compared with its extraction in r16_slew_estimate.
