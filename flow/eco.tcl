@@ -5,6 +5,7 @@
 # Setup and then hold, at SS and FF, with extracted parasitics
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_passes.tcl
 load_stage 11_detail_route
 set block [ord::get_db_block]
 
@@ -19,9 +20,14 @@ if {$iterations == 0} {
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# Extracted in a child session: extraction in this one rewrites the wires
+# that stay and drops the router's patches (setup.tcl). With the extraction
+# in place (r16e, on r16t's routed block) the router's first pass ended with
+# 6.6 million violations at 48.9 GB, and its connectivity check found
+# 23,934 nets open where the repair had released 3,198.
 set ::clock_tree_built 1
 read_constraints
-read_extracted $build/eco_before.spef
+read_extracted_stage 11_detail_route $build/eco_before.spef
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_worst_slack -max
 report_tns -max
@@ -122,7 +128,7 @@ check_placement -verbose
 connect_supplies
 
 # A touched net loses its wires and is routed again from new guides
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
@@ -131,23 +137,41 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
+  lappend touched $name
 }
-puts "Nets routed again: $touched"
+puts "Nets routed again: [llength $touched]"
+set names [open $build/reports/eco_touched_nets.txt w]
+puts $names [join [lsort $touched] \n]
+close $names
 puts "Global route of the touched nets from [clock format [clock seconds] -format %T]"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Router passes. With ECO_ROUTE incremental the first three route only the
+# nets without wires and keep the others' wires, and with full every signal
+# net is routed again from its guides, the fallback should an incremental
+# route fail.
+set route_mode [dict get {incremental 3 full 1} $::env(ECO_ROUTE)]
+if {$::env(ECO_ROUTE) eq "full"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
 # net that the repair did not touch. That net loses its wires too and the
 # router runs again, up to four times; any other error stops the stage.
 proc route_touched {} {
-  global build block
+  global build block route_mode
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set failed [catch {
-      detailed_route \
-        -droute_end_iter      $::env(DROUTE_ITERATIONS) \
+      detailed_route -single_step_dr \
         -output_drc           $build/reports/eco_route_drc.rpt \
         -verbose              1
+      route_passes $route_mode 14 $::env(DROUTE_ITERATIONS)
     } message]
     if {!$failed} {
       return
@@ -175,10 +199,13 @@ puts "Detailed route from [clock format [clock seconds] -format %T]"
 route_touched
 puts "Routed at [clock format [clock seconds] -format %T]"
 
+save_stage 11_eco
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
+# After the save, so that the saved wires keep their patches
 read_extracted $build/eco_after.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
@@ -186,5 +213,3 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_design_area
-
-save_stage 11_eco

@@ -140,7 +140,8 @@ $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/10_global_route.odb flow/detail
 export ECO_ITERATIONS ?= 400
 export ECO_ROUTE      ?= incremental
 
-$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/route_passes.tcl
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/route_passes.tcl \
+                           flow/extract.tcl
 	$(call RUN_STAGE,eco)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb flow/finish.tcl

@@ -93,17 +93,40 @@ proc read_constraints {} {
 # Extraction of the routed block into a SPEF, read back for every corner.
 # The platform gives M8 and M9 no resistance; these are the extraction
 # rules' figures, so the grid can be analysed. The constraints must be read
-# first: a load set after the SPEF is read is timed wrongly.
-proc read_extracted {spef} {
-  global platform corners
+# first: a load set after the SPEF is read is timed wrongly. Extraction
+# rewrites the wires of the database in memory and drops the router's
+# patches (r16t's routed block: 278,823 patch rectangles before, none
+# after), so a session that routes again or saves the database afterwards
+# extracts in a child session instead (read_extracted_stage).
+proc extract_to_spef {spef} {
+  global platform
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+}
+
+proc read_parasitics {spef} {
+  global corners
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+}
+
+proc read_extracted {spef} {
+  extract_to_spef $spef
+  read_parasitics $spef
+}
+
+# The saved stage extracted by flow/extract.tcl in a child session; this
+# session's wires stay as they are
+proc read_extracted_stage {stage spef} {
+  global root
+  set ::env(EXTRACT_STAGE) $stage
+  set ::env(EXTRACT_SPEF)  $spef
+  exec openroad -no_init -exit $root/flow/extract.tcl >@ stdout 2>@ stderr
+  read_parasitics $spef
 }
 
 # A cell added by repair or stitching is switched when the cell driving it is
