@@ -84,8 +84,17 @@ ended with 6,612,767 violations against r16t's 37,912, and the
 connectivity check found 23,934 nets open, 7.5 times the nets released.
 The segmentation fault came while the router printed the report on
 ``apb_pwrite``; the net that the report before it named, ``net39``, is the
-buffered ``apb_pwdata[9]``, not ``apb_pwrite``. Why kept nets lost their
-connection in the read-back is not established.
+buffered ``apb_pwdata[9]``, not ``apb_pwrite``.
+
+Found later: the eco stage extracted the routed block in its own session
+before the repair, and extraction rewrites the wires in memory. On r16t's
+``11_detail_route.odb`` (build/probe_patch, one thread) the signal wires
+held 10,460,723 wire codes with 278,823 patch rectangles before
+``extract_parasitics`` and 4,548,563 with none after. The router of r16e
+therefore started from wires without their patches. The eco stage now
+extracts in a child session (flow/extract.tcl) and saves the routed
+database before its closing extraction (a276a28); that the re-route of
+the touched nets then completes is shown only by a run of the eco stage.
 
 Next
 ====
