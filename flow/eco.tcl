@@ -29,10 +29,13 @@ set ::clock_tree_built 1
 read_constraints
 read_extracted_stage 11_detail_route $build/eco_before.spef
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_clock_skew
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
 # Repair
