@@ -28,6 +28,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
