@@ -265,7 +265,10 @@ proc assign_domain_groups {} {
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL"} continue
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    # Tie cells are CORE_TIEHIGH and CORE_TIELOW: left out, the ties that
+    # repair gives each load stayed in no group and, inside PD_SW, stopped
+    # the legalizer (r19's tree repair, 227 cells)
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     set domain [known_domain $inst]
     if {$domain eq ""} {
