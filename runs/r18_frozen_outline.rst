@@ -144,3 +144,41 @@ path missing setup. The tree's second level and the hold repair are the
 next changes; r18 has not been detail-routed. Of the tree stage's 3,045
 delay cells after the tree's repair, 2,349 stand in PD_SW and 695 in
 PD_AON (310.7 um2 in all).
+
+Detailed route
+==============
+
+r18's global-route database was detail-routed with flow/detail_route.tcl
+of 52c99b2 (six threads, jemalloc): pin access, guides and track
+assignment as before, then the router's own pass table through
+flow/route_passes.tcl, with the first three passes on workers of 14
+gcells. The run started at 04:24; at 08:40 it was still routing, and this
+record holds what its log gave by then.
+
+=====  ==========  ============  ==============
+Pass   Violations  Pass time     Peak so far
+=====  ==========  ============  ==============
+0      39,067      36 min        22.7 GB
+1      9,004       45 min        23.0 GB
+2      8,366       45 min        23.0 GB
+3      554         20 min        31.9 GB
+4      254         3 min         31.9 GB
+10     147         1 min         31.9 GB
+20     89          7 min         31.9 GB
+30     58          3 min         31.9 GB
+=====  ==========  ============  ==============
+
+* The wider first passes held the peak to 23.0 GB, against r16t's 46.2 GB
+  at ten threads with 7-gcell workers. Pass 3, the router's first pass in
+  its design-rule mode, runs on 7-gcell workers again and raised the peak
+  to 31.9 GB: still under 40 GB, but its workers carry the same retention
+  as r16t's first passes. Wider workers up to the fourth pass are the next
+  change to try.
+* The last violations do not clear as r16t's did (none after 12 passes).
+  From pass 20 on they lie between x = 200 and 220 um and y = 40 and
+  70 um, 70% of them on M6: the pin edge of the beat buffer's SRAM
+  ``g_macro[2]`` (mirrored, right edge at 214.15 um), whose pins face those
+  of ``g_macro[3]`` (237.92 um) across one channel of 23.8 um. The
+  router's own table grows its workers where it finds congestion, and
+  route_passes.tcl does not; whether that or the channel holds them is not
+  established.

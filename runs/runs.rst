@@ -66,3 +66,4 @@ Run r17 (the band ahead of the mean, placed in a clean clone) is recorded in r17
 The detailed router's memory on r16t's block is measured in r16_router_memory.
 Run r18 (the freeze outline and the two-level clock structure) is recorded in r18_frozen_outline.
 The global-route slew estimate of r16t is compared with its extraction in r16_slew_estimate.
+The tree balance and tie cells of r19 are recorded in r19_tree_balance; r18's detailed route is in r18_frozen_outline.

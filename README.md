@@ -41,7 +41,8 @@ ran on its final database from a checkout of 3af2dff
 placement in the outline at freeze with the flow of abce649, and through
 the tree, its repairs and global routing with the clock structure of
 fae9aa5 (runs/r18_frozen_outline.rst); its figures have placement or
-global-route parasitics. The figures are those of the flow and sign-off
+global-route parasitics. Run r19 (the grid of f27f8c1) was placed from
+1c3af50 and took the tree stage of 4464f56 (runs/r19_tree_balance.rst). The figures are those of the flow and sign-off
 runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
@@ -98,8 +99,9 @@ coverage pass on the changed RTL. The outline at freeze is a core of
 and south). Runs up to r17, r16t included, were placed in the trial core of
 345.6 x 172.8 um; run r18 is the first in the freeze outline. The figures
 of the table come from the runs and commits it names; the last full
-sign-off run is r16t's, on 3af2dff, and the figures of r18 come from its
-flow logs (runs/r18_frozen_outline.rst).
+sign-off run is r16t's, on 3af2dff, and the figures of r18 and r19 come
+from their flow logs (runs/r18_frozen_outline.rst,
+runs/r19_tree_balance.rst).
 
 Closed: the specification, interface, review and integration documents;
 the reference model and its generated cases; the RTL of every unit at
@@ -115,39 +117,41 @@ the block is not signed off.
 Open, each with its figure and cause in signoff/pending:
 
 - Setup (`slack`): -0.150 ns at SS on r16t. The two-level clock
-  structure (fae9aa5) takes r18 to -0.101 ns (TNS -11.4 ns) after the
-  tree's repair, against r17's -0.143 ns (TNS -100.8 ns). r18's worst path
-  is a control path from `u_table_ctrl` near the north edge through the
-  table clamps and the sequencer at the band's west end to `u_egress`,
-  with about 300 ps of wire. Hold at FF missed by 4 ps on r16t.
+  structure (fae9aa5) took r18 to -0.101 ns (TNS -11.4 ns) after the
+  tree's repair, against r17's -0.143 ns (TNS -100.8 ns), and -0.137 ns
+  (TNS -59.9 ns) at the end of its global route stage. r19 reads -0.251 ns
+  (TNS -78.0 ns) after `cts_setup`: the control path from `u_table_ctrl`
+  near the north edge through the table clamps and the sequencer at the
+  band's west end to `u_egress` now holds 374 ps in two wire buffers
+  (runs/r19_tree_balance.rst). Hold at FF missed by 4 ps on r16t.
 - Clock skew (`clocks`): port skew 48.9 ps at SS on r16t against 42.7 ps.
-  On r18, after the tree's repair with placement parasitics, every `clk`
-  register lies within 330.9 to 389.2 ps (mean 357.7 ps), and the port
-  registers within 6 ps before and 23 ps after the mean. The aim of about
-  40 ps of skew is not yet met: the gate copies run about 15 ps behind the
-  buffers of the ungated clusters.
+  With the second level balanced to its 95th percentile (ad25bf6), r19's
+  registers lie within 349.9 to 393.2 ps after the tree stage (43.3 ps,
+  mean 366.9 ps; r18: 58.3 ps), placement parasitics. The aim of about 40
+  ps is not yet met: gate copies with the longest own delay and one wide
+  ungated cluster form the late end.
 - Static drop (`ir`): VSS 3.74% at the workload on r16t against 2.4%, and
   check-ir's VSS 4.20% and VDD_SW 3.17% at 1.25 times peak against 3%. The
   grid of f27f8c1 sizes VSS for both domains' current; put into r18's placed
   database it reads VDD 1.34%, VDD_SW 2.09%, VSS 2.19% and bypass VDD 1.37%.
-  No routed run has it yet.
+  r19 is the first run with it; no routed run has it yet.
 - Slew (`electrical`): 1,018 pins over 320 ps at SS on r16t, with no repair
-  after routing, because the `eco` stage's route has not ended. Its router
-  peaks with the batch of workers, not with the thread count: with workers
-  of 14 gcells the first two passes of r16t's route peaked at 23.1 GB
-  against 46.2 GB (runs/r16_router_memory.rst). The flow's route stages do
-  not use that yet.
+  after routing. The global-route estimate under-read the capacitance of
+  long M4 to M7 wires; flow/setup.tcl now takes it from r16t's extraction,
+  and each tied pin gets its own tie cell (runs/r16_slew_estimate.rst).
+  The eco stage's stop on r16t came after it extracted the routed block in
+  its own session, which drops the router's patches; it now extracts in a
+  child session (a276a28). Detailed routing runs its first three passes on
+  workers of 14 gcells (52c99b2): r18's route peaked at 23.0 GB in them and
+  31.9 GB in its fourth pass, against r16t's 46.2 GB
+  (runs/r18_frozen_outline.rst), and had 58 violations left after 30
+  passes; that route was not finished.
 - Register correspondence (`rtl`): 188 registers and 9 macro inputs on
   r16t; the change of d5aa4da has not been judged by a full run.
 - Die area (`goals`): r16t's die is the trial one (61,978 um2 against
   58,603 um2).
 - The strips north of the side columns, outside both fences, hold only the
   grid: 2,297 um2, 4.1% of the core (specification, section 5.2).
-- r18 ended its global route stage with no overflow, setup -0.137 ns (TNS
-  -59.9 ns) and hold -0.025 ns with global-route parasitics, against r17's
-  -0.113 ns (TNS -125.7 ns) and -0.007 ns. Its worst path is r16t's: a
-  delay cell at `u_beat_buffer`'s rd_count and a launch cluster 74 ps after
-  the capture cluster. It has not been detail-routed.
 - CI took 40.4 minutes on dbc2370 against its aim of 20: the mutant run
   and the flow through global placement run side by side.
 
