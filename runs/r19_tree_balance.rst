@@ -91,5 +91,23 @@ the band, the sequencer at the band's west end and
 ``u_egress/core_out_ready`` (-0.251 ns); the legalizer moved 44 cells into
 their fence. The sequencer's place, and wire buffers of a path that
 crosses both domains, are the causes to fix before r19's setup is judged.
-The tree's hold repair (``cts_repair``) was still running when this
-record was written.
+Hold after the tree
+===================
+
+``cts_repair`` (ad25bf6) repairs hold at SS and FF in three passes, the
+first keeping 40 ps of setup. The first pass mended every endpoint:
+
+==========================================  ==================  ==================
+Item                                        r18                 r19
+==========================================  ==================  ==================
+Endpoints missing hold before               3,405               3,254
+Delay cells                                 3,048               2,870
+Hold after (margin 10 ps)                   +0.010 ns           +0.009 ns
+Setup before and after, ``func``, SS        -0.101, -0.101 ns   -0.251, -0.251 ns
+TNS before and after                        -2.0, -11.4 ns      -74.4, -74.7 ns
+Area after                                  32,395 um2          32,427 um2 (57%)
+==========================================  ==================  ==================
+
+The hold cells cost 0.3 ns of TNS here against 9.4 ns in r18, and none
+stood on a path missing setup afterwards. r19's global route stage was
+still running when this record was written.

@@ -123,7 +123,9 @@ Open, each with its figure and cause in signoff/pending:
   (TNS -78.0 ns) after `cts_setup`: the control path from `u_table_ctrl`
   near the north edge through the table clamps and the sequencer at the
   band's west end to `u_egress` now holds 374 ps in two wire buffers
-  (runs/r19_tree_balance.rst). Hold at FF missed by 4 ps on r16t.
+  (runs/r19_tree_balance.rst). Hold at FF missed by 4 ps on r16t. The
+  tree's hold repair now first keeps 40 ps of setup: r19's 2,870 delay
+  cells cost 0.3 ns of TNS, against r18's 3,048 and 9.4 ns.
 - Clock skew (`clocks`): port skew 48.9 ps at SS on r16t against 42.7 ps.
   With the second level balanced to its 95th percentile (ad25bf6), r19's
   registers lie within 349.9 to 393.2 ps after the tree stage (43.3 ps,
