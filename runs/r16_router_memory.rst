@@ -106,3 +106,38 @@ the touched nets, one incremental pass on r16t's routed block read back
 with no net released must show no open net; until then the eco stage
 should release every signal net and route from its guides, the path that
 routed r15 and r16t.
+
+The eco stage on r16t's routed block again (r16x)
+=================================================
+
+r16x ran the eco stage of 0c6bd99 (extraction in a child session, router
+passes through flow/route_passes.tcl with ``ECO_ROUTE`` incremental, six
+threads, jemalloc) on r16t's ``11_detail_route.odb``, the block r16e
+stopped on. Its repair, on the child's extraction at SS and FF:
+
+* Before repair: setup -0.150 ns (TNS -74.5 ns), hold -0.003 ns, 290
+  slew misses; the timer's skew report 59.5 ps.
+* Slew: 331 buffers on 290 nets. Setup: 1,348 cells resized (830 up, 518
+  by Vt) and 294 pin swaps, to -0.084 ns (TNS -7.6 ns, 489 endpoints) in
+  the resizer's own figures. Hold: 457 delay cells for 495 endpoints. 84
+  slew misses before the last ``repair_design``. The resizer timed the nets
+  it changed without parasitics of their own (EST-0027, wire load models).
+* 3,198 nets released, as in r16e.
+
+The router's first pass, which routes only the nets without wires:
+
+==========================================  ==================  ==================
+First pass of the eco route                 r16e                r16x
+==========================================  ==================  ==================
+Extraction                                  in the session      child session
+Worker size                                 7 gcells            14 gcells
+Violations after the pass                   6,612,767           15,062
+Highest memory in the pass                  47.5 GB             29.5 GB
+Time                                        34 min              30 min
+==========================================  ==================  ==================
+
+The wires kept their length (1,765,513 um after the pass, r16t 1,749,325
+um). The peak of 29.5 GB includes the timer and both corners' parasitics
+held by the stage (9.6 GB before the pass). The later passes were still
+running when this record was written; whether they end without violation,
+and the slack of the routed result, are not yet known.
