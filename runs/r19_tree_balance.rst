@@ -109,5 +109,17 @@ Area after                                  32,395 um2          32,427 um2 (57%)
 ==========================================  ==================  ==================
 
 The hold cells cost 0.3 ns of TNS here against 9.4 ns in r18, and none
-stood on a path missing setup afterwards. r19's global route stage was
-still running when this record was written.
+stood on a path missing setup afterwards.
+
+Global route
+============
+
+The global route stage (the capacitance of M3 to M7 from r16t's
+extraction, runs/r16_slew_estimate.rst) routed with no overflow after 12
+of its extra iterations: 36.89% of the resources, 2,038,887 um of wire (r18:
+36.67%, 2,040,299 um). Before its repairs, with global-route parasitics,
+setup read -0.316 ns (TNS -374.0 ns) and hold -0.034 ns, against r18's
+-0.180 ns (TNS -145.3 ns) and -0.038 ns with the platform's capacitance.
+How much of the difference is the corrected capacitance and how much the
+control path above was not separated. The stage's repairs were still
+running when this record was written.
