@@ -139,6 +139,7 @@ Time                                        34 min              30 min
 The wires kept their length (1,765,513 um after the pass, r16t 1,749,325
 um). The peak of 29.5 GB includes the timer and both corners' parasitics
 held by the stage (9.6 GB before the pass). The second pass ended with
-1,670 violations in 23 minutes, and the peak stayed at 29.5 GB. The later
+1,670 violations in 23 minutes and the third with 1,306 in 15 minutes, and
+the peak stayed at 29.5 GB. The later
 passes were still running when this record was written; whether they end
 without violation, and the slack of the routed result, are not yet known.

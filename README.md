@@ -145,7 +145,7 @@ Open, each with its figure and cause in signoff/pending:
   its own session, which drops the router's patches; it now extracts in a
   child session (a276a28), and on r16t's routed block its route's first
   pass then ended with 15,062 violations at 29.5 GB, against 6.6 million
-  at 47.5 GB, and its second with 1,670 (runs/r16_router_memory.rst;
+  at 47.5 GB, and its third with 1,306 (runs/r16_router_memory.rst;
   later passes not yet ended). Detailed routing runs its first three passes on
   workers of 14 gcells (52c99b2): r18's route peaked at 23.0 GB in them and
   31.9 GB in its fourth pass, against r16t's 46.2 GB
