@@ -198,7 +198,8 @@ named in it.
      - 4 ns
      - AON
      - clock
-     - runs for register access
+     - runs for register access and while STATE is WAKE, whose clear is
+       acknowledged on ``apb_pclk``
      - must run for at least 4 cycles of ``apb_presetn`` low
    * - ``apb_presetn``
      - in
@@ -408,15 +409,16 @@ the core drains to ISOLATED_ON with its tables kept (Interface, section 8.3).
 3.3  APB
 --------
 
-The APB slave is always on and runs on ``apb_pclk``. It takes a transfer in
-the first cycle in which it sees ``apb_psel`` with no answer pending, and
-holds ``apb_pready`` high for one cycle per transfer. Registers of the APB
-domain answer without wait states. STATUS and counter reads wait for a
-snapshot from ``clk``, within 8 ``apb_pclk`` cycles while ``rst_n`` is high,
-and a TBL_CMD write waits for its table access (Interface, section 6.1). Every
-crossing between the clocks passes a two-flop synchronizer or is data held
-behind a synchronized request, and the constraints bound each crossing to
-853.333 ps without clock latency and without a hold check.
+The APB slave is always on and runs on ``apb_pclk``. It takes a transfer in the
+first cycle in which it sees ``apb_psel`` with no answer pending, and holds
+``apb_pready`` high for one cycle per transfer. Registers of the APB domain
+answer without wait states. STATUS and counter reads wait for a snapshot from
+``clk``, within 8 ``apb_pclk`` cycles of its setup phase, that is at most 6
+wait states, while ``rst_n`` is high, and a TBL_CMD write waits for its table
+access (Interface, section 6.1). Every crossing between the clocks passes a
+two-flop synchronizer or is data held behind a synchronized request, and the
+constraints bound each crossing to 853.333 ps without clock latency and without
+a hold check.
 
 3.4  Power handshake
 --------------------
@@ -450,7 +452,10 @@ table.
      - 1
    * - REQUEST
      - 0
-     - falls 18 cycles after the clamps close. VDD_SW may be removed from here.
+     - falls at the 18th ``clk`` edge after the edge at which the sequencer
+       enters ISOLATE, which after DRAIN is the edge at which the clamps close
+       and both selects turn to the bypass path. VDD_SW may be removed from
+       here.
    * - OFF
      - 0
      - once ``pwr_ack`` is seen at 0

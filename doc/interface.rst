@@ -247,11 +247,11 @@ listed in the following table.
 --------------------
 
 Frames leave in the order in which they arrive. Each frame passes whole through
-the core or whole through the bypass path, as the sequencer state selects
-(section 7.5), and no frame overtakes another across a switch. A frame on the
-bypass path leaves unchanged apart from the rules of section 2.2 and is counted
-in ``CNT_BYPASS``. A frame through the core is classified (section 3) and, if
-it is a Geneve frame, edited (section 4).
+the core or whole through the bypass path, the one selected when its first beat
+leaves the ingress register (section 7.5), and no frame overtakes another
+across a switch. A frame on the bypass path leaves unchanged apart from the
+rules of section 2.2 and is counted in ``CNT_BYPASS``. A frame through the core
+is classified (section 3) and, if it is a Geneve frame, edited (section 4).
 
 =================
 3  Classification
@@ -559,7 +559,7 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - Case
      - Cycles with ``s_axis_tready`` at 0
    * - a view beat (section 5.3) with n option headers, n > ``LANES``
-     - ceil(n / ``LANES``) - 1 for the beat
+     - at most ceil(n / ``LANES``) - 1 for the beat
    * - a rule table command (section 6.4)
      - 1 for each command
    * - the first beat of an appending frame while a template write is pending
@@ -576,7 +576,8 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - one-beat frames that all append a template, back to back
      - 1 in 2 (Specification, section 2.6)
    * - BYPASS_DRAIN or DRAIN (section 7.2), or a reset (section 8.1)
-     - until the switch or the end of the reset
+     - from the second beat held in the ingress until the switch, or until the
+       end of the reset
 
 The throughput figure ``FIGURE throughput_pct`` is printed by the workload run.
 It is 100 B / W, where B is the sum over the frames of the window of the larger
@@ -653,7 +654,8 @@ latency run keeps:
 
 The bypass path carries one beat per cycle. A beat accepted at ``s_axis`` at
 edge 0 passes the ingress register, two bypass stages and the egress register,
-and is accepted at ``m_axis`` at edge 4 at the earliest.
+and is accepted at ``m_axis`` at edge 4 when ``m_axis_tready`` is 1 and no
+beat waits ahead of it.
 
 ============
 6  Registers
@@ -687,10 +689,11 @@ of transfer are given in the following table.
      - no wait state, ``pslverr`` = 1, ``prdata`` = 0, no effect
    * - read of STATUS or a counter
      - waits for a snapshot from the ``clk`` domain, within 8 ``apb_pclk``
-       cycles while ``rst_n`` is high
+       cycles of its setup phase, that is at most 6 wait states, while
+       ``rst_n`` is high
    * - TBL_CMD write in a state that is not table-open (section 7.2)
-     - ``pslverr`` = 1 within 8 ``apb_pclk`` cycles while ``rst_n`` is high,
-       no effect
+     - ``pslverr`` = 1 within 8 ``apb_pclk`` cycles of its setup phase, that
+       is at most 6 wait states, while ``rst_n`` is high, no effect
    * - TBL_CMD write in a table-open state
      - waits until the table access is done (section 6.4)
 
@@ -831,7 +834,8 @@ table.
    * - TBL_ADDR
      - [27:24]
      - TLEN
-     - template length for a template write, values above 8 taken as 8
+     - template length for a template write, values above 8 taken as 8,
+       read back as written
    * - TBL_CMD
      - [0]
      - OP
@@ -1052,8 +1056,9 @@ output is driven to 0.
 A power-down from ON runs through these steps:
 
 #. Software writes CTRL.POWER = 0.
-#. In DRAIN the ingress completes the frame in progress and then holds
-   ``s_axis_tready`` at 0. The core empties, the egress completes the last core
+#. In DRAIN the ingress completes the frame that has begun to leave the ingress
+   register and then holds ``s_axis_tready`` at 0 once its register and skid
+   buffer hold two beats. The core empties, the egress completes the last core
    frame, and any outstanding table command finishes.
 #. In ISOLATE the clamps close and both ends switch to the bypass path, which
    then carries the traffic.
@@ -1081,9 +1086,10 @@ A power-up from OFF runs through these steps:
    length 0, in 256 cycles, and then sets CLEAR_DONE.
 #. Software loads the rules and templates through TBL_CMD and writes CTRL with
    ENABLE, POWER and TABLES_VALID set.
-#. In BYPASS_DRAIN the ingress completes the frame in progress and holds
-   ``s_axis_tready`` at 0, the bypass path empties, and the egress completes
-   the last bypass frame, however long ``m_axis_tready`` stays 0.
+#. In BYPASS_DRAIN the ingress completes the frame that has begun to leave the
+   ingress register and holds ``s_axis_tready`` at 0 once its register and skid
+   buffer hold two beats, the bypass path empties, and the egress completes the
+   last bypass frame, however long ``m_axis_tready`` stays 0.
 #. In ON the stream clamps open, both ends switch to the core, and the bypass
    clock stops.
 
@@ -1093,10 +1099,13 @@ ISOLATED_ON with the tables kept, for example after ENABLE was cleared.
 7.5  Switching between core and bypass
 --------------------------------------
 
-The ingress and egress selects change only while both streams are at a frame
-boundary, that is with no frame partly accepted at ``s_axis`` and none partly
-delivered at ``m_axis``. The ingress stops in BYPASS_DRAIN and DRAIN, so
-``s_axis_tready`` stays 0 until the switch. No frame is dropped or reordered,
+A frame takes the path selected when its first beat leaves the ingress
+register. The selects change only while no frame has partly left the ingress
+register and none is partly delivered at ``m_axis``, so the frames still in
+the ingress register and skid buffer, one partly accepted at ``s_axis`` among
+them, take the new path whole. In BYPASS_DRAIN and DRAIN the ingress stops at
+the first frame boundary behind its register, and ``s_axis_tready`` falls once
+the register and skid buffer hold two beats. No frame is dropped or reordered,
 and the frames of one path all leave before the first frame of the other.
 
 7.6  Scan
@@ -1179,8 +1188,9 @@ A reset on ``apb_presetn`` alone has these effects:
 After ``rst_n`` rises, ``s_axis_tready`` rises within 4 ``clk`` cycles. A beat
 offered in the first cycle after the reset waits until then and is accepted
 normally, through the bypass path. After ``apb_presetn`` rises, an access whose
-setup phase is in the first cycle completes within 4 ``apb_pclk`` cycles for a
-register without wait states and returns the reset values.
+setup phase is in the first cycle completes by the fourth ``apb_pclk`` edge
+after ``apb_presetn`` rises for a register without wait states and returns the
+reset values.
 
 =====================
 9  Requests that meet
@@ -1199,10 +1209,10 @@ same resource is given in the following table.
    * - Case
      - Outcome
    * - rule write against lookups
-     - The write takes one cycle in which no lane reads. Each lookup sees the
-       bucket either before or after the write, and options of one frame may
-       see different versions. Frames accepted after the command completes see
-       the new rule, and frames that left before it began saw the old one.
+     - The write takes one cycle in which no lane reads. Options are looked
+       up in frame order, so those before the write see the old rule and those
+       after it the new. A frame whose first beat is accepted at ``s_axis``
+       after the transfer completes sees the new rule.
    * - rule read against lookups
      - The read takes one cycle in which no lane reads and changes no result.
    * - template write against appending frames

@@ -503,9 +503,10 @@ cycles between acceptance and output. That is the first beat of a frame with
 six header beats, or of a shallow frame behind it (section 2.5). At most 16
 beats are then inside the block, and the buffer holds no more. The remaining
 112 entries of the 128, seven times that need, absorb back-pressure at
-``m_axis`` and the extra beats of growing frames. The buffer's ready flag falls
-before a write could overflow it, and the ingress then holds ``s_axis_tready``
-at 0.
+``m_axis`` for long frames and the extra beats of growing frames. A train of
+short frames stops the ingress first at the six descriptor slots (section 3.3).
+The buffer's ready flag falls before a write could overflow it, and the ingress
+then holds ``s_axis_tready`` at 0.
 
 3.3  Descriptor slots and sum FIFO
 ----------------------------------
@@ -740,7 +741,8 @@ values are specified in the Interface document, section 7.2.
    * - ingress and egress selects
      - core or bypass path, changed at frame boundaries
    * - ingress stop
-     - holds ``s_axis_tready`` at 0 from the next frame boundary
+     - stops the ingress at the first frame boundary behind its register, so
+       ``s_axis_tready`` falls once the register and skid buffer hold two beats
    * - bypass run
      - clock enable of the bypass stages, off only in ON
    * - table open
