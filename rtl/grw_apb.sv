@@ -130,6 +130,7 @@ module grw_apb
   logic         request_clk;
   logic         clear_done_q;
   logic         request_new;
+  logic         snapshot_new;
   logic [31:0]  status_value;
   logic [31:0]  snapshot_value;
 
@@ -140,6 +141,7 @@ module grw_apb
   logic [31:0]  count_bypass_q;
 
   logic         tbl_req_q;
+  logic         reply_drop_q;
 
   // ==========================================================================
   // APB clock domain
@@ -414,10 +416,17 @@ module grw_apb
 
   // Request service
   // The request fields are APB flops, held from before the request rose
-  // until after the acknowledge is seen, so they are read here only while
-  // the synchronized request is high. table_open is the sequencer's own flop
-  // for the table-open states, so no state decode lies on this path.
+  // until after the acknowledge is seen, or until an APB reset, so they are
+  // read here only while the synchronized request is high. table_open is the
+  // sequencer's own flop for the table-open states, so no state decode lies
+  // on this path.
   assign request_new = request_clk & ~reply_ack_q & ~tbl_req_q;
+
+  // Only an APB reset lowers the request under a running command. The command
+  // still finishes, but its reply is dropped, and a snapshot request made
+  // after the reset is answered meanwhile. A later table command waits for
+  // the running one and is then taken on its own.
+  assign snapshot_new = request_clk & ~reply_ack_q & ~request_table_q & (~tbl_req_q | reply_drop_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -425,11 +434,12 @@ module grw_apb
       reply_error_q <= 1'b0;
       reply_data_q  <= '0;
       tbl_req_q     <= 1'b0;
+      reply_drop_q  <= 1'b0;
     end else begin
       if (!request_clk) begin
         reply_ack_q <= 1'b0;
       end
-      if (request_new && !request_table_q) begin
+      if (snapshot_new) begin
         reply_ack_q   <= 1'b1;
         reply_error_q <= 1'b0;
         reply_data_q  <= snapshot_value;
@@ -442,12 +452,25 @@ module grw_apb
       if (request_new && request_table_q && table_open) begin
         tbl_req_q <= 1'b1;
       end
+      if (tbl_req_q && !request_clk) begin
+        reply_drop_q <= 1'b1;
+      end
       if (tbl_req_q && tbl_done) begin
-        tbl_req_q     <= 1'b0;
+        tbl_req_q    <= 1'b0;
+        reply_drop_q <= 1'b0;
+      end
+      if (tbl_req_q && tbl_done && request_clk && !reply_drop_q) begin
         reply_ack_q   <= 1'b1;
         reply_error_q <= 1'b0;
         reply_data_q  <= tbl_rdata;
       end
+    end
+  end
+
+  // While a command runs, a reply stands only for a request after an APB reset
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(tbl_req_q && reply_ack_q) || reply_drop_q);
     end
   end
 
