@@ -43,7 +43,7 @@ module grw_pwr_seq
   output logic       bypass_run
 );
 
-  localparam int RESET_CYCLES = 16;
+  localparam int HOLD_CYCLES = 16;
 
   logic [3:0] state_q;
   logic [3:0] state_next;
@@ -99,20 +99,25 @@ module grw_pwr_seq
     end
   end
 
-  // Reset hold count
-  assign cycles_done = cycle_count_q == 4'(RESET_CYCLES - 1);
+  // Hold count of RESET_UP, RESET_DOWN and REQUEST
+  assign cycles_done = cycle_count_q == 4'(HOLD_CYCLES - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_count_q <= '0;
     end else if (state_next != state_q) begin
       cycle_count_q <= '0;
-    end else begin
+    end else if (!cycles_done) begin
       cycle_count_q <= cycle_count_q + 4'd1;
     end
   end
 
   // Next state
+  // pwr_req rises only in WAKE, entered only from OFF, and OFF only from
+  // REQUEST once pwr_ack is seen at 0. REQUEST is held for 16 cycles first,
+  // so that the synchronizer shows pwr_ack as sampled after pwr_req fell. A
+  // pwr_ack seen at 1 in WAKE is then a rise that follows the last fall of
+  // pwr_req, made with VDD_SW on and stable.
   always_comb begin
     state_next = state_q;
     case (state_q)
@@ -162,7 +167,7 @@ module grw_pwr_seq
         state_next = STATE_REQUEST;
       end
       STATE_REQUEST: begin
-        if (!ack_synced) begin
+        if (cycles_done && !ack_synced) begin
           state_next = STATE_OFF;
         end
       end
@@ -172,14 +177,16 @@ module grw_pwr_seq
         end
       end
       default: begin
-        state_next = STATE_WAKE;
+        state_next = STATE_REQUEST;
       end
     endcase
   end
 
+  // A reset enters REQUEST in any phase of the power handshake, so pwr_req
+  // falls and the handshake runs through OFF before VDD_SW is used again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= STATE_WAKE;
+      state_q <= STATE_REQUEST;
     end else begin
       state_q <= state_next;
     end
@@ -250,7 +257,7 @@ module grw_pwr_seq
   // wide selects and the stream clamps that they drive.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pwr_request_q <= 1'b1;
+      pwr_request_q <= 1'b0;
       core_clk_en_q <= 1'b0;
       core_rst_q    <= 1'b1;
       iso_table_q   <= 1'b1;
@@ -263,6 +270,14 @@ module grw_pwr_seq
       iso_table_q   <= iso_table_next;
       core_path_q   <= core_path_next;
       table_open_q  <= table_open_next;
+    end
+  end
+
+  // Handshake order
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pwr_request_q || !pwr_request_next || state_q == STATE_OFF);
+      assert (state_next != STATE_OFF || state_q == STATE_OFF || (state_q == STATE_REQUEST && !ack_synced));
     end
   end
 
