@@ -141,6 +141,8 @@ module grw_apb
   logic [31:0]  count_bypass_q;
 
   logic         tbl_req_q;
+  logic [2:0]   tbl_age_q;
+  logic         tbl_settled;
   logic         reply_drop_q;
 
   // ==========================================================================
@@ -428,6 +430,21 @@ module grw_apb
   // the running one and is then taken on its own.
   assign snapshot_new = request_clk & ~reply_ack_q & ~request_table_q & (~tbl_req_q | reply_drop_q);
 
+  // The table controller stages the fields in the first cycle of tbl_req and
+  // starts the access COMMAND_SETTLE cycles later. An APB reset can change the
+  // fields at the staging edge, and the synchronized request shows it within
+  // those cycles, so a command whose request falls before the access starts
+  // is abandoned without an access or a reply.
+  assign tbl_settled = tbl_age_q == 3'(COMMAND_SETTLE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tbl_req_q) begin
+      tbl_age_q <= '0;
+    end else if (!tbl_settled) begin
+      tbl_age_q <= tbl_age_q + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_ack_q   <= 1'b0;
@@ -452,7 +469,10 @@ module grw_apb
       if (request_new && request_table_q && table_open) begin
         tbl_req_q <= 1'b1;
       end
-      if (tbl_req_q && !request_clk) begin
+      if (tbl_req_q && !request_clk && !tbl_settled) begin
+        tbl_req_q <= 1'b0;
+      end
+      if (tbl_req_q && !request_clk && tbl_settled) begin
         reply_drop_q <= 1'b1;
       end
       if (tbl_req_q && tbl_done) begin

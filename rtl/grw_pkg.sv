@@ -19,6 +19,10 @@ package grw_pkg;
   // Frames in the header path, each with a descriptor slot
   localparam int HEADER_SLOTS  = 6;
 
+  // Cycles from the staging of a table command to its access, long enough
+  // for the request synchronizer to show a request that fell at the staging
+  localparam int COMMAND_SETTLE = 4;
+
   // Option limits
   localparam int MAX_OPTIONS   = 32;
   localparam int MAX_OPT_WORDS = 63;

@@ -2,7 +2,9 @@
 // grw_table_ctrl.sv    Table commands and table clear after reset
 // ----------------------------------------------------------------------------
 
-module grw_table_ctrl (
+module grw_table_ctrl
+  import grw_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -68,7 +70,8 @@ module grw_table_ctrl (
   logic         clear_done_q;
 
   logic         clearing;
-  logic         request_seen_q;
+  logic [2:0]   request_age_q;
+  logic         request_settled;
   logic         command_load;
   logic         command_keep;
   logic         command_write_q;
@@ -77,10 +80,6 @@ module grw_table_ctrl (
   logic [2:0]   command_word_q;
   logic [3:0]   command_tlen_q;
   logic [255:0] command_wdata_q;
-  logic         start_write;
-  logic         start_table;
-  logic [7:0]   start_row;
-  logic [63:0]  start_wdata;
   logic [3:0]   command_tlen;
 
   assign clearing = step_q == CLEAR;
@@ -88,16 +87,18 @@ module grw_table_ctrl (
   // Command staging
   // The fields are taken in the first cycle of the request, so a command that
   // waits for the table clear keeps them even if an APB reset clears the
-  // registers meanwhile.
+  // registers meanwhile. The access starts COMMAND_SETTLE cycles later, once
+  // the APB unit has seen that the request did not fall at the staging.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen_q <= 1'b0;
-    end else begin
-      request_seen_q <= tbl_req;
+    if (!rst_n || !tbl_req) begin
+      request_age_q <= '0;
+    end else if (!request_settled) begin
+      request_age_q <= request_age_q + 3'd1;
     end
   end
 
-  assign command_load = rst_n & tbl_req & ~request_seen_q;
+  assign request_settled = request_age_q == 3'(COMMAND_SETTLE);
+  assign command_load    = rst_n & tbl_req & (request_age_q == 3'd0);
   assign command_keep = rst_n & ~command_load;
 
   always_ff @(posedge clk) begin
@@ -120,11 +121,6 @@ module grw_table_ctrl (
     command_wdata_q <= ({256{command_load}} & tbl_wdata) | ({256{command_keep}} & command_wdata_q);
   end
 
-  // A command that starts in its first cycle reads the fields directly
-  assign start_write  = request_seen_q ? command_write_q : tbl_write;
-  assign start_table  = request_seen_q ? command_table_q : tbl_table;
-  assign start_row    = request_seen_q ? command_row_q : tbl_row;
-  assign start_wdata  = request_seen_q ? command_wdata_q[63:0] : tbl_wdata[63:0];
   assign command_tlen = command_tlen_q > TLEN_MAX ? TLEN_MAX : command_tlen_q;
 
   // Sequence
@@ -192,25 +188,25 @@ module grw_table_ctrl (
         end
 
         IDLE: begin
-          if (tbl_req) begin
-            rule_addr_q <= start_row;
-            tmpl_row_q  <= start_row[5:0];
-            if (!start_table && start_write) begin
+          if (tbl_req && request_settled) begin
+            rule_addr_q <= command_row_q;
+            tmpl_row_q  <= command_row_q[5:0];
+            if (!command_table_q && command_write_q) begin
               rule_wr_q     <= 1'b1;
               rule_access_q <= 1'b1;
-              rule_wdata_q  <= start_wdata;
+              rule_wdata_q  <= command_wdata_q[63:0];
               step_q        <= RULE_WRITE;
             end
-            if (!start_table && !start_write) begin
+            if (!command_table_q && !command_write_q) begin
               rule_rd_q     <= 1'b1;
               rule_access_q <= 1'b1;
               step_q        <= RULE_READ;
             end
-            if (start_table && start_write) begin
+            if (command_table_q && command_write_q) begin
               tmpl_wr_req_q <= 1'b1;
               step_q        <= TEMPLATE;
             end
-            if (start_table && !start_write) begin
+            if (command_table_q && !command_write_q) begin
               tmpl_rd_req_q <= 1'b1;
               step_q        <= TEMPLATE;
             end

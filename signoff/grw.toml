@@ -110,7 +110,7 @@ reason = "control and status levels that software changes between transfers; eac
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.tbl_word", "u_apb.tbl_wdata", "u_apb.tbl_tlen", "u_apb.tbl_row", "u_apb.tbl_table", "u_apb.tbl_write", "u_apb.request_select_q", "u_apb.request_table_q"]
-reason = "held in the APB registers from before the request rises until the synchronized acknowledge, or until an APB reset; the clk side reads them only while the synchronized request is high, and the table controller stages the command fields in the first cycle of the command"
+reason = "held in the APB registers from before the request rises until the synchronized acknowledge, or until an APB reset; the clk side reads them only while the synchronized request is high, the table controller stages the command fields in the first cycle of the command, and the access starts only once the synchronized request has stayed high for four cycles after that, so fields changed by an APB reset at the staging are never used"
 
 [[crossing]]
 scheme = "qualified"
