@@ -284,7 +284,7 @@ named in it.
      - AON
      - 170.667 ps, max delay 853.333 ps
      - 0 in REQUEST and OFF, 1 in WAKE
-     - 1 from the first ``clk`` edge after ``rst_n`` falls
+     - 0 from the first ``clk`` edge after ``rst_n`` falls
    * - ``pwr_ack``
      - in
      - 1
@@ -398,11 +398,11 @@ reset is asserted, and no port completes a transfer in reset (Interface,
 section 8.1).
 
 A reset on ``rst_n`` alone discards the frames inside the block and puts the
-sequencer in WAKE, where ``pwr_req`` is 1 even if VDD_SW was off, and ENABLE
-and TABLES_VALID are cleared. With POWER at 1 a power-up and a new table clear
-follow, and with POWER at 0 the sequencer returns through REQUEST to OFF
-(Interface, section 8.2). The controller therefore sees ``pwr_req`` rise for
-the time of the reset and the clear, whatever POWER holds. A reset on
+sequencer in REQUEST, where ``pwr_req`` is 0. Once ``pwr_ack`` is 0 the
+sequencer enters OFF, and with POWER at 1 a power-up through WAKE, which
+clears ENABLE and TABLES_VALID, and a new table clear follow (Interface,
+section 8.2). The controller therefore runs a full power cycle of VDD_SW for
+each such reset. A reset on
 ``apb_presetn`` alone returns CTRL to ENABLE 0, POWER 1 and TABLES_VALID 0, and
 the core drains to ISOLATED_ON with its tables kept (Interface, section 8.3).
 
@@ -458,7 +458,7 @@ table.
        here.
    * - OFF
      - 0
-     - once ``pwr_ack`` is seen at 0
+     - once ``pwr_ack`` is seen at 0, at least 16 cycles after ``pwr_req`` fell
    * - WAKE
      - 1
      - rises once POWER = 1 has passed its synchronizer into ``clk``

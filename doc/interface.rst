@@ -902,7 +902,12 @@ the read completed.
 lowers it only while ``pwr_req`` is 0, once VDD_SW is off. It must not remove
 VDD_SW while ``pwr_req`` is 1. The sequencer waits for ``pwr_ack`` in WAKE and
 REQUEST, and its value has no effect in the other states, so any controller
-delay is allowed.
+delay is allowed. REQUEST looks at ``pwr_ack`` only after 16 cycles, so that
+the value seen was sampled after ``pwr_req`` fell. ``pwr_req`` rises only in
+WAKE, which is entered from OFF after ``pwr_ack`` was seen at 0 in REQUEST,
+and a reset on ``rst_n`` returns the sequencer to REQUEST (section 8.2). A ``pwr_ack`` of 1 seen in WAKE is
+therefore a rise that follows the last fall of ``pwr_req``, and the handshake
+keeps its four phases across resets.
 
 7.2  Sequencer states
 ---------------------
@@ -1042,7 +1047,7 @@ it is done. Where two exits are listed, the first has priority.
      - on
      - bypass
      - error
-     - OFF once ``pwr_ack`` is 0
+     - OFF once ``pwr_ack`` is 0, after at least 16 cycles
 
 The table-open states are ISOLATED_ON, BYPASS_DRAIN, ON and DRAIN. In the
 others a table command is answered with an error (section 6.4). The egress
@@ -1156,12 +1161,15 @@ A reset on ``rst_n`` alone has these effects:
 * Frames inside the block are discarded. A frame partly delivered at
   ``m_axis`` is not completed, and a frame partly accepted at ``s_axis`` is
   dropped. The first beat accepted after the reset starts a frame.
-* The sequencer enters WAKE at the first ``clk`` edge after ``rst_n`` falls,
-  with the clamps closed, the core clock off, the core reset asserted and
-  ``pwr_req`` = 1.
-* On leaving reset, WAKE clears ENABLE and TABLES_VALID in CTRL. The sequence
-  then continues as in section 7.4, to RESET_UP and a new table clear if POWER
-  is 1, or through REQUEST to OFF if POWER is 0.
+* The sequencer enters REQUEST at the first ``clk`` edge after ``rst_n``
+  falls, with the clamps closed, the core clock off, the core reset asserted
+  and ``pwr_req`` = 0, so the controller may remove VDD_SW.
+* After the reset the sequencer stays in REQUEST for at least 16 cycles and
+  until ``pwr_ack`` is 0, and then enters OFF.
+  If POWER is 1, the power-up of section 7.4 follows, in which WAKE clears
+  ENABLE and TABLES_VALID and the table clear runs again. If POWER is 0, the
+  sequencer stays in OFF, and the clear of ENABLE and TABLES_VALID waits for
+  the next WAKE.
 * The counters are reset to 0.
 * POWER and the other APB registers keep their values.
 * Traffic flows through the bypass path until software enables the core again.
@@ -1237,13 +1245,16 @@ same resource is given in the following table.
        normally. A command that reaches the ``clk`` domain after the state has
        left the table-open states is answered with an error.
    * - table command when ``rst_n`` is asserted
-     - The transfer waits. After the reset the sequencer is in WAKE, so the
-       command is answered with an error. A command already taken may or may
+     - The transfer waits. After the reset the sequencer is in REQUEST, so
+       the command is answered with an error. A command already taken may or may
        not have taken effect, and the tables are cleared again anyway.
    * - table command when ``apb_presetn`` is asserted
      - The transfer is not completed. A command already taken in the ``clk``
        domain finishes there and its reply is dropped, so it may or may not
-       have taken effect.
+       have taken effect. STATUS and counter reads issued after the reset are
+       answered while that command runs. A table command issued after the
+       reset waits until it is done and is then carried out and answered on
+       its own.
 
 9.2  Registers and power states
 -------------------------------

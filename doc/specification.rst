@@ -729,7 +729,8 @@ values are specified in the Interface document, section 7.2.
    * - Control
      - Effect
    * - power request
-     - the ``pwr_req`` flop, ORed with ``scan_mode`` at the port
+     - the ``pwr_req`` flop, reset to 0 by ``rst_n``, ORed with ``scan_mode``
+       at the port
    * - data clamp enable (``iso_data``)
      - clamps on the stream and control outputs of the core
    * - table clamp enable (``iso_table``)
@@ -749,7 +750,12 @@ values are specified in the Interface document, section 7.2.
      - the table-open states of the Interface document, section 7.2, for the
        APB unit's answer to a table command
 
-``pwr_req`` comes from a flop, and ``pwr_ack`` enters through a synchronizer.
+``pwr_req`` comes from a flop that ``rst_n`` clears, and ``pwr_ack`` enters
+through a synchronizer. The sequencer's reset state is REQUEST, which is held
+for 16 cycles before ``pwr_ack`` is examined, so that the synchronizer shows a
+value sampled after ``pwr_req`` fell. ``pwr_req`` rises only in WAKE, entered
+from OFF, so the core clock and reset start only after a rise of ``pwr_ack``
+that follows the last fall of ``pwr_req``.
 Isolation is asserted before the switched reset and clock are removed, and the
 stream clamps open only after software has reloaded the tables and set
 ENABLE.
