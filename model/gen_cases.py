@@ -1090,9 +1090,10 @@ def run_power():
     # Packets with partial last beats, paced. Packets 100 to 139 go back to back through the bypass
     # under back-pressure. Every other one has a tuser of all ones and the rest any template index,
     # so that each tuser bit waits in the bypass stages as a 1 (rows without a template append
-    # nothing).
-    paths = ["core", "bypass", "core"]
-    for index in range(190):
+    # nothing). From packet 170, and again from 200, rst_n in REQUEST adds a bypass and a core
+    # version.
+    paths = ["core", "bypass", "core", "bypass", "core", "bypass", "core"]
+    for index in range(230):
         size = rng.choice([rng.randrange(65, 128), rng.randrange(129, 192), rng.randrange(193, 256)])
         if size % 64 == 0:
             size += 1
@@ -1104,6 +1105,8 @@ def run_power():
     run.parameters[9] = 60
     run.parameters[10] = 100
     run.parameters[11] = 140
+    run.parameters[12] = 170
+    run.parameters[13] = 200
     run.watchdog = 60000
     return run
 

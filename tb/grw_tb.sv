@@ -55,7 +55,7 @@ module grw_tb;
   localparam int STATE_REQUEST      = 10;
 
   // States on the way to a target, in order, one nibble each from bit 0 (F: none)
-  localparam logic [31:0] PATH_UP      = 32'hFFFF_F321;
+  localparam logic [31:0] PATH_UP      = 32'hFFF3_210A;
   localparam logic [31:0] PATH_ENABLE  = 32'hFFFF_F543;
   localparam logic [31:0] PATH_DOWN    = 32'hF0A9_8765;
   localparam logic [31:0] PATH_WAKE    = 32'hFFFF_3210;
@@ -65,8 +65,9 @@ module grw_tb;
   localparam logic [31:0] PATH_OFF     = 32'hFF0A_9873;
 
   // Off-die power controller: pwr_ack follows a pwr_req held this long
-  localparam int ACK_DELAY      = 40;
-  localparam int ACK_DELAY_LONG = 2000;
+  localparam int  ACK_DELAY      = 40;
+  localparam int  ACK_DELAY_LONG = 2000;
+  localparam real ACK_FALL_NS    = 3000.0;
 
   // ----------------------------------------------------------------------------
   // Ports
@@ -312,6 +313,7 @@ module grw_tb;
   // Power controller
   int  ack_count = 0;
   int  ack_delay = ACK_DELAY;
+  int  ack_fall_delay = ACK_DELAY;
 
   // Bypass rate while pwr_ack is 0
   bit  bypass_count_on = 1'b0;
@@ -327,7 +329,7 @@ module grw_tb;
     cycle <= cycle + 1;
     if (pwr_req !== pwr_ack) begin
       ack_count <= ack_count + 1;
-      if (ack_count >= ack_delay) begin
+      if (ack_count >= (pwr_req === 1'b1 ? ack_delay : ack_fall_delay)) begin
         pwr_ack <= pwr_req;
         ack_count <= 0;
       end
@@ -338,6 +340,32 @@ module grw_tb;
       fail($sformatf("watchdog after %0d cycles: %0d of %0d packets out, %0d started", cycle, rx_pkt,
                      n_pkt, tx_started));
     end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Power handshake monitor
+  // ----------------------------------------------------------------------------
+
+  // pwr_req may rise only while pwr_ack is 0 (Interface, section 7.1). The last
+  // fall of pwr_req and the last rise of pwr_ack tell the STATUS checks whether
+  // VDD_SW can be on.
+  logic    request_before = 1'b1;
+  logic    ack_before = 1'b0;
+  realtime request_fall_time = 0.0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    if (pwr_req === 1'b1 && request_before === 1'b0 && (pwr_ack === 1'b1 || ack_before === 1'b1)) begin
+      fail("pwr_req rose while pwr_ack was 1");
+    end
+    if (pwr_req === 1'b0 && request_before === 1'b1) begin
+      request_fall_time = $realtime;
+    end
+    if (pwr_ack === 1'b1 && ack_before === 1'b0) begin
+      ack_rise_time = $realtime;
+    end
+    request_before = pwr_req;
+    ack_before = pwr_ack;
   end
 
   always @(posedge clk) begin
@@ -734,22 +762,37 @@ module grw_tb;
   // Sequencer state
   // ----------------------------------------------------------------------------
 
+  // A STATUS read set up after the last fall of pwr_req, with no rise of pwr_ack
+  // since, must show VDD_SW not yet confirmed: no core clock, core reset or table
+  // clear has started (Interface, section 7.1)
+  function automatic void check_unpowered(input logic [31:0] status, input realtime setup_time);
+    if (request_fall_time < setup_time && ack_rise_time <= request_fall_time) begin
+      if ((int'(status[3:0]) != STATE_REQUEST && int'(status[3:0]) != STATE_OFF && int'(status[3:0]) != STATE_WAKE)
+          || status[4]) begin
+        fail($sformatf("STATUS 0x%08h before pwr_ack rose after pwr_req fell at %0t", status, request_fall_time));
+      end
+    end
+  endfunction
+
   // Poll STATUS until the target; every state seen must lie on the path, in order
   task automatic wait_state(input int target, input logic [31:0] path, input bit need_clear_done,
                             input int limit = 400);
     logic [31:0] status;
     logic [31:0] expected;
     logic [31:0] mask;
+    realtime setup_time;
     int position;
     int found;
     int polls;
     position = 0;
     polls = 0;
     forever begin
+      setup_time = $realtime;
       apb_read(REG_STATUS, status);
       if ($isunknown(status)) begin
         fail($sformatf("STATUS 0x%08h unknown on the way to state %0d", status, target));
       end
+      check_unpowered(status, setup_time);
       found = -1;
       for (int k = position; k < 8; k++) begin
         if (found < 0 && int'(path[4*k +: 4]) == int'(status[3:0])) begin
@@ -795,7 +838,9 @@ module grw_tb;
         fail($sformatf("in state %0d, STATUS 0x%08h, expected 0x%02h under mask 0x%02h", target, status,
                        expected, mask));
       end
+      setup_time = $realtime;
       apb_read(REG_STATUS, status);
+      check_unpowered(status, setup_time);
     end
   endtask
 
@@ -970,6 +1015,74 @@ module grw_tb;
     finish_run();
   endtask
 
+  // Traffic stops at a frame boundary and every frame leaves, so that a reset cuts none
+  task automatic stop_traffic();
+    tx_limit = tx_started;
+    while (tx_presenting || rx_pkt < tx_started) @(posedge clk);
+    abort_to = tx_started;
+  endtask
+
+  task automatic clear_expected_counts();
+    expected_packets = 0;
+    expected_geneve = 0;
+    expected_not_geneve = 0;
+    expected_errors = 0;
+    expected_bypass = 0;
+  endtask
+
+  // rst_n for 8 cycles in REQUEST with POWER set, while the controller takes
+  // 3 us to lower pwr_ack; with both, apb_presetn falls with rst_n. The monitor
+  // and wait_state check that the power-up waits for a new rise of pwr_ack.
+  task automatic reset_in_request(input int version, input bit both);
+    ack_fall_delay = int'($ceil(ACK_FALL_NS / period_ns));
+    issue_version = version;
+    apb_write(REG_CTRL, 32'h0000_0000);
+    wait_state(STATE_REQUEST, PATH_DOWN, 1'b0);
+    commit_version = version;
+    stop_traffic();
+    apb_write(REG_CTRL, 32'h0000_0002);
+    if (pwr_req !== 1'b0 || pwr_ack !== 1'b1) begin
+      fail($sformatf("pwr_req %b, pwr_ack %b in REQUEST before the reset", pwr_req, pwr_ack));
+    end
+
+    @(posedge clk);
+    #(0.3);
+    clear_expected_counts();
+    if (both) begin
+      $display("rst_n and apb_presetn asserted in REQUEST at %0t, pwr_req fell at %0t", $time, request_fall_time);
+    end else begin
+      $display("rst_n asserted in REQUEST at %0t, pwr_req fell at %0t", $time, request_fall_time);
+    end
+    rst_n = 1'b0;
+    if (both) begin
+      apb_presetn = 1'b0;
+    end
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        #(0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        if (both) begin
+          repeat (5) @(posedge apb_pclk);
+          #(1.1);
+          apb_presetn = 1'b1;
+        end
+      end
+    join
+
+    // Bypass frames while the sequencer waits for the controller
+    tx_limit = tx_started + 8;
+    wait_state(STATE_ISOLATED_ON, PATH_UP, 1'b1, 2000);
+    ack_fall_delay = ACK_DELAY;
+    apb_check(REG_CTRL, 32'h0000_0002);
+    run_segment(0);
+    issue_version = version + 1;
+    enable_core();
+    commit_version = version + 1;
+  endtask
+
   task automatic run_power();
     int deadline;
     ready_mode = 0;
@@ -1045,6 +1158,14 @@ module grw_tb;
     wait_state(STATE_ON, PATH_ENABLE, 1'b0);
     commit_version = 2;
     tx_no_gaps = 1'b0;
+
+    // rst_n in REQUEST before pwr_ack falls, alone and together with apb_presetn
+    tx_limit = param(4);
+    while (tx_started < param(4)) @(posedge clk);
+    reset_in_request(3, 1'b0);
+    tx_limit = param(5);
+    while (tx_started < param(5)) @(posedge clk);
+    reset_in_request(5, 1'b1);
     tx_limit = n_pkt;
     finish_run();
   endtask
