@@ -264,15 +264,21 @@ class Run:
     # Packets
     def add(self, frame, user, tables_by_version=None, tables=None, garbage=False, gaps=None,
             measure=False, paths=None, hold=0):
-        """One packet; expected output from one table set, one per version, or one per path."""
+        """One packet; expected output from one table set, one per version, or one per path.
+
+        A path is "core" (through `tables`), "bypass", a table set of its own for the core, or
+        None for a version that the packet cannot take.
+        """
         beats = input_beats(self.rng, frame, user, garbage)
         alternatives = []
         if paths is not None:
             for version, path in enumerate(paths):
-                if path == "core":
-                    kind, output = model.rewrite(frame, user, tables)
-                else:
+                if path is None:
+                    continue
+                if path == "bypass":
                     kind, output = model.KIND_BYPASS, bytes(frame)
+                else:
+                    kind, output = model.rewrite(frame, user, tables if path == "core" else path)
                 alternatives.append((version, kind, model.frame_beats(output, user)))
         elif tables_by_version is not None:
             for version, version_tables in enumerate(tables_by_version):
@@ -1134,11 +1140,45 @@ def run_bypass_peak():
     return run
 
 
+# Template rows that a write rewrites while appending frames hold it, and the
+# rule bucket written after the APB reset. Slot 0 of the rule is not valid and
+# slot 1 names a class and type that hash to another bucket, so no lookup
+# matches either.
+HELD_ROWS = (40, 41)
+HELD_LENGTH = 5
+HELD_NEW_LENGTH = 3
+LATE_BUCKET = 77
+LATE_RULE = (0x12345679, 0x0BADCAFE)
+
+
+def held_template_frames(run, rules, tables, row, versions):
+    """A frame with a 1,500-byte payload, then ten short Geneve frames that append `row`."""
+    rng = run.rng
+    first = len(run.packets)
+    options = [rules.option("delete", 1), rules.option("overwrite", 2)]
+    frame = build_frame(rng, False, 0, options, payload=bytes(rng.getrandbits(8) for _ in range(1500)))
+    run.add(frame, random_user(rng, 0, 0), paths=versions)
+    for _ in range(10):
+        frame = build_frame(rng, False, 0, [rules.option("keep", 1)], total=64)
+        user = random_user(rng, row, 1)
+        packet = run.add(frame, user, paths=versions)
+        outputs = set(beats_text(beats) for _, kind, beats in packet.alternatives if kind == model.KIND_GENEVE)
+        assert len(outputs) == 2
+    return first
+
+
+def beats_text(beats):
+    return tuple(beat.fields() for beat in beats)
+
+
 def run_resets():
-    """Each reset alone in mid-traffic."""
+    """Each reset alone in mid-traffic, and apb_presetn while a table command waits."""
     run = Run("resets", 1010)
     rng = run.rng
     tables, rules = standard_tables(run, template_rows=range(4))
+    held_rng = random.Random(1013)
+    for row in HELD_ROWS:
+        tables.write_template(row, [held_rng.getrandbits(32) for _ in range(8)], HELD_LENGTH)
     run.load_tables(tables)
     paths = ["core", "bypass", "core", "bypass", "core"]
     for _ in range(200):
@@ -1149,6 +1189,51 @@ def run_resets():
     # with six slots), so that a slot pointer that misses its reset is seen
     run.parameters[8] = 37
     run.parameters[9] = 90
+
+    # apb_presetn while a template write waits for appending frames (Interface, section 9.1).
+    # Each case adds versions: the core with the old row, the core with the new row, the bypass
+    # path after the reset, and the core again. The old write may or may not take effect, so
+    # no later frame appends its row.
+    assert tables.rules[LATE_BUCKET] == 0 and not (LATE_RULE[0] >> 7) & 1
+    assert model.rule_hash(LATE_RULE[1] >> 16, (LATE_RULE[1] >> 8) & 0xFF) != LATE_BUCKET
+    new_words = [[held_rng.getrandbits(32) for _ in range(8)] for _ in HELD_ROWS]
+    first_new = tables.copy()
+    first_new.write_template(HELD_ROWS[0], new_words[0], HELD_NEW_LENGTH)
+    late = first_new.copy()
+    late.write_rule_word(LATE_BUCKET, *LATE_RULE)
+    second_new = late.copy()
+    second_new.write_template(HELD_ROWS[1], new_words[1], HELD_NEW_LENGTH)
+    versions = [None] * 4 + [tables, first_new, "bypass", late, second_new, "bypass", second_new]
+
+    # Segments 1 to 3: the rewrite of the first row, then after the reset a rule write and read
+    run.parameters[10] = held_template_frames(run, rules, tables, HELD_ROWS[0], versions)
+    for k in range(8):
+        run.apb_write(model.REG_TBL_WDATA + 4 * k, new_words[0][k])
+    run.apb_write(model.REG_TBL_ADDR, (HELD_NEW_LENGTH << 24) | (1 << 16) | HELD_ROWS[0])
+    run.apb_end()
+    run.apb_write(model.REG_TBL_ADDR, LATE_BUCKET)
+    run.apb_write(model.REG_TBL_WDATA, LATE_RULE[0])
+    run.apb_write(model.REG_TBL_WDATA + 4, LATE_RULE[1])
+    run.apb_end()
+    run.apb_write(model.REG_TBL_CMD, 1)
+    run.rule_read(LATE_BUCKET, 0, LATE_RULE[0])
+    run.apb_end()
+    for _ in range(20):
+        frame, user = changed_geneve(run, rules, tables, rng.choice([100, 150, 192, 64, 240]))
+        run.add(frame, user, paths=versions, gaps=rng.choice([0, 0, 1, 3]))
+
+    # Segment 4: a read of the second row, whose word cannot pass for a counter value, then the
+    # rewrite of the row; after the reset the bench reads a counter
+    run.parameters[11] = held_template_frames(run, rules, tables, HELD_ROWS[1], versions)
+    assert tables.template_words[HELD_ROWS[1]][0] > 0xFFFFF
+    run.template_read(HELD_ROWS[1], 0, tables.template_words[HELD_ROWS[1]][0])
+    for k in range(8):
+        run.apb_write(model.REG_TBL_WDATA + 4 * k, new_words[1][k])
+    run.apb_write(model.REG_TBL_ADDR, (HELD_NEW_LENGTH << 24) | (1 << 16) | HELD_ROWS[1])
+    run.apb_end()
+    for _ in range(20):
+        frame, user = changed_geneve(run, rules, tables, rng.choice([100, 150, 192, 64, 240]))
+        run.add(frame, user, paths=versions, gaps=rng.choice([0, 0, 1, 3]))
     run.watchdog = 60000
     return run
 

@@ -1207,6 +1207,100 @@ module grw_tb;
     finish_run();
   endtask
 
+  // apb_presetn while a template write waits for appending frames that
+  // m_axis_tready at 0 holds in the core (Interface, section 9.1). The first
+  // slow transfer after the reset, a rule write (segments segment + 1 and
+  // segment + 2, with the read back) or a counter read, must get its own reply.
+  // The case's frames take the core with the old row (version) or the new row,
+  // or the bypass path after the reset.
+  task automatic reset_during_command(input int first, input int version, input int segment, input bit counter_read);
+    logic [31:0] value;
+    logic error;
+    int counted;
+    int mode;
+
+    tx_limit = first;
+    while (tx_started < first || rx_pkt < first) @(posedge clk);
+    mode = ready_mode;
+    ready_mode = 0;
+    ready_hold = 1'b1;
+    repeat (2) @(posedge clk);
+    tx_no_gaps = 1'b1;
+    tx_limit = first + 11;
+    while (tx_started <= first) @(posedge clk);
+    repeat (60) @(posedge clk);
+    run_segment(segment);
+
+    // TBL_CMD = 1 waits in its access phase
+    issue_version = version + 1;
+    @(negedge apb_pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_TBL_CMD;
+    apb_pwdata  = 32'h0000_0001;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    repeat (200) begin
+      @(posedge clk);
+      if (apb_pready !== 1'b0) fail("the template write completed while appending frames were held");
+    end
+
+    // apb_presetn for 20 cycles; the master abandons the transfer
+    #(0.3);
+    issue_version = version + 2;
+    $display("apb_presetn asserted at %0t with a template write waiting", $time);
+    apb_presetn = 1'b0;
+    fork
+      begin
+        @(negedge apb_pclk);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+      end
+      begin
+        repeat (20) begin
+          @(posedge clk);
+          if (apb_pready !== 1'b0) fail("apb_pready 1 while apb_presetn was low");
+        end
+        #(0.3);
+      end
+    join
+    apb_presetn = 1'b1;
+
+    if (!counter_read) begin
+      run_segment(segment + 1);
+    end
+    fork
+      begin
+        repeat (300) @(posedge clk);
+        ready_hold = 1'b0;
+      end
+    join_none
+    if (!counter_read) begin
+      run_segment(segment + 2);
+    end else begin
+      counted = expected_packets;
+      apb_transfer(1'b0, REG_CNT_PACKETS, 32'h0, value, error);
+      if (error !== 1'b0 || value < counted || value > expected_packets) begin
+        fail($sformatf("CNT_PACKETS read after apb_presetn: 0x%08h, pslverr %0d, expected %0d to %0d", value, error,
+                       counted, expected_packets));
+      end
+    end
+
+    // ENABLE is 0 after the reset, so the core drains; bypass frames, then the core again
+    wait_state(STATE_ISOLATED_ON, PATH_DISABLE, 1'b1);
+    commit_version = version + 2;
+    apb_check(REG_CTRL, 32'h0000_0002);
+    ready_mode = mode;
+    tx_no_gaps = 1'b0;
+    tx_limit = first + 19;
+    while (tx_started < tx_limit) @(posedge clk);
+    issue_version = version + 3;
+    enable_core();
+    commit_version = version + 3;
+  endtask
+
   task automatic run_resets();
     logic [31:0] rdata;
     logic error;
@@ -1286,6 +1380,10 @@ module grw_tb;
     issue_version = 4;
     enable_core();
     commit_version = 4;
+
+    // apb_presetn while a table command waits: a rule write, then a counter read
+    reset_during_command(param(2), 4, 1, 1'b0);
+    reset_during_command(param(3), 7, 4, 1'b1);
     tx_limit = n_pkt;
     finish_run();
   endtask
