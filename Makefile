@@ -11,7 +11,7 @@ CORES   ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: ci cases check-cases check-function check-mutants check-flow check-early check-floorplan picture signoff
+.PHONY: ci cases check-cases check-function check-lanes check-mutants check-flow check-early check-floorplan picture signoff
 
 # ----------------------------------------------------------------------------
 # Test inputs
@@ -30,6 +30,35 @@ check-cases:
 
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench -j $(CORES) --out $(BUILD)/signoff/function
+
+# The bench at LANES = 8. The bench may not override parameters, so this build
+# takes a copy of rtl/grw.sv whose default reads 8, and the kit cells of the RTL
+# from scripts/power_trace.sv. The last line of every run of design.json, after
+# Verilator's own lines that start with "- ", must be BENCH PASS.
+LANES_BUILD := $(BUILD)/lanes8
+LANES_FILES  = $(patsubst rtl/grw.sv,$(LANES_BUILD)/grw.sv,$(shell jq -r '.files[]' design.json))
+LANES_CELLS := scripts/power_trace.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
+
+check-lanes:
+	mkdir -p $(LANES_BUILD)/runs
+	test "$$(grep -cE '^\s*parameter int LANES = 6$$' rtl/grw.sv)" = 1
+	sed -E 's/^(\s*parameter int LANES = )6$$/\18/' rtl/grw.sv > $(LANES_BUILD)/grw.sv
+	test "$$(grep -cE '^\s*parameter int LANES = 8$$' $(LANES_BUILD)/grw.sv)" = 1
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --x-assign unique --top-module grw_tb -j $(CORES) --Mdir $(LANES_BUILD)/obj -o bench -Itb -Irtl \
+	  $(LANES_CELLS) $(LANES_FILES) tb/grw_tb.sv > $(LANES_BUILD)/build.log 2>&1
+	period=$$(jq -r '.clocks[0].period_ns' design.json); failed=0; \
+	while read -r plusargs; do \
+	  log=$(LANES_BUILD)/runs/$$(echo $$plusargs | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	  $(LANES_BUILD)/obj/bench +verilator+seed+1 +verilator+quiet $$plusargs +period_ns=$$period > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS  $$plusargs"; \
+	  else \
+	    echo "FAIL  $$plusargs: $$(grep -m 1 'BENCH FAIL' $$log || echo $$last)"; failed=1; \
+	  fi; \
+	done < <(jq -r '.bench.plusargs[]' design.json); \
+	test $$failed = 0
 
 # One compiler at a time: each C++ file of the mutated bench takes about 23 GB
 check-mutants:
