@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 // Runs as a second top beside grw_tb (+test=power) on the netlist. VDD_SW is
-// taken as off from the fall of pwr_req to the rise of pwr_ack, the longest
-// time that the power handshake allows. While it is off every output of a
+// taken as off from the fall of pwr_req to the next rise of pwr_ack, the
+// longest time that the power handshake allows, so a pwr_req that rises again
+// while pwr_ack is still 1 finds it off. While it is off every output of a
 // switched cell is forced unknown; on the way down every switched flop, clock
 // gate and macro word loses its state, so it stays unknown after power-up
 // until the logic writes it.
@@ -19,6 +20,7 @@ module grw_power_sim;
   // ----------------------------------------------------------------------------
 
   bit      supply_on   = 1'b0;
+  logic    ack_before  = 1'b0;
   int      power_downs = 0;
   int      power_ups   = 0;
   realtime off_time    = 0.0;
@@ -28,7 +30,7 @@ module grw_power_sim;
   end
 
   always @(grw_tb.pwr_req or grw_tb.pwr_ack) begin
-    if (grw_tb.pwr_req === 1'b1 && grw_tb.pwr_ack === 1'b1 && !supply_on) begin
+    if (grw_tb.pwr_req === 1'b1 && grw_tb.pwr_ack === 1'b1 && ack_before !== 1'b1 && !supply_on) begin
       switch_on();
       supply_on = 1'b1;
       power_ups = power_ups + 1;
@@ -40,6 +42,7 @@ module grw_power_sim;
       off_time = $realtime;
       $display("POWERSIM VDD_SW off at %0.3f ns", $realtime);
     end
+    ack_before = grw_tb.pwr_ack;
   end
 
   // ----------------------------------------------------------------------------
