@@ -115,6 +115,7 @@ module grw_core
   // --------------------------------------------------------------------------
 
   logic         sum_rd;
+  logic         sum_rd_next;
   logic [5:0]   sum_row;
   logic         sum_hold;
   logic         sum_valid;
@@ -122,6 +123,7 @@ module grw_core
   logic [3:0]   sum_tlen;
   logic         sum_pop;
   logic         word_rd_req;
+  logic         word_rd_room;
   logic         word_rd_ack;
   logic [255:0] word_rdata;
 
@@ -129,6 +131,7 @@ module grw_core
     .clk          (clk),
     .rst_n        (rst_n),
     .sum_rd       (sum_rd),
+    .sum_rd_next  (sum_rd_next),
     .sum_row      (sum_row),
     .sum_hold     (sum_hold),
     .sum_valid    (sum_valid),
@@ -136,6 +139,7 @@ module grw_core
     .sum_tlen     (sum_tlen),
     .sum_pop      (sum_pop),
     .word_rd_req  (word_rd_req),
+    .word_rd_room (word_rd_room),
     .word_rd_ack  (word_rd_ack),
     .word_rdata   (word_rdata),
     .tmpl_wr_req  (tmpl_wr_req),
@@ -188,6 +192,7 @@ module grw_core
     .bb_ready                (bb_ready),
     .sum_hold                (sum_hold),
     .sum_rd                  (sum_rd),
+    .sum_rd_next             (sum_rd_next),
     .sum_row                 (sum_row),
     .steer_hold              (steer_hold),
     .slot_free               (slot_free),
@@ -454,6 +459,7 @@ module grw_core
     .rd_ready      (rd_ready),
     .bb_empty      (bb_empty),
     .word_rd_req   (word_rd_req),
+    .word_rd_room  (word_rd_room),
     .word_rd_ack   (word_rd_ack),
     .word_rdata    (word_rdata),
     .len_geneve    (len_geneve),

@@ -22,6 +22,7 @@ module grw_edit
   input  logic               bb_empty,
 
   output logic               word_rd_req,
+  output logic               word_rd_room,
   input  logic               word_rd_ack,
   input  logic [255:0]       word_rdata,
 
@@ -706,6 +707,7 @@ module grw_edit
   logic         template_next_load;
   logic [3:0]   template_skip;
   logic         word_request_q;
+  logic         word_room_q;
 
   logic [1:0]   template_head_answer;
   logic [1:0]   template_next_answer;
@@ -713,6 +715,7 @@ module grw_edit
   logic [1:0]   template_count_next [2];
 
   assign word_rd_req    = word_request_q;
+  assign word_rd_room   = word_room_q;
   assign template_ready = (template_count != 2'd0);
 
   // A frame that gives its entry up before its row has come skips that row when it comes. A row
@@ -751,16 +754,19 @@ module grw_edit
     end
   end
 
-  // The request comes from a flop, since it reaches the template macro's address in the same cycle
+  // The request comes from a flop, since it reaches the template macro's address in the same cycle.
+  // Room for two rows lets a read follow one whose row is still on its way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       template_count <= '0;
       template_skip  <= '0;
       word_request_q <= 1'b1;
+      word_room_q    <= 1'b1;
     end else begin
       template_count <= template_count_next[out_ready];
       template_skip  <= template_skip_next[out_ready];
       word_request_q <= (template_count_next[out_ready] != 2'd2);
+      word_room_q    <= (template_count_next[out_ready] == 2'd0);
     end
   end
 

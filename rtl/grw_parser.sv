@@ -22,6 +22,7 @@ module grw_parser
   // Template sum read
   input  logic                sum_hold,
   output logic                sum_rd,
+  output logic                sum_rd_next,
   output logic [5:0]          sum_row,
 
   // Pipeline control
@@ -393,8 +394,9 @@ module grw_parser
     sum_row_q <= in_user[USER_TMPL_LSB +: 6];
   end
 
-  assign sum_rd  = sum_rd_q;
-  assign sum_row = sum_row_q;
+  assign sum_rd      = sum_rd_q;
+  assign sum_rd_next = sum_take && !steer_hold;
+  assign sum_row     = sum_row_q;
 
   // Frame fields into the descriptor slot. They are written from the offered beat, so that the
   // slot writes do not wait for the acceptance; an offered beat stays until taken and rewrites the

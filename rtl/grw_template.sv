@@ -7,6 +7,7 @@ module grw_template (
   input  logic         rst_n,
 
   input  logic         sum_rd,
+  input  logic         sum_rd_next,
   input  logic [5:0]   sum_row,
   output logic         sum_hold,
   output logic         sum_valid,
@@ -15,6 +16,7 @@ module grw_template (
   input  logic         sum_pop,
 
   input  logic         word_rd_req,
+  input  logic         word_rd_room,
   output logic         word_rd_ack,
   output logic [255:0] word_rdata,
 
@@ -37,6 +39,7 @@ module grw_template (
   logic         hold_q;
 
   logic [255:0] macro_rdata;
+  logic [3:0]   sum_length;
   logic         sum_read_q;
   logic [3:0]   sum_length_q;
   logic [5:0]   sum_row_q;
@@ -60,7 +63,10 @@ module grw_template (
   assign row_waiting = (row_write_ptr != row_read_ptr);
   assign row_push    = sum_read_q && (sum_length_q != 4'd0);
 
-  // Port order is sum reads, word reads, table reads, then the held write
+  // Port order is sum reads, table reads, word reads, then the held write. A table read goes ahead
+  // of the word reads, which can fill every cycle that the sum reads leave. The edit unit's request
+  // does not count a row still on its way, so a word read right behind another one needs its room
+  // for two rows.
   logic         word_outstanding;
   logic         table_outstanding;
   logic         write_done_q;
@@ -69,8 +75,8 @@ module grw_template (
   logic         write_go;
 
   always_comb begin
-    word_go  = !sum_rd && word_rd_req && row_waiting && !word_outstanding;
-    table_go = !sum_rd && !word_go && tmpl_rd_req && !table_outstanding;
+    table_go = !sum_rd && tmpl_rd_req && !table_outstanding;
+    word_go  = !sum_rd && !table_go && row_waiting && (word_outstanding ? word_rd_room : word_rd_req);
     write_go = !sum_rd && !sum_read_q && !word_go && !table_go && tmpl_wr_req && hold_q && !row_waiting &&
                !write_done_q;
 
@@ -128,9 +134,11 @@ module grw_template (
     end
   end
 
+  assign sum_length = template_length[sum_row];
+
   always_ff @(posedge clk) begin
     if (sum_rd) begin
-      sum_length_q <= template_length[sum_row];
+      sum_length_q <= sum_length;
       sum_row_q    <= sum_row;
     end
   end
@@ -154,11 +162,19 @@ module grw_template (
 
   // Write hold. No new sum read starts while a write waits, and the write goes once every row of
   // a sum read has also been read for the edit, so a packet's sum and words come from one version.
-  // Row hold. Back-to-back one-beat appending frames make a sum read in every cycle, which leaves
-  // the word reads no slot, and frames that leave unchanged read no words of their own. New sum reads
-  // therefore stop while 11 rows wait. Three more can still be under way, so at most 14 rows wait
-  // and the edit unit's skip count stays within four bits.
+  // Word turn. The first beat of an appending frame waits one cycle behind another one while a row
+  // will still wait for its word read, so that a word read gets the cycle after each sum read.
+  // Otherwise one-beat appending frames read sums in every cycle until the descriptor slots fill,
+  // and the macro then idles while each freed slot waits for its next sum read.
+  // Row hold. Frames that leave unchanged do not wait for their rows, so new sum reads also stop
+  // while 11 rows wait. Three more can still be under way, so at most 14 rows wait and the edit
+  // unit's skip count stays within four bits.
   logic sum_hold_q;
+  logic rows_later;
+
+  // A row waits two cycles on: one waits now and is not read now, or one is pushed now or by this
+  // cycle's sum read
+  assign rows_later = (rows_held > 5'(word_go)) || row_push || (sum_rd && (sum_length != 4'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +182,8 @@ module grw_template (
       sum_hold_q <= 1'b0;
     end else begin
       hold_q     <= tmpl_wr_req && !write_go && !write_done_q;
-      sum_hold_q <= (tmpl_wr_req && !write_go && !write_done_q) || (rows_held >= 5'(ROW_DEPTH - 5));
+      sum_hold_q <= (tmpl_wr_req && !write_go && !write_done_q) || (rows_held >= 5'(ROW_DEPTH - 5)) ||
+                    (sum_rd_next && rows_later && word_rd_req);
     end
   end
 
