@@ -573,8 +573,9 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - the beat buffer full, after back-pressure at ``m_axis`` or behind
        frames that leave with more beats than they entered
      - until an entry is free
-   * - one-beat frames that all append a template, back to back
-     - 1 in 2 (Specification, section 2.6)
+   * - the first beat of an appending frame right behind the first beat of
+       another, while a template row waits for its word read
+     - 1 for the beat (Specification, section 3.3)
    * - BYPASS_DRAIN or DRAIN (section 7.2), or a reset (section 8.1)
      - from the second beat held in the ingress until the switch, or until the
        end of the reset

@@ -435,7 +435,9 @@ following table.
 The beat buffer is busy in each cycle at full rate, which is why each pair is
 written exactly once (section 3.2). The template macro limits a train of
 one-beat frames that all append a template to one frame in two cycles, which
-falls below one beat per cycle. Appending frames of two beats or more, and
+falls below one beat per cycle. Each such first beat waits one cycle behind
+the one before while a row waits for its word read (section 3.3), so the sum
+and word reads alternate. Appending frames of two beats or more, and
 one-beat frames that do not append, run at full rate. At the 400 GbE rate
 64-byte frames arrive once in 1.97 cycles, and a stream of minimum-size frames
 that all append runs 1.6% below the port's frame rate.
@@ -596,17 +598,19 @@ only selects between them. A popped entry is free at once.
 A sum read of a nonzero template length also pushes its row into a 16-entry
 row queue, from which the row is read a second time for its words. The edit
 unit asks for a row while it holds fewer than two. The template macro serves
-sum reads first, then word reads, table reads and a held template write, and
-no word read follows another in the next cycle. A GENEVE frame that
-appends waits at its template chunk for its row, which holds the header path
-and then the ingress, and so stops the sum reads until the rows are read. A
-frame that carries the append bit but leaves unchanged gives its row up
-without waiting, and the row is skipped when it comes. Back-to-back one-beat
-frames of that kind make a sum read in every cycle and leave the word reads
-no slot. The template unit therefore holds the first beat of every appending
-frame while 11 rows wait. Up to three sum reads can already be under way
-when the hold is registered, so at most 14 rows wait, and the edit unit's
-4-bit count of rows to skip cannot overflow.
+sum reads first, then table reads, word reads and a held template write. A
+word read follows another in the next cycle only while the edit unit holds no
+row. The first beat of an appending frame waits one cycle behind the first
+beat of another appending frame while a row will still wait for its word read
+two cycles later, so each sum read leaves the next cycle to a word read. A
+GENEVE frame that appends waits at its template chunk for its row, which holds
+the header path and then the ingress, and so stops the sum reads until the
+rows are read. A frame that carries the append bit but leaves unchanged gives
+its row up without waiting, and the row is skipped when it comes. The
+template unit also holds the first beat of every appending frame while 11
+rows wait. Up to three sum reads can already be under way when that hold is
+registered, so at most 14 rows wait, and the edit unit's 4-bit count of rows
+to skip cannot overflow.
 
 Two assertions in the template unit check that no row is pushed into a full
 row queue and no sum is written into a full sum FIFO. The other assertions of
