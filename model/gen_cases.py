@@ -236,13 +236,14 @@ def input_beats(rng, frame, user, garbage=False):
 
 
 class Packet:
-    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0):
+    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0):
         self.beats = beats
         self.alternatives = alternatives
         self.header_beat = header_beat
         self.measure = measure
         self.gaps = gaps if gaps is not None else [0] * len(beats)
         self.hold = hold
+        self.group = group
 
 
 def header_beat_of(frame):
@@ -263,7 +264,7 @@ class Run:
 
     # Packets
     def add(self, frame, user, tables_by_version=None, tables=None, garbage=False, gaps=None,
-            measure=False, paths=None, hold=0):
+            measure=False, paths=None, hold=0, group=0):
         """One packet; expected output from one table set, one per version, or one per path."""
         beats = input_beats(self.rng, frame, user, garbage)
         alternatives = []
@@ -285,7 +286,7 @@ class Run:
             gaps = [0] * len(beats)
         elif isinstance(gaps, int):
             gaps = [gaps] + [0] * (len(beats) - 1)
-        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold)
+        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold, group)
         self.packets.append(packet)
         return packet
 
@@ -352,7 +353,7 @@ class Run:
                     expected_lines.append("%0192x" % value)
             value = first_beat | (len(packet.beats) << 24) | (packet.header_beat << 36) \
                 | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80) \
-                | (packet.hold << 88)
+                | (packet.hold << 88) | (packet.group << 96)
             packet_lines.append("%032x" % value)
         apb_lines = []
         for operation, address, value, mask, error, version in self.apb:
@@ -494,11 +495,165 @@ def run_workload():
     return run
 
 
+# Groups of the latency and template runs' checks (pkt.hex [103:96])
+GROUP_PLAIN = 0
+GROUP_DELETE_TRAIN = 1
+GROUP_DELETE_SPACED = 2
+GROUP_DELETE_BEHIND = 3
+GROUP_DELETE_STREAM = 4
+GROUP_GROWING = 5
+GROUP_RULE_READ = 6
+GROUP_RULE_WRITE = 7
+GROUP_TEMPLATE_READ = 8
+GROUP_APPEND_TRAIN = 9
+
+# Rules of the latency run's delete cases, and the template of its growing frames
+DELETE_PAIR = (0x0D0D, 1)
+KEEP_PAIR = (0x0E0E, 2)
+GROWING_ROW = 50
+
+# Table command trains: cycles from the command's setup phase to the train's release
+COMMAND_OFFSETS = range(-24, 17)
+COMMAND_FOLLOWERS = 3
+
+
+def word_options(rng, pairs, data_words):
+    return [Option(*pair, [rng.getrandbits(32) for _ in range(words)]) for pair, words in zip(pairs, data_words)]
+
+
+def option_split(rng, words, low, high):
+    """Option sizes of `low` to `high` words that add up to `words`."""
+    sizes = []
+    while words > high:
+        size = rng.randrange(low, high + 1)
+        if words - size >= low:
+            sizes.append(size)
+            words -= size
+    assert low <= words
+    return sizes + [words]
+
+
+def deepest_keep_frame(rng, size):
+    """IPv6, two tags and 63 option words, every option kept."""
+    sizes = option_split(rng, 63, 3, 6)
+    options = word_options(rng, [KEEP_PAIR] * len(sizes), [size - 1 for size in sizes])
+    return build_frame(rng, True, 2, options, total=size)
+
+
+def shallow_frame(rng, size):
+    return build_frame(rng, False, 0, [], total=size)
+
+
+def add_delete_cases(run, tables):
+    """Frames that lose option words: deep then shallow, spaced, and a stream."""
+    rng = run.rng
+
+    # Deep then shallow: 21 options of three words, every third deleted, 343 bytes in 6 beats
+    for phase in range(3):
+        pairs = [DELETE_PAIR if k % 3 == phase else KEEP_PAIR for k in range(21)]
+        frame = build_frame(rng, True, 2, word_options(rng, pairs, [2] * 21), total=343)
+        packet = run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=60, measure=True,
+                         group=GROUP_DELETE_TRAIN)
+        assert len(packet.beats) == 6 and len(packet.alternatives[0][2]) == 5
+        for _ in range(3):
+            run.add(shallow_frame(rng, 54), random_user(rng, 0, 0), tables=tables, measure=True,
+                    group=GROUP_DELETE_TRAIN)
+
+    # Spaced frames whose first chunk loses 3 to 7 words, then each behind the deepest header
+    shapes = [(0, [2]), (1, [2]), (2, [2]), (0, [6]), (0, [0, 1])]
+    spaced = []
+    for vlans, data_words in shapes:
+        options = word_options(rng, [DELETE_PAIR] * len(data_words), data_words)
+        frame = build_frame(rng, False, vlans, options, total=header_size(False, vlans)
+                            + 4 * option_words(options) + 150)
+        spaced.append(frame)
+        run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40, measure=True, group=GROUP_DELETE_SPACED)
+    for frame in spaced:
+        deep = deepest_keep_frame(rng, 343)
+        run.add(deep, random_user(rng, 0, 0), tables=tables, gaps=60, measure=True, group=GROUP_DELETE_BEHIND)
+        run.add(frame, random_user(rng, 0, 0), tables=tables, measure=True, group=GROUP_DELETE_BEHIND)
+
+    # Stream: back-to-back frames of 3 to 8 beats, each with four options that are all deleted
+    for index in range(100):
+        beats = rng.randrange(3, 9)
+        ipv6 = rng.random() < 0.4
+        vlans = rng.randrange(3)
+        options = word_options(rng, [DELETE_PAIR] * 4, [rng.randrange(2, 6) for _ in range(4)])
+        size = rng.randrange(64 * beats - 63, 64 * beats + 1)
+        frame = build_frame(rng, ipv6, vlans, options, total=size)
+        packet = run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40 if index == 0 else 0,
+                         measure=True, group=GROUP_DELETE_STREAM)
+        assert len(packet.beats) == beats and packet.alternatives[0][1] == model.KIND_GENEVE
+
+
+def add_growing_trains(run, tables):
+    """A frame that enters as 6 beats and leaves as 7, then one to four shallow frames."""
+    rng = run.rng
+    for index, payload in enumerate(range(55, 63)):
+        sizes = option_split(rng, 61, 3, 6)
+        options = word_options(rng, [KEEP_PAIR] * len(sizes), [size - 1 for size in sizes])
+        frame = build_frame(rng, True, 2, options, total=header_size(True, 2) + 4 * 61 + payload)
+        user = random_user(rng, GROWING_ROW, 1)
+        packet = run.add(frame, user, tables=tables, gaps=60, measure=True, group=GROUP_GROWING)
+        kind, output = model.rewrite(frame, user, tables)
+        assert kind == model.KIND_GENEVE and output[header_size(True, 2) - 8] & 0x3F == 63
+        assert len(packet.beats) == 6 and len(packet.alternatives[0][2]) == 7
+        for _ in range(index % 4 + 1):
+            run.add(shallow_frame(rng, 56), random_user(rng, 0, 0), tables=tables, measure=True,
+                    group=GROUP_GROWING)
+
+
+def add_command_trains(run, tables):
+    """Trains of the deepest header and shallow frames, one for each command and offset.
+
+    Segments 1 to 6 prepare and issue a rule read, a rule write of the word that the bucket
+    already holds, and a template read.
+    """
+    rng = run.rng
+    keep_bucket = model.rule_hash(*KEEP_PAIR)
+    keep_rule = model.make_rule(*KEEP_PAIR, model.ACTION_KEEP)
+    keep_slot = 0 if tables.rules[keep_bucket] & 0xFFFFFFFF == keep_rule else 1
+    assert (tables.rules[keep_bucket] >> (32 * keep_slot)) & 0xFFFFFFFF == keep_rule
+    run.apb_write(model.REG_TBL_ADDR, (keep_slot << 8) | keep_bucket)
+    run.apb_end()
+    run.apb_write(model.REG_TBL_CMD, 0)
+    run.apb_read(model.REG_TBL_RDATA, (tables.rules[keep_bucket] >> (32 * keep_slot)) & 0xFFFFFFFF)
+    run.apb_end()
+    delete_bucket = model.rule_hash(*DELETE_PAIR)
+    run.apb_write(model.REG_TBL_WDATA, tables.rules[delete_bucket] & 0xFFFFFFFF)
+    run.apb_write(model.REG_TBL_WDATA + 4, tables.rules[delete_bucket] >> 32)
+    run.apb_write(model.REG_TBL_ADDR, delete_bucket)
+    run.apb_end()
+    run.apb_write(model.REG_TBL_CMD, 1)
+    run.apb_end()
+    run.apb_write(model.REG_TBL_ADDR, (1 << 16) | (5 << 8) | GROWING_ROW)
+    run.apb_end()
+    run.apb_write(model.REG_TBL_CMD, 0)
+    run.apb_read(model.REG_TBL_RDATA, tables.template_words[GROWING_ROW][5])
+    run.apb_end()
+
+    run.parameters[8] = len(run.packets)
+    run.parameters[9] = 1 + COMMAND_FOLLOWERS
+    run.parameters[10] = len(COMMAND_OFFSETS)
+    run.parameters[11] = COMMAND_OFFSETS[0] + 128
+    for group in (GROUP_RULE_READ, GROUP_RULE_WRITE, GROUP_TEMPLATE_READ):
+        for _ in COMMAND_OFFSETS:
+            packet = run.add(deepest_keep_frame(rng, 343), random_user(rng, 0, 0), tables=tables, measure=True,
+                             group=group)
+            assert len(packet.beats) == 6 and len(packet.alternatives[0][2]) == 6
+            for _ in range(COMMAND_FOLLOWERS):
+                run.add(shallow_frame(rng, 56), random_user(rng, 0, 0), tables=tables, measure=True, group=group)
+
+
 def run_latency():
     """Every header shape, spaced and in deep-then-shallow trains."""
     run = Run("latency", 202)
     rng = run.rng
     tables, rules = standard_tables(run)
+    extra_rng = random.Random(2021)
+    tables.add_rule(*DELETE_PAIR, model.ACTION_DELETE)
+    tables.add_rule(*KEEP_PAIR, model.ACTION_KEEP)
+    tables.write_template(GROWING_ROW, [extra_rng.getrandbits(32) for _ in range(8)], 2)
     run.load_tables(tables)
     max_headers = 6
 
@@ -537,7 +692,11 @@ def run_latency():
         for k in range(4):
             frame, user = geneve(False, 0, rng.randrange(4), 64, append=False)
             run.add(frame, user, tables=tables, measure=True)
-    run.watchdog = 30000
+
+    add_delete_cases(run, tables)
+    add_growing_trains(run, tables)
+    add_command_trains(run, tables)
+    run.watchdog = 80000
     return run
 
 
@@ -732,6 +891,7 @@ def run_template():
         else:
             user = random_user(rng, rng.choice([0, 3, 5, 11]), 1)
             run.add(frame, user, tables=tables)
+
     run.parameters[8] = 12
     run.watchdog = 40000
     return run
@@ -1282,7 +1442,8 @@ with +test=NAME. Every field is a hexadecimal number, most significant digit fir
   pkt.hex   128-bit packets: [23:0] first input beat, [35:24] input beats,
             [47:36] last header beat (0xFFF if not Geneve), [55:48] alternatives,
             [79:56] first alternative, [80] latency is measured, [95:88] cycles of
-            m_axis_tready held low from the packet's first beat
+            m_axis_tready held low from the packet's first beat, [103:96] group of
+            the run's checks (latency and template runs, 0 for any other packet)
   alt.hex   64-bit expected outputs: [23:0] first expected beat, [35:24] beats,
             [43:36] version (0xFF: any), [47:44] kind (0 GENEVE, 1 NOT_GENEVE,
             2 ERROR, 3 BYPASS)

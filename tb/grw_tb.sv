@@ -189,6 +189,19 @@ module grw_tb;
     return int'(pkt_mem[p][95:88]);
   endfunction
 
+  function automatic int pkt_group(int p);
+    return int'(pkt_mem[p][103:96]);
+  endfunction
+
+  function automatic int first_of_group(int group);
+    for (int p = 0; p < n_pkt; p++) begin
+      if (pkt_group(p) == group) begin
+        return p;
+      end
+    end
+    return n_pkt;
+  endfunction
+
   function automatic int alt_first(int a);
     return int'(alt_mem[a][23:0]);
   endfunction
@@ -906,16 +919,275 @@ module grw_tb;
     finish_run();
   endtask
 
-  task automatic run_latency();
-    ready_mode = 0;
-    tx_limit = n_pkt;
-    wait_packets(n_pkt);
-    if (worst_latency < 0) begin
+  // ----------------------------------------------------------------------------
+  // Latency run
+  // ----------------------------------------------------------------------------
+
+  // Groups of the case files, as model/gen_cases.py numbers them
+  localparam int GROUP_PLAIN          = 0;
+  localparam int GROUP_DELETE_TRAIN   = 1;
+  localparam int GROUP_DELETE_SPACED  = 2;
+  localparam int GROUP_DELETE_BEHIND  = 3;
+  localparam int GROUP_DELETE_STREAM  = 4;
+  localparam int GROUP_GROWING        = 5;
+  localparam int GROUP_RULE_READ      = 6;
+  localparam int GROUP_RULE_WRITE     = 7;
+  localparam int GROUP_TEMPLATE_READ  = 8;
+  localparam int GROUP_APPEND_TRAIN   = 9;
+  localparam int GROUPS               = 10;
+
+  localparam int LATENCY_LIMIT  = 15;
+  localparam int LATENCY_SPACED = 10;
+
+  // The command's setup phase starts this many apb_pclk cycles after an edge at a set clk phase
+  localparam int COMMAND_LEAD_APB = 10;
+  localparam int COMMAND_LEAD     = 47;
+
+  function automatic string group_name(int group);
+    case (group)
+      GROUP_PLAIN:         return "header shapes and deep-then-shallow trains";
+      GROUP_DELETE_TRAIN:  return "deep frame losing every third option, then shallow frames";
+      GROUP_DELETE_SPACED: return "spaced frame losing words of its first chunk";
+      GROUP_DELETE_BEHIND: return "frame losing words of its first chunk behind the deepest header";
+      GROUP_DELETE_STREAM: return "stream of frames losing all four options";
+      GROUP_GROWING:       return "train behind a frame that leaves with one beat more";
+      GROUP_RULE_READ:     return "train with a rule read";
+      GROUP_RULE_WRITE:    return "train with a rule write";
+      GROUP_TEMPLATE_READ: return "train with a template read";
+      default:             return "one-beat appending frames";
+    endcase
+  endfunction
+
+  // Port log: cycles of each packet at both ports, counted apart from the checker
+  int port_in_packet = 0;
+  int port_out_packet = 0;
+  bit port_in_first = 1'b1;
+  bit port_out_first = 1'b1;
+  int in_start_time [PKT_MAX] = '{default: 0};
+  int in_low_cycles [PKT_MAX] = '{default: 0};
+  int out_start_time [PKT_MAX] = '{default: 0};
+  int out_end_time [PKT_MAX] = '{default: 0};
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (rst_n && traffic_on && port_in_packet < PKT_MAX && port_out_packet < PKT_MAX) begin
+      if (s_axis_tvalid && !s_axis_tready) begin
+        in_low_cycles[port_in_packet] = in_low_cycles[port_in_packet] + 1;
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (port_in_first) begin
+          in_start_time[port_in_packet] = cycle;
+        end
+        port_in_first = s_axis_tlast;
+        if (s_axis_tlast) begin
+          port_in_packet = port_in_packet + 1;
+        end
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (port_out_first) begin
+          out_start_time[port_out_packet] = cycle;
+        end
+        port_out_first = m_axis_tlast;
+        if (m_axis_tlast) begin
+          out_end_time[port_out_packet] = cycle;
+          port_out_packet = port_out_packet + 1;
+        end
+      end
+    end
+  end
+
+  int latency_misses = 0;
+
+  function automatic void latency_miss(string message);
+    $display("latency check failed: %s", message);
+    latency_misses = latency_misses + 1;
+  endfunction
+
+  function automatic int packet_latency(int p);
+    if (!pkt_measured(p) || alt_kind(matched_alt[p]) != KIND_GENEVE) begin
+      return -1;
+    end
+    return first_out_time[p] - header_time[p];
+  endfunction
+
+  // A table command across a train: the train is let go a set number of cycles from an APB edge
+  // at a set clk phase, so the command reaches the clk domain at the same point in every train.
+  int release_cycle = 0;
+  int release_limit = 0;
+  int command_setup_cycle [PKT_MAX] = '{default: 0};
+
+  task automatic command_train(input int prepare, input int command, input int first, input int count,
+                               input int offset);
+    int start;
+    wait_packets(first);
+    repeat (20) @(posedge clk);
+    run_segment(prepare);
+    forever begin
+      @(negedge apb_pclk);
+      if ($realtime - clk_rise_time >= 0.1 && $realtime - clk_rise_time < 0.4) begin
+        break;
+      end
+    end
+    start = cycle;
+    release_cycle = start + COMMAND_LEAD + offset;
+    release_limit = first + count;
+    fork
+      begin
+        while (cycle < release_cycle) @(negedge clk);
+        tx_limit = release_limit;
+      end
+    join_none
+    repeat (COMMAND_LEAD_APB) @(negedge apb_pclk);
+    apb_free_time = $realtime;
+    command_setup_cycle[first] = cycle;
+    run_segment(command);
+    wait_packets(first + count);
+  endtask
+
+  // Rule read, rule write and template read, each at every offset of the case files
+  task automatic command_trains();
+    int first;
+    int count;
+    int offsets;
+    int offset;
+    first = param(0);
+    count = param(1);
+    offsets = param(2);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < offsets; k++) begin
+        offset = param(3) - 128 + k;
+        command_train(1 + 2 * kind, 2 + 2 * kind, first, count, offset);
+        first = first + count;
+      end
+    end
+  endtask
+
+  // Latency of every measured frame, by group; hard limits outside the growing and command trains
+  task automatic check_latency();
+    int latency;
+    int group;
+    int worst [GROUPS];
+    int worst_packet [GROUPS];
+    int spaced_low;
+    int spaced_high;
+    int spaced_count;
+    bit spaced;
+    int low_cycles;
+    int span;
+    int busier;
+    int overall;
+    int overall_packet;
+    string line;
+    for (int g = 0; g < GROUPS; g++) begin
+      worst[g] = -1;
+      worst_packet[g] = -1;
+    end
+    spaced_low = 1000;
+    spaced_high = -1;
+    spaced_count = 0;
+    low_cycles = 0;
+    overall = -1;
+    overall_packet = -1;
+    for (int p = 0; p < n_pkt; p++) begin
+      latency = packet_latency(p);
+      group = pkt_group(p);
+      if (latency >= 0) begin
+        if (latency > worst[group]) begin
+          worst[group] = latency;
+          worst_packet[group] = p;
+        end
+        if (latency > overall) begin
+          overall = latency;
+          overall_packet = p;
+        end
+        if (group <= GROUP_DELETE_STREAM && latency > LATENCY_LIMIT) begin
+          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
+                                 group_name(group), latency, LATENCY_LIMIT));
+        end
+        // Spaced: the frame before has left before this one enters
+        spaced = p == 0 || out_end_time[p - 1] < in_start_time[p];
+        if (group <= GROUP_DELETE_STREAM && spaced) begin
+          spaced_low = latency < spaced_low ? latency : spaced_low;
+          spaced_high = latency > spaced_high ? latency : spaced_high;
+          spaced_count = spaced_count + 1;
+          if (latency != LATENCY_SPACED) begin
+            latency_miss($sformatf("packet %0d (%s), spaced: %0d cycles from its last header beat, expected %0d", p,
+                                   group_name(group), latency, LATENCY_SPACED));
+          end
+        end
+        if (group == GROUP_DELETE_SPACED && !spaced) begin
+          latency_miss($sformatf("packet %0d (%s) entered before the frame ahead had left", p, group_name(group)));
+        end
+      end
+      if (group == GROUP_DELETE_STREAM) begin
+        low_cycles = low_cycles + in_low_cycles[p];
+        span = out_end_time[p] - out_start_time[p] + 1;
+        busier = pkt_beats(p) > out_beats(p) ? pkt_beats(p) : out_beats(p);
+        if (span > busier) begin
+          latency_miss($sformatf("packet %0d (%s): %0d beats in, %0d out, %0d cycles at m_axis", p,
+                                 group_name(group), pkt_beats(p), out_beats(p), span));
+        end
+      end
+    end
+    if (low_cycles > 0) begin
+      latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s", low_cycles,
+                             group_name(GROUP_DELETE_STREAM)));
+    end
+    if (overall < 0) begin
       fail("no packet was measured");
     end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      if (worst[g] >= 0) begin
+        $display("header latency, %s: worst %0d cycles at packet %0d", group_name(g), worst[g], worst_packet[g]);
+      end
+    end
+    $display("header latency, %0d spaced frames outside the growing and command trains: %0d to %0d cycles",
+             spaced_count, spaced_low, spaced_high);
+
+    // Worst frame at each offset of the command trains
+    for (int kind = 0; kind < 3; kind++) begin
+      line = "";
+      for (int k = 0; k < param(2); k++) begin
+        int first;
+        int train_worst;
+        int train_low;
+        first = param(0) + (kind * param(2) + k) * param(1);
+        train_worst = -1;
+        train_low = 0;
+        for (int p = first; p < first + param(1); p++) begin
+          train_worst = packet_latency(p) > train_worst ? packet_latency(p) : train_worst;
+          train_low = train_low + in_low_cycles[p];
+        end
+        line = {line, $sformatf(" %0d:%0d/%0d", in_start_time[first] - command_setup_cycle[first], train_worst,
+                                train_low)};
+      end
+      $display("%s, by train start after the command's setup phase in cycles, worst latency",
+               group_name(GROUP_RULE_READ + kind));
+      $display("  and cycles of s_axis_tready low:%s", line);
+    end
+
     $display("worst header latency at packet %0d, %0d cycles after a gap, %0d back to back", worst_latency_pkt,
              worst_spaced, worst_following);
-    $display("FIGURE header_latency_cycles %0d", worst_latency);
+    if (overall > LATENCY_LIMIT) begin
+      $display("header latency over %0d cycles: worst %0d cycles at packet %0d, %s", LATENCY_LIMIT, overall,
+               overall_packet, group_name(pkt_group(overall_packet)));
+    end
+    $display("FIGURE header_latency_cycles %0d", overall);
+    if (latency_misses > 0) begin
+      fail($sformatf("%0d latency checks failed", latency_misses));
+    end
+  endtask
+
+  task automatic run_latency();
+    ready_mode = 0;
+    tx_limit = param(0);
+    wait_packets(param(0));
+    command_trains();
+    tx_limit = n_pkt;
+    wait_packets(n_pkt);
+    check_latency();
     finish_run();
   endtask
 
