@@ -861,6 +861,9 @@ def run_template():
     run = Run("template", 505)
     rng = run.rng
     tables, rules = standard_tables(run, template_rows=range(0, 12))
+    train_rng = random.Random(5051)
+    for train_row in range(64):
+        tables.write_template(train_row, [train_rng.getrandbits(32) for _ in range(8)], train_row % 8 + 1)
     row = 9
     lengths = [3, 6, 1, 15, 2, 5, 0, 7, 4]
     versions = []
@@ -892,6 +895,11 @@ def run_template():
             user = random_user(rng, rng.choice([0, 3, 5, 11]), 1)
             run.add(frame, user, tables=tables)
 
+    # One-beat frames back to back that append rows 0 to 2 (1 to 3 words), at the end
+    for k in range(60):
+        user = random_user(train_rng, k % 3, 1)
+        packet = run.add(shallow_frame(train_rng, 52), user, tables=versions[-1], group=GROUP_APPEND_TRAIN)
+        assert len(packet.alternatives[0][2]) == 1 and packet.alternatives[0][1] == model.KIND_GENEVE
     run.parameters[8] = 12
     run.watchdog = 40000
     return run

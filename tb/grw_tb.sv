@@ -1191,6 +1191,35 @@ module grw_tb;
     finish_run();
   endtask
 
+  // One-beat appending frames at the end of the template run: one in two cycles at s_axis
+  task automatic append_train();
+    int first;
+    int low_cycles;
+    first = first_of_group(GROUP_APPEND_TRAIN);
+    if (first == n_pkt) begin
+      return;
+    end
+    if (tx_started > first) begin
+      fail("the one-beat appending frames started behind other traffic");
+    end
+    tx_limit = first;
+    wait_packets(first);
+    while (ready_hold) @(posedge clk);
+    repeat (20) @(posedge clk);
+    tx_limit = n_pkt;
+    wait_packets(n_pkt);
+    low_cycles = 0;
+    for (int p = first; p < n_pkt; p++) begin
+      low_cycles = low_cycles + in_low_cycles[p];
+    end
+    $display("one-beat appending frames: %0d first beats in %0d cycles, s_axis_tready low for %0d cycles",
+             n_pkt - first, in_start_time[n_pkt - 1] - in_start_time[first] + 1, low_cycles);
+    if (low_cycles > n_pkt - first + 2) begin
+      fail($sformatf("%0d one-beat appending frames held s_axis_tready low for %0d cycles, at most %0d",
+                     n_pkt - first, low_cycles, n_pkt - first + 2));
+    end
+  endtask
+
   task automatic run_versions(input bit hold_ready);
     ready_mode = 0;
     version_traffic = param(0);
@@ -1211,6 +1240,7 @@ module grw_tb;
       end
       run_segment(segment);
     end
+    append_train();
     tx_limit = n_pkt;
     finish_run();
   endtask
