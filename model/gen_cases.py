@@ -1151,6 +1151,21 @@ LATE_BUCKET = 77
 LATE_RULE = (0x12345679, 0x0BADCAFE)
 
 
+# Rule writes that an APB reset meets after their setup edge, one bucket each
+SWEEP_POINTS = 13
+
+
+def sweep_word(rng, others):
+    """A rule word of two nonzero slots with the valid bit clear, each unlike the same slot of
+    every word in `others`.
+    """
+    while True:
+        word = rng.getrandbits(64) & ~((1 << 7) | (1 << 39))
+        slots = (word & 0xFFFFFFFF, word >> 32)
+        if all(slots) and all(slots[0] != other & 0xFFFFFFFF and slots[1] != other >> 32 for other in others):
+            return word
+
+
 def held_template_frames(run, rules, tables, row, versions):
     """A frame with a 1,500-byte payload, then ten short Geneve frames that append `row`."""
     rng = run.rng
@@ -1172,7 +1187,9 @@ def beats_text(beats):
 
 
 def run_resets():
-    """Each reset alone in mid-traffic, and apb_presetn while a table command waits."""
+    """Each reset alone in mid-traffic, apb_presetn while a table command waits, and apb_presetn
+    just after the setup edge of a rule write.
+    """
     run = Run("resets", 1010)
     rng = run.rng
     tables, rules = standard_tables(run, template_rows=range(4))
@@ -1234,6 +1251,45 @@ def run_resets():
     for _ in range(20):
         frame, user = changed_geneve(run, rules, tables, rng.choice([100, 150, 192, 64, 240]))
         run.add(frame, user, paths=versions, gaps=rng.choice([0, 0, 1, 3]))
+
+    # apb_presetn at a swept time after the setup edge of a rule write, once the frames have
+    # left (Interface, section 9.1). Each point takes three segments: the bucket's old word,
+    # the write data and address of the command that the bench issues, and after the reset a
+    # rule write of the bucket read back, with reads of bucket 0, a loaded bucket and the
+    # previous point's bucket. The words have both valid bits clear and no option hashes to
+    # their buckets, so no lookup matches them. Bucket 0 gets a word too, so that a write of
+    # the fields' reset values would show.
+    sweep_rng = random.Random(1019)
+    hashed = set(model.rule_hash(*pair) for pairs in rules.pairs.values() for pair in pairs)
+    assert 0 not in hashed and tables.rules[0] == 0
+    unused = [bucket for bucket in range(1, 256)
+              if bucket not in hashed and bucket != LATE_BUCKET and tables.rules[bucket] == 0]
+    buckets = sweep_rng.sample(unused, SWEEP_POINTS)
+    loaded = model.rule_hash(*rules.pairs["delete"][0])
+    words = dict(enumerate(second_new.rules))
+    words[0] = sweep_word(sweep_rng, [])
+    run.parameters[12] = sum(1 for operation in run.apb if operation[0] == OP_END)
+    run.parameters[13] = SWEEP_POINTS
+    previous = LATE_BUCKET
+    for point, bucket in enumerate(buckets):
+        old = sweep_word(sweep_rng, [])
+        new = sweep_word(sweep_rng, [old])
+        after = sweep_word(sweep_rng, [old, new])
+        if point == 0:
+            run.rule_write(0, words[0])
+        run.rule_write(bucket, old)
+        run.apb_end()
+        run.apb_write(model.REG_TBL_WDATA, new & 0xFFFFFFFF)
+        run.apb_write(model.REG_TBL_WDATA + 4, new >> 32)
+        run.apb_write(model.REG_TBL_ADDR, bucket)
+        run.apb_end()
+        run.rule_write(bucket, after)
+        words[bucket] = after
+        for checked in (bucket, 0, loaded, previous):
+            for slot in range(2):
+                run.rule_read(checked, slot, (words[checked] >> (32 * slot)) & 0xFFFFFFFF)
+        run.apb_end()
+        previous = bucket
     run.watchdog = 60000
     return run
 

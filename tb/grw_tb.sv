@@ -13,7 +13,7 @@ module grw_tb;
   localparam int PKT_MAX  = 1024;
   localparam int ALT_MAX  = 4096;
   localparam int APB_MAX  = 1024;
-  localparam int SEG_MAX  = 32;
+  localparam int SEG_MAX  = 64;
   localparam int ALT_EACH = 16;
 
   localparam int ANY_VERSION = 255;
@@ -34,6 +34,7 @@ module grw_tb;
   localparam logic [11:0] REG_TBL_ADDR       = 12'h010;
   localparam logic [11:0] REG_TBL_CMD        = 12'h014;
   localparam logic [11:0] REG_TBL_RDATA      = 12'h018;
+  localparam logic [11:0] REG_TBL_WDATA      = 12'h020;
   localparam logic [11:0] REG_CNT_PACKETS    = 12'h040;
   localparam logic [11:0] REG_CNT_GENEVE     = 12'h044;
   localparam logic [11:0] REG_CNT_NOT_GENEVE = 12'h048;
@@ -250,6 +251,13 @@ module grw_tb;
       #(2.0) apb_pclk = 1'b1;
       #(2.0) apb_pclk = 1'b0;
     end
+  end
+
+  // Last rise of clk, to place an APB setup edge at a chosen phase of clk
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
   end
 
   // ----------------------------------------------------------------------------
@@ -720,7 +728,7 @@ module grw_tb;
     int k;
     logic [31:0] rdata;
     logic error;
-    if (segment >= n_seg) begin
+    if (segment >= n_seg || segment >= SEG_MAX) begin
       fail($sformatf("APB segment %0d missing", segment));
     end
     k = seg_start[segment];
@@ -757,6 +765,31 @@ module grw_tb;
       k = k + 1;
     end
   endtask
+
+  // Value of the last write to an address in a segment
+  function automatic logic [31:0] segment_write(input int segment, input logic [11:0] address);
+    logic [31:0] value;
+    bit found;
+    int k;
+    value = '0;
+    found = 1'b0;
+    if (segment >= n_seg || segment >= SEG_MAX) begin
+      fail($sformatf("APB segment %0d missing", segment));
+      return value;
+    end
+    k = seg_start[segment];
+    while (int'(apb_mem[k][79:76]) != OP_END) begin
+      if (int'(apb_mem[k][79:76]) == OP_WRITE && apb_mem[k][75:64] == address) begin
+        value = apb_mem[k][31:0];
+        found = 1'b1;
+      end
+      k = k + 1;
+    end
+    if (!found) begin
+      fail($sformatf("APB segment %0d writes nothing to 0x%03h", segment, address));
+    end
+    return value;
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Sequencer state
@@ -1301,6 +1334,102 @@ module grw_tb;
     commit_version = version + 3;
   endtask
 
+  // apb_presetn 3.25 + 0.5 x point ns after the setup edge of a rule write, on a
+  // bucket of its own (Interface, section 9.1). The request of the transfer
+  // rises one apb_pclk edge after the setup edge, so the reset comes before the
+  // command reaches clk, before its access starts or after, and the phase of clk
+  // decides between the last two. Point p therefore places the setup edge
+  // between p mod 8 and p mod 8 + 1 eighths of a clk period after a clk rise.
+  // The bucket must hold its old word or the written one, and the table
+  // commands after the reset (segment + 2) must be carried out on their own.
+  task automatic reset_after_command(input int point, input int segment);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] value;
+    logic [7:0]  bucket;
+    real         clk_period;
+    real         delay;
+    real         phase;
+    realtime     setup_edge;
+    string       outcome;
+    int          tries;
+
+    run_segment(segment);
+    old_word = {segment_write(segment, REG_TBL_WDATA + 12'h4), segment_write(segment, REG_TBL_WDATA)};
+    run_segment(segment + 1);
+    new_word = {segment_write(segment + 1, REG_TBL_WDATA + 12'h4), segment_write(segment + 1, REG_TBL_WDATA)};
+    value = segment_write(segment + 1, REG_TBL_ADDR);
+    bucket = value[7:0];
+
+    // Setup edge at the chosen phase of clk, half an apb_pclk period after the bus changes
+    clk_period = clk_low_ns + clk_high_ns;
+    tries = 0;
+    forever begin
+      @(negedge apb_pclk);
+      setup_edge = $realtime + 2.0;
+      phase = (setup_edge - clk_rise_time) / clk_period;
+      phase = phase - $floor(phase);
+      if (int'($floor(phase * 8.0)) == point % 8 || tries == 32) begin
+        break;
+      end
+      tries = tries + 1;
+    end
+
+    // TBL_CMD = 1, then apb_presetn for three apb_pclk edges, and the master abandons the transfer
+    delay = 3.25 + 0.5 * point;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_TBL_CMD;
+    apb_pwdata  = 32'h0000_0001;
+    fork
+      begin
+        @(negedge apb_pclk);
+        apb_penable = 1'b1;
+      end
+      begin
+        #(2.0 + delay);
+        if (apb_pready !== 1'b0) fail("the rule write completed before apb_presetn");
+        apb_presetn = 1'b0;
+      end
+    join
+    @(negedge apb_pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    repeat (3) begin
+      @(posedge apb_pclk);
+      if (apb_pready !== 1'b0) fail("apb_pready 1 while apb_presetn was low");
+    end
+    #(1.0);
+    apb_presetn = 1'b1;
+
+    // The bucket holds one whole word: the old one or the written one
+    for (int slot = 0; slot < 2; slot++) begin
+      apb_write(REG_TBL_ADDR, (slot << 8) | bucket);
+      apb_write(REG_TBL_CMD, 32'h0000_0000);
+      apb_read(REG_TBL_RDATA, value);
+      word[32*slot +: 32] = value;
+    end
+    if (word === old_word) begin
+      outcome = "old";
+    end else if (word === new_word) begin
+      outcome = "written";
+    end else begin
+      fail($sformatf("bucket %0d holds 0x%016h after apb_presetn, expected the old 0x%016h or the written 0x%016h",
+                     bucket, word, old_word, new_word));
+    end
+    $display("apb_presetn %0.2f ns after the setup edge at clk phase %0.3f: bucket %0d holds the %s word", delay,
+             phase, bucket, outcome);
+
+    // A rule write of the bucket, then the bucket, bucket 0 and two others read back
+    run_segment(segment + 2);
+    wait_state(STATE_ISOLATED_ON, PATH_DISABLE, 1'b1);
+    apb_check(REG_CTRL, 32'h0000_0002);
+    enable_core();
+  endtask
+
   task automatic run_resets();
     logic [31:0] rdata;
     logic error;
@@ -1385,6 +1514,12 @@ module grw_tb;
     reset_during_command(param(2), 4, 1, 1'b0);
     reset_during_command(param(3), 7, 4, 1'b1);
     tx_limit = n_pkt;
+    wait_packets(n_pkt);
+
+    // apb_presetn just after the setup edge of a rule write, with no frames in flight
+    for (int point = 0; point < param(5); point++) begin
+      reset_after_command(point, param(4) + 3 * point);
+    end
     finish_run();
   endtask
 
@@ -1454,6 +1589,9 @@ module grw_tb;
         if (n_seg < SEG_MAX) seg_start[n_seg] = k;
         n_seg = n_seg + 1;
       end
+    end
+    if (n_seg > SEG_MAX) begin
+      fail($sformatf("case files of %s hold %0d APB segments", test_name, n_seg));
     end
     for (int p = 0; p < n_pkt; p++) begin
       if (pkt_alts(p) > ALT_EACH || pkt_alts(p) == 0) fail($sformatf("packet %0d has %0d outputs", p, pkt_alts(p)));
