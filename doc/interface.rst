@@ -1250,9 +1250,12 @@ same resource is given in the following table.
        the command is answered with an error. A command already taken may or may
        not have taken effect, and the tables are cleared again anyway.
    * - table command when ``apb_presetn`` is asserted
-     - The transfer is not completed. A command already taken in the ``clk``
-       domain finishes there and its reply is dropped, so it may or may not
-       have taken effect. STATUS and counter reads issued after the reset are
+     - The transfer is not completed. A command whose request the reset
+       lowers before its table access starts is abandoned, with no access and
+       no reply. A command whose access has started finishes in the ``clk``
+       domain, and its reply is dropped. Either way the command may or may not
+       have taken effect, and if it does, it uses the TBL_ADDR and TBL_WDATA
+       values that software wrote before the reset. STATUS and counter reads issued after the reset are
        answered while that command runs. A table command issued after the
        reset waits until it is done and is then carried out and answered on
        its own.
