@@ -512,15 +512,23 @@ GROUP_RULE_READ = 6
 GROUP_RULE_WRITE = 7
 GROUP_TEMPLATE_READ = 8
 GROUP_APPEND_TRAIN = 9
+GROUP_WRITE_SAME_ROW = 10
+GROUP_WRITE_OTHER_ROW = 11
+GROUP_WRITE_NO_APPEND = 12
 
 # Rules of the latency run's delete cases, and the template of its growing frames
 DELETE_PAIR = (0x0D0D, 1)
 KEEP_PAIR = (0x0E0E, 2)
 GROWING_ROW = 50
 
+# Row of the template write trains: two contents that the writes take in turn, the second loaded
+COMMAND_ROW = 51
+COMMAND_ROW_LENGTHS = (1, 2)
+
 # Table command trains: cycles from the command's setup phase to the train's release
 COMMAND_OFFSETS = range(-24, 17)
 COMMAND_FOLLOWERS = 3
+COMMAND_KINDS = 6
 
 
 def word_options(rng, pairs, data_words):
@@ -651,6 +659,62 @@ def add_command_trains(run, tables):
                 run.add(shallow_frame(rng, 56), random_user(rng, 0, 0), tables=tables, measure=True, group=group)
 
 
+def add_template_write_trains(run, tables, contents):
+    """Trains with a template write of COMMAND_ROW, at every offset of the other command trains.
+
+    The frames append COMMAND_ROW, then GROWING_ROW, then nothing. Segments 7 and 8 stage the
+    two contents of the row and segment 9 issues the write, so each write starts a new version
+    and the row takes the contents in turn. Where the frames append COMMAND_ROW, each frame of
+    the train may use the row before or after its write (Interface, section 9.1).
+    """
+    rng = run.rng
+    for words, length in contents:
+        for k in range(8):
+            run.apb_write(model.REG_TBL_WDATA + 4 * k, words[k])
+        run.apb_write(model.REG_TBL_ADDR, (length << 24) | (1 << 16) | COMMAND_ROW)
+        run.apb_end()
+    run.apb_write(model.REG_TBL_CMD, 1, version=1)
+    run.apb_end()
+
+    versions = []
+    for words, length in contents:
+        version_tables = tables.copy()
+        version_tables.write_template(COMMAND_ROW, words, length)
+        versions.append(version_tables)
+    assert versions[1].template_words == tables.template_words
+    assert versions[1].template_length == tables.template_length
+
+    # The deep frame has 61 option words, so that it still leaves with at most 63. Its header
+    # ends in beat 5 like that of the deepest one, and it leaves as 6 beats.
+    write = 0
+    for group in (GROUP_WRITE_SAME_ROW, GROUP_WRITE_OTHER_ROW, GROUP_WRITE_NO_APPEND):
+        for _ in COMMAND_OFFSETS:
+            paths = [None] * write + [versions[(write + 1) % 2], versions[write % 2]]
+            for k in range(1 + COMMAND_FOLLOWERS):
+                if k == 0:
+                    sizes = option_split(rng, 61, 3, 6)
+                    options = word_options(rng, [KEEP_PAIR] * len(sizes), [size - 1 for size in sizes])
+                    frame = build_frame(rng, True, 2, options, total=343)
+                    assert header_beat_of(frame) == 5
+                else:
+                    frame = shallow_frame(rng, 56)
+                if group == GROUP_WRITE_SAME_ROW:
+                    packet = run.add(frame, random_user(rng, COMMAND_ROW, 1), paths=paths, measure=True,
+                                     group=group)
+                    old, new = packet.alternatives
+                    assert old[2] != new[2] and old[1] == new[1] == model.KIND_GENEVE
+                elif group == GROUP_WRITE_OTHER_ROW:
+                    packet = run.add(frame, random_user(rng, GROWING_ROW, 1), tables=tables, measure=True,
+                                     group=group)
+                else:
+                    packet = run.add(frame, random_user(rng, COMMAND_ROW, 0), tables=tables, measure=True,
+                                     group=group)
+                assert len(packet.beats) == len(packet.alternatives[0][2]) == (6 if k == 0 else 1)
+                assert packet.alternatives[0][1] == model.KIND_GENEVE
+            write += 1
+    run.parameters[12] = COMMAND_KINDS
+
+
 def run_latency():
     """Every header shape, spaced and in deep-then-shallow trains."""
     run = Run("latency", 202)
@@ -660,6 +724,8 @@ def run_latency():
     tables.add_rule(*DELETE_PAIR, model.ACTION_DELETE)
     tables.add_rule(*KEEP_PAIR, model.ACTION_KEEP)
     tables.write_template(GROWING_ROW, [extra_rng.getrandbits(32) for _ in range(8)], 2)
+    contents = [([extra_rng.getrandbits(32) for _ in range(8)], length) for length in COMMAND_ROW_LENGTHS]
+    tables.write_template(COMMAND_ROW, *contents[1])
     run.load_tables(tables)
     max_headers = 6
 
@@ -702,7 +768,8 @@ def run_latency():
     add_delete_cases(run, tables)
     add_growing_trains(run, tables)
     add_command_trains(run, tables)
-    run.watchdog = 80000
+    add_template_write_trains(run, tables, contents)
+    run.watchdog = 160000
     return run
 
 
@@ -1548,9 +1615,9 @@ with +test=NAME. Every field is a hexadecimal number, most significant digit fir
             [79:76] operation (1 write, 2 read and compare, 15 end of segment),
             [80] pslverr expected, [81] table command of a new version
 
-A packet may have several expected outputs, one per version of a table (template and
-rules runs) or per path (core or bypass, power and resets runs). The testbench accepts
-the lowest version that matches and is not below the last one matched.
+A packet may have several expected outputs, one per version of a table (template,
+rules and latency runs) or per path (core or bypass, power and resets runs). The
+testbench accepts the lowest version that matches and is not below the last one matched.
 """
 
 

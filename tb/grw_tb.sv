@@ -8,9 +8,9 @@ module grw_tb;
   // Sizes and codes
   // ----------------------------------------------------------------------------
 
-  localparam int IN_MAX   = 4096;
+  localparam int IN_MAX   = 8192;
   localparam int EXP_MAX  = 8192;
-  localparam int PKT_MAX  = 1024;
+  localparam int PKT_MAX  = 2048;
   localparam int ALT_MAX  = 4096;
   localparam int APB_MAX  = 1024;
   localparam int SEG_MAX  = 32;
@@ -979,7 +979,10 @@ module grw_tb;
   localparam int GROUP_RULE_WRITE     = 7;
   localparam int GROUP_TEMPLATE_READ  = 8;
   localparam int GROUP_APPEND_TRAIN   = 9;
-  localparam int GROUPS               = 10;
+  localparam int GROUP_WRITE_SAME     = 10;
+  localparam int GROUP_WRITE_OTHER    = 11;
+  localparam int GROUP_WRITE_NONE     = 12;
+  localparam int GROUPS               = 13;
 
   localparam int LATENCY_LIMIT  = 15;
   localparam int LATENCY_SPACED = 10;
@@ -999,8 +1002,17 @@ module grw_tb;
       GROUP_RULE_READ:     return "train with a rule read";
       GROUP_RULE_WRITE:    return "train with a rule write";
       GROUP_TEMPLATE_READ: return "train with a template read";
+      GROUP_WRITE_SAME:    return "train appending the row of a template write";
+      GROUP_WRITE_OTHER:   return "train appending another row than that of a template write";
+      GROUP_WRITE_NONE:    return "train without append, with a template write";
       default:             return "one-beat appending frames";
     endcase
+  endfunction
+
+  // Command trains in the order of the case files: rule read, rule write, template read, then
+  // template writes against frames that append the written row, another row, or none
+  function automatic int command_group(int kind);
+    return kind < 3 ? GROUP_RULE_READ + kind : GROUP_WRITE_SAME + kind - 3;
   endfunction
 
   // Port log: cycles of each packet at both ports, counted apart from the checker
@@ -1061,6 +1073,7 @@ module grw_tb;
   int release_cycle = 0;
   int release_limit = 0;
   int command_setup_cycle [PKT_MAX] = '{default: 0};
+  int command_done_cycle [PKT_MAX] = '{default: 0};
 
   task automatic command_train(input int prepare, input int command, input int first, input int count,
                                input int offset);
@@ -1087,22 +1100,31 @@ module grw_tb;
     apb_free_time = $realtime;
     command_setup_cycle[first] = cycle;
     run_segment(command);
+    command_done_cycle[first] = cycle;
     wait_packets(first + count);
   endtask
 
-  // Rule read, rule write and template read, each at every offset of the case files
+  // Each kind of command at every offset of the case files. Segments 7 and 8 stage the two
+  // contents of the template row in turn, and segment 9 writes it.
   task automatic command_trains();
     int first;
     int count;
     int offsets;
     int offset;
+    int write;
     first = param(0);
     count = param(1);
     offsets = param(2);
-    for (int kind = 0; kind < 3; kind++) begin
+    write = 0;
+    for (int kind = 0; kind < param(4); kind++) begin
       for (int k = 0; k < offsets; k++) begin
         offset = param(3) - 128 + k;
-        command_train(1 + 2 * kind, 2 + 2 * kind, first, count, offset);
+        if (kind < 3) begin
+          command_train(1 + 2 * kind, 2 + 2 * kind, first, count, offset);
+        end else begin
+          command_train(7 + write % 2, 9, first, count, offset);
+          write = write + 1;
+        end
         first = first + count;
       end
     end
@@ -1192,7 +1214,7 @@ module grw_tb;
              spaced_count, spaced_low, spaced_high);
 
     // Worst frame at each offset of the command trains
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < param(4); kind++) begin
       line = "";
       for (int k = 0; k < param(2); k++) begin
         int first;
@@ -1205,12 +1227,12 @@ module grw_tb;
           train_worst = packet_latency(p) > train_worst ? packet_latency(p) : train_worst;
           train_low = train_low + in_low_cycles[p];
         end
-        line = {line, $sformatf(" %0d:%0d/%0d", in_start_time[first] - command_setup_cycle[first], train_worst,
-                                train_low)};
+        line = {line, $sformatf(" %0d:%0d/%0d/%0d", in_start_time[first] - command_setup_cycle[first], train_worst,
+                                train_low, command_done_cycle[first] - command_setup_cycle[first])};
       end
-      $display("%s, by train start after the command's setup phase in cycles, worst latency",
-               group_name(GROUP_RULE_READ + kind));
-      $display("  and cycles of s_axis_tready low:%s", line);
+      $display("%s, by train start after the command's setup phase in cycles, worst latency,",
+               group_name(command_group(kind)));
+      $display("  cycles of s_axis_tready low and cycles to the command's completion:%s", line);
     end
 
     $display("worst header latency at packet %0d, %0d cycles after a gap, %0d back to back", worst_latency_pkt,
