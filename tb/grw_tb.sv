@@ -1057,10 +1057,8 @@ module grw_tb;
   int in_low_cycles [PKT_MAX] = '{default: 0};
   int out_start_time [PKT_MAX] = '{default: 0};
   int out_end_time [PKT_MAX] = '{default: 0};
-  realtime clk_rise_time = 0.0;
 
   always @(posedge clk) begin
-    clk_rise_time = $realtime;
     if (rst_n && traffic_on && port_in_packet < PKT_MAX && port_out_packet < PKT_MAX) begin
       if (s_axis_tvalid && !s_axis_tready) begin
         in_low_cycles[port_in_packet] = in_low_cycles[port_in_packet] + 1;
