@@ -363,8 +363,8 @@ the following table.
 ===============================
 
 The RTL was frozen at ba0784a. The changes made to it since then, each called
-for by sign-off or by the timing of a later run, are listed in the following
-table.
+for by sign-off, by the timing of a later run or by a failing case, are listed
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +414,59 @@ table.
      - bench, design and coverage on the changed RTL (99.955% of lines,
        99.873% of branches). Runs from r18 on take its synthesis, and no
        full sign-off run has judged it yet.
+   * - F3
+     - With a template write held by appending frames under back-pressure,
+       ``apb_presetn`` was asserted for 20 ``clk`` cycles, and software then
+       wrote rule bucket 77. The write completed with ``pslverr`` = 0, and a
+       read of the bucket returned 0. The ``clk`` side of the APB unit is
+       reset by ``rst_n`` only, so the old command kept running, and its
+       reply answered the new request, which was never served. A STATUS or
+       counter read after the reset got the old reply in the same way.
+     - serious
+     - A flag marks a command whose synchronized request falls while it
+       runs, and its reply is dropped. STATUS and counter reads are answered
+       meanwhile, and a new table command waits for the old one and is then
+       carried out on its own. The table controller starts an access four
+       cycles after staging the command fields, and a command whose request
+       falls before then is abandoned, because an APB reset at the staging
+       edge could otherwise give it reset or mixed fields.
+     - fixed
+     - the resets run (the case above, a counter read after the reset, and
+       an APB reset swept over the start of a rule write, which reaches the
+       abandon path)
+   * - F4
+     - Software cleared POWER in ON, the sequencer drained to REQUEST with
+       ``pwr_req`` at 0, and the controller took 3 us to lower ``pwr_ack``.
+       Software set POWER again and ``rst_n`` was pulsed for 8 cycles. The
+       sequencer entered WAKE with ``pwr_req`` at 1, saw the old
+       ``pwr_ack`` of 1, and ran the core reset and the table clear while
+       VDD_SW was off. The controller could then no longer lower
+       ``pwr_ack``, because ``pwr_req`` was 1.
+     - serious
+     - ``rst_n`` puts the sequencer in REQUEST with ``pwr_req`` at 0. REQUEST
+       looks at ``pwr_ack`` only after 16 cycles, so that the synchronizer
+       shows a value sampled after ``pwr_req`` fell, and OFF follows once it
+       reads 0. ``pwr_req`` rises only in WAKE, entered from OFF, so a
+       ``pwr_ack`` of 1 seen in WAKE follows the last fall of ``pwr_req``.
+       The 16-cycle wait also closes a path without a reset: POWER cleared in
+       WAKE just as the controller raised ``pwr_ack``.
+     - fixed
+     - the power run (the case above, alone and with ``apb_presetn``) and a
+       check in every run that ``pwr_req`` never rises while ``pwr_ack`` is 1
+   * - F5
+     - Back-to-back one-beat frames that all append a template ran at two
+       frames in five cycles against the one in two that the Specification
+       gives in section 2.6. A word read could not follow another word read,
+       and the loop from a freed descriptor slot through the next first beat
+       to its sum read left the template macro idle in one cycle of five.
+     - minor
+     - A word read may follow another while the edit unit holds no row, table
+       reads go ahead of word reads, and an appending first beat waits one
+       cycle behind another while a row will still wait for its word read,
+       so the sum and word reads alternate.
+     - fixed
+     - the template run (60 such frames with ``s_axis_tready`` low for at
+       most 62 cycles; 55 measured)
 
 4.1  Review of F1
 -----------------
