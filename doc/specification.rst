@@ -1267,8 +1267,14 @@ The testbench runs are listed in the following table.
      - output against the model, ``throughput_pct``, activity for power
    * - latency
      - every header shape, spaced and in back-to-back deep-then-shallow trains,
-       and spaced 1500-byte frames
-     - the worst ``header_latency_cycles``
+       spaced 1500-byte frames, frames that lose option words spaced and
+       behind deeper ones, a stream of 100 such frames, trains behind a frame
+       that leaves with one beat more, and trains of the deepest header with
+       a rule read, rule write, template read or template write at each of
+       41 cycle offsets
+     - the worst ``header_latency_cycles`` over every frame, 10 cycles for a
+       spaced frame and 15 behind a deeper one, ``s_axis_tready`` never low
+       in the stream, one template version per frame
    * - mixed
      - back-to-back frames of 64, 192 and 1500 bytes, Geneve and not, VLAN and
        IPv6 shapes, IPv4 first, middle and last fragments, a frame over 128
@@ -1283,16 +1289,22 @@ The testbench runs are listed in the following table.
        within its depth
    * - template
      - rewrites of one template every few frames under back-to-back appending
-       traffic, ``m_axis_tready`` high and held low
-     - one template version per frame, no deadlock
+       traffic, ``m_axis_tready`` high and held low, then 60 back-to-back
+       one-beat frames that append rows 0 to 2
+     - one template version per frame, no deadlock, ``s_axis_tready`` low for
+       at most 62 cycles over the 60 first beats
    * - cut
      - a valid frame cut at every byte from 14 to the end of its options, each
        followed at once by a valid frame
      - outcome and counters of the cut frame, the next frame intact
    * - resets
      - each reset alone, asserted between edges in mid-traffic with transfers
-       pending, and an access in the first cycle after it ends
-     - no handshake in reset, the effects of Interface, section 8
+       pending, and an access in the first cycle after it ends. Also
+       ``apb_presetn`` while a template write waits for appending frames held
+       by ``m_axis_tready`` at 0, then a rule write or a counter read, and
+       ``apb_presetn`` swept over the start of a rule write
+     - no handshake in reset, the effects of Interface, section 8, the first
+       transfer after the reset answered on its own (Interface, section 9.1)
    * - options
      - 0 to 33 options of 1 to 32 words, overruns, results over 63 words, beats
        with more than ``LANES`` option headers, growing edits
@@ -1304,9 +1316,13 @@ The testbench runs are listed in the following table.
      - one version per option, unwritten buckets keep
    * - power
      - power-down and power-up under traffic, back-pressure during power-up,
-       table commands in every state, ``pwr_ack`` delays, ``scan_mode``
+       table commands in every state, ``pwr_ack`` delays, ``scan_mode``,
+       ``rst_n`` in REQUEST before ``pwr_ack`` falls, alone and with
+       ``apb_presetn``
      - Interface, section 7, no frame lost or reordered, ``pwr_req`` 1 while
-       ``scan_mode`` is 1
+       ``scan_mode`` is 1, no RESET_UP, ISOLATED_ON or CLEAR_DONE before
+       ``pwr_ack`` rises after the last fall of ``pwr_req``, and in every run
+       ``pwr_req`` never rises while ``pwr_ack`` is 1
    * - backpressure
      - random and long stretches of ``m_axis_tready`` low, frames longer than
        the beat buffer, and frames that end in their first chunk appended
@@ -1340,14 +1356,16 @@ the following table.
    * - static IR in ``bypass``
      - the ``bypass_peak`` run with ``pwr_ack`` at 0, scaled by 1.25
    * - four-state power-down and power-up
-     - Icarus on the final netlist, switched cells forced to X while off
+     - Icarus on the final netlist, switched cells forced to X from the fall of
+       ``pwr_req`` to the next rise of ``pwr_ack``
    * - scan shift through each chain
      - flush and pattern through each chain, ``pwr_req`` unchanged throughout
    * - no control output unknown after reset
      - a short four-state simulation
 
-A script in CI also holds the placed design and the flow's settings to the
-floorplan and scan targets (utilization, keep-outs, pin sides and layers, macro
+``make check-lanes`` runs every testbench run at ``LANES`` = 8, from a copy of
+``grw.sv`` whose default reads 8. A script in CI also holds the placed design
+and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides and layers, macro
 orientation, chains, routing layers).
 
 6.4  Scan
