@@ -20,6 +20,7 @@ module grw_beat_buffer
   output logic               rd_last,
   output logic [COUNT_W-1:0] rd_count,
   input  logic               rd_ready,
+  input  logic               rd_possible,
 
   output logic               bb_empty
 );
@@ -131,9 +132,11 @@ module grw_beat_buffer
     fresh_match = ((write_odd && (fetch_pointer[7:1] == write_pointer[7:1])) ||
                    (write_waiting && (fetch_pointer[7:1] == waiting_pair))) && !read_issued_copy;
 
-    // A read holds the macro port whenever it could be taken, before rd_ready is known
+    // A read holds the macro port whenever it could be taken, before rd_ready is known, but not
+    // while the edit unit's flops show that it takes no beat. A pair write put off by an unused read
+    // would hold the port in the next cycle, when the edit may start a frame and need that read.
     read_port = !write_waiting && fetch_in_macro &&
-                ((queue_count <= 3'd1) || (rd_valid && !queue_empty && (queue_count <= 3'd2)));
+                ((queue_count <= 3'd1) || (rd_valid && rd_possible && !queue_empty && (queue_count <= 3'd2)));
     fresh_ready = fresh_match && (held_count <= (rd_valid ? 3'd2 : 3'd1));
     fresh_held  = fresh_match && (held_count <= 3'd1);
   end

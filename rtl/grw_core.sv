@@ -399,6 +399,7 @@ module grw_core
   logic               rd_last;
   logic [COUNT_W-1:0] rd_count;
   logic               rd_ready;
+  logic               rd_possible;
   logic               bb_empty;
 
   grw_beat_buffer u_beat_buffer (
@@ -415,6 +416,7 @@ module grw_core
     .rd_last     (rd_last),
     .rd_count    (rd_count),
     .rd_ready    (rd_ready),
+    .rd_possible (rd_possible),
     .bb_empty    (bb_empty)
   );
 
@@ -457,6 +459,7 @@ module grw_core
     .rd_last       (rd_last),
     .rd_count      (rd_count),
     .rd_ready      (rd_ready),
+    .rd_possible   (rd_possible),
     .bb_empty      (bb_empty),
     .word_rd_req   (word_rd_req),
     .word_rd_room  (word_rd_room),

@@ -19,6 +19,7 @@ module grw_edit
   input  logic               rd_last,
   input  logic [COUNT_W-1:0] rd_count,
   output logic               rd_ready,
+  output logic               rd_possible,
   input  logic               bb_empty,
 
   output logic               word_rd_req,
@@ -470,6 +471,9 @@ module grw_edit
     end
     drop_slot = stage1_go && last_chunk && next_is_last;
   end
+
+  // Whether rd_ready can rise in this cycle, from flops for the beat buffer's macro port
+  assign rd_possible = !slot_valid || frame_active_copy || desc_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
