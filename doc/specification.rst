@@ -597,10 +597,10 @@ only selects between them. A popped entry is free at once.
 
 A sum read of a nonzero template length also pushes its row into a 16-entry
 row queue, from which the row is read a second time for its words. The edit
-unit asks for a row while it holds fewer than two. The template macro serves
+unit asks for a row while it holds fewer than three. The template macro serves
 sum reads first, then table reads, word reads and a held template write. A
-word read follows another in the next cycle only while the edit unit holds no
-row. The first beat of an appending frame waits one cycle behind the first
+word read follows another in the next cycle only while the edit unit holds at
+most one row. The first beat of an appending frame waits one cycle behind the first
 beat of another appending frame while a row will still wait for its word read
 two cycles later, so each sum read leaves the next cycle to a word read. A
 GENEVE frame that appends waits at its template chunk for its row, which holds

@@ -698,17 +698,19 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   // The template unit reads the row of every frame that made a sum read of a nonzero length a
-  // second time, in frame order, into this two-entry queue. An appending frame uses its entry at its
+  // second time, in frame order, into this three-entry queue. An appending frame uses its entry at its
   // template chunk, any other such frame gives its entry up with its first chunk, so entries leave
   // in frame order. The oldest entry always sits in the head register, so the words need no select.
   logic [255:0] template_head;
   logic [255:0] template_next;
+  logic [255:0] template_third;
   logic [31:0]  template_word [TEMPLATE_WORDS];
   logic [1:0]   template_count;
   logic         template_ready;
   logic         template_store;
   logic         template_head_load;
   logic         template_next_load;
+  logic         template_third_load;
   logic [3:0]   template_skip;
   logic         word_request_q;
   logic         word_room_q;
@@ -724,7 +726,7 @@ module grw_edit
 
   // A frame that gives its entry up before its row has come skips that row when it comes. A row
   // that comes in the cycle of its frame's release is stored and released at once. A row comes only
-  // while fewer than two are held.
+  // while fewer than three are held.
   always_comb begin
     template_store = word_rd_ack && (template_skip == 4'd0);
 
@@ -745,10 +747,12 @@ module grw_edit
         template_skip_next[r] = template_skip_next[r] - 4'd1;
       end
 
-      template_head_answer[r] = (release_entry && (template_count == 2'd2)) ||
+      template_head_answer[r] = (release_entry && template_count[1]) ||
                                 (template_store && (template_count == 2'd0) && !release_entry) ||
                                 (template_store && (template_count == 2'd1) && release_entry);
-      template_next_answer[r] = template_store && (template_count == 2'd1) && !release_entry;
+      template_next_answer[r] = (release_entry && (template_count == 2'd3)) ||
+                                (template_store && (template_count == 2'd1) && !release_entry) ||
+                                (template_store && (template_count == 2'd2) && release_entry);
 
       template_count_next[r] = template_count + 2'(template_store) - 2'(release_entry);
     end
@@ -756,10 +760,14 @@ module grw_edit
     for (int j = 0; j < TEMPLATE_WORDS; j++) begin
       template_word[j] = template_head[32*j +: 32];
     end
+
+    // A third row is stored whether or not an entry is released in the same cycle, since the third
+    // register is not read until three rows are held
+    template_third_load = template_store && (template_count == 2'd2);
   end
 
   // The request comes from a flop, since it reaches the template macro's address in the same cycle.
-  // Room for two rows lets a read follow one whose row is still on its way.
+  // Room for two more rows lets a read follow one whose row is still on its way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       template_count <= '0;
@@ -769,8 +777,14 @@ module grw_edit
     end else begin
       template_count <= template_count_next[out_ready];
       template_skip  <= template_skip_next[out_ready];
-      word_request_q <= (template_count_next[out_ready] != 2'd2);
-      word_room_q    <= (template_count_next[out_ready] == 2'd0);
+      word_request_q <= (template_count_next[out_ready] != 2'd3);
+      word_room_q    <= !template_count_next[out_ready][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(template_store && (template_count == 2'd3)));
     end
   end
 
@@ -792,11 +806,24 @@ module grw_edit
   );
 
   always_ff @(posedge template_head_clk) begin
-    template_head <= (template_count == 2'd2) ? template_next : word_rdata;
+    template_head <= template_count[1] ? template_next : word_rdata;
   end
 
   always_ff @(posedge template_next_clk) begin
-    template_next <= word_rdata;
+    template_next <= (template_count == 2'd3) ? template_third : word_rdata;
+  end
+
+  logic template_third_clk;
+
+  grw_clock_gate u_template_third_gate (
+    .clk         (clk),
+    .enable      (template_third_load),
+    .test_enable (scan_en),
+    .gated_clk   (template_third_clk)
+  );
+
+  always_ff @(posedge template_third_clk) begin
+    template_third <= word_rdata;
   end
 
   // --------------------------------------------------------------------------
