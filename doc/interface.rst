@@ -638,17 +638,32 @@ The last header beat of a GENEVE frame is the beat holding byte E-1, or byte
 G+7 when ``optlen`` is 0. The frame's latency ``FIGURE header_latency_cycles``
 is the number of ``clk`` cycles from the edge at which that beat is accepted at
 ``s_axis`` to the edge at which the frame's first beat is accepted at
-``m_axis``. The latency run prints the worst value over all header shapes (0 to
-2 VLAN tags, IPv4 and IPv6, option lengths 0 to 63 words), with frames spaced
-apart and in back-to-back trains of a deep frame followed by shallow ones. The
-specification's limit of 15 cycles holds under these conditions, which the
-latency run keeps:
+``m_axis``. The specification's limit of 15 cycles applies with
+``m_axis_tready`` at 1 and no view beat holding more than ``LANES`` option
+headers. The latency run keeps both conditions and prints the worst value over
+every frame that it sends: all header shapes (0 to 2 VLAN tags, IPv4 and IPv6,
+option lengths 0 to 63 words), frames spaced apart and in back-to-back trains
+of a deep frame followed by shallow ones, frames that lose option words,
+appending trains, trains behind a frame that leaves with one beat more than it
+entered, and trains of the deepest header with a rule read, a rule write, a
+template read or a template write at each of 41 cycle offsets.
 
-* ``m_axis_tready`` is 1.
-* No view beat holds more than ``LANES`` option headers.
-* No table command is made.
-* No frame of a train leaves with more beats than it entered, because a frame
-  behind such a frame also waits for its extra beats.
+The limit is missed in the cases of the following table, so the figure is 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Case
+     - Latency
+     - Cause
+   * - a frame behind a frame that leaves with more beats than it entered
+     - 16 cycles
+     - it waits for the extra beat ahead
+   * - a frame in the header path when a rule read or rule write takes its
+       cycle of the lanes (section 9.1)
+     - 16 cycles
+     - the command holds the steer stage for that cycle
 
 5.4  Bypass
 -----------

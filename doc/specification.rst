@@ -400,8 +400,8 @@ The difference is 5 beats, and the budget of the following table results.
 The worst case meets the limit with no margin, and no stage can be added to the
 header path without a matching cut. Frames behind a frame that leaves with more
 beats than it entered wait for those beats too, and a rule table command holds
-the header path for a cycle. The latency run therefore excludes both, as the
-Interface document states in section 5.3.
+the header path for a cycle. Both then take 16 cycles and miss the limit by
+one, as the Interface document lists in section 5.3.
 
 2.6  Throughput
 ---------------
