@@ -570,8 +570,9 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - the first beat of a frame while six frames hold descriptor slots
      - until the oldest descriptor leaves its slot (Specification, section
        3.3)
-   * - the beat buffer full, after back-pressure at ``m_axis`` or behind
-       frames that leave with more beats than they entered
+   * - the beat buffer full, after back-pressure at ``m_axis``, behind
+       frames that leave with more beats than they entered, or behind frames
+       that lose option words (section 5.3)
      - until an entry is free
    * - the first beat of an appending frame right behind the first beat of
        another, while a template row waits for its word read
@@ -648,7 +649,7 @@ appending trains, trains behind a frame that leaves with one beat more than it
 entered, and trains of the deepest header with a rule read, a rule write, a
 template read or a template write at each of 41 cycle offsets.
 
-The limit is missed in the cases of the following table, so the figure is 16.
+The limit is missed in the cases of the following table, so the figure is 46.
 
 .. list-table::
    :header-rows: 1
@@ -664,6 +665,17 @@ The limit is missed in the cases of the following table, so the figure is 16.
        cycle of the lanes (section 9.1)
      - 16 cycles
      - the command holds the steer stage for that cycle
+   * - a spaced frame that loses three or more of view words 13 to 19
+     - 11 cycles, 12 if it loses its whole first chunk and more
+     - its first output beat waits for the second chunk
+   * - a frame behind a frame that loses option words
+     - 16 cycles
+     - a frame's last beat leaves a cycle after its last chunk, and the next
+       frame's first chunk enters only then
+   * - back-to-back frames that each lose option words
+     - up to 46 cycles
+     - the output falls behind by a cycle a frame until the beat buffer is
+       full, and ``s_axis_tready`` then falls
 
 5.4  Bypass
 -----------
