@@ -570,10 +570,11 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - the first beat of a frame while six frames hold descriptor slots
      - until the oldest descriptor leaves its slot (Specification, section
        3.3)
-   * - the beat buffer full, after back-pressure at ``m_axis``, behind
-       frames that leave with more beats than they entered, or behind frames
-       that lose option words (section 5.3)
+   * - the beat buffer full, after back-pressure at ``m_axis`` or behind
+       frames that leave with more beats than they entered
      - until an entry is free
+   * - back-to-back frames that lose option words (section 5.3)
+     - at most one cycle for each such frame
    * - the first beat of an appending frame right behind the first beat of
        another, while a template row waits for its word read
      - 1 for the beat (Specification, section 3.3)
@@ -674,8 +675,8 @@ The limit is missed in the cases of the following table, so the figure is 46.
        frame's first chunk enters only then
    * - back-to-back frames that each lose option words
      - up to 46 cycles
-     - the output falls behind by a cycle a frame until the beat buffer is
-       full, and ``s_axis_tready`` then falls
+     - the output falls behind the input by up to a cycle a frame, and the
+       ingress is held once the core is full
 
 5.4  Bypass
 -----------
