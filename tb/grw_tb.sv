@@ -1094,11 +1094,11 @@ module grw_tb;
 
   // Frames that lose option words still take a cycle more than Specification,
   // sections 2.3 and 2.5, allow. The edit unit's repair is open, so these
-  // checks print their misses, which tb/pending lists, and do not stop the run.
+  // checks print their misses, which signoff/pending lists, and do not stop the run.
   int listed_misses = 0;
 
   function automatic void listed_miss(string message);
-    $display("latency miss, listed in tb/pending: %s", message);
+    $display("latency miss, listed in signoff/pending: %s", message);
     listed_misses = listed_misses + 1;
   endfunction
 
@@ -1293,7 +1293,7 @@ module grw_tb;
     end
     $display("FIGURE header_latency_cycles %0d", overall);
     if (listed_misses > 0) begin
-      $display("%0d latency misses listed in tb/pending", listed_misses);
+      $display("%0d latency misses listed in signoff/pending", listed_misses);
     end
     if (latency_misses > 0) begin
       fail($sformatf("%0d latency checks failed", latency_misses));
