@@ -83,3 +83,4 @@ The tree balance and tie cells of r19 are recorded in r19_tree_balance; r18's de
 Repair cells behind switched drivers, the corrected placement estimate (r19b, r21), ABC's area script (r22) and the setup misses by unit are recorded in r21_switched_feeds; r16y, the eco stage completed on r16t's block, is in r16_router_memory.
 r21's misses by cause, the RTL change F1 and runs r24 and r25 (synthesis buffers removed, clock pin split) are recorded in r24_structure.
 Survivors 31 and 109 of the mutant group on a539369 are answered in m07_survivor_31.
+The bench runs of the RTL repairs F3 to F5 and of the template row queue are recorded in b01_rtl_repairs.

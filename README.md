@@ -51,9 +51,9 @@ runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14 | `signoff run`, r16t, 3af2dff |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run's checks of frames that lose option words print 125 listed misses (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, 2653770; r16t, 3af2dff |
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
-| `header_latency_cycles` | at most 15 | 15 | `signoff run`, r16t, 3af2dff |
+| `header_latency_cycles` | at most 15 | 46: frames that lose option words (up to 46 in a back-to-back stream, 16 behind them, 11 spaced against 10); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); every other train, template reads and writes among them, 15; fails. r16t's 15 was measured without those trains | `signoff run --only bench`, 2653770; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.95% of lines and 99.87% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons | `signoff run`, r16t, 3af2dff |
 | Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109) | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369 |
@@ -96,6 +96,8 @@ runs named, not of a release.
 
 ## Status
 
+The README's figures for the RTL, the testbench and the latency come from 2653770, and the layout figures from the runs and commits named in the table.
+
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
 diagonal, and synthesis keeps every register (d5aa4da); bench, design and
@@ -106,7 +108,17 @@ both values of the ready, which selects it as the last gate, and the steer
 hold takes a flop of its own in place of the rule strobes. It was reviewed
 against the specification, proved equivalent at the egress ports to the
 frozen unit, and passes bench, design, coverage and the mutant check (a new
-draw). The outline at freeze is a core of
+draw). Failing cases then led to four more changes (F3 to F5 of the design
+review, and a three-row template queue in the edit unit). A table command
+whose request an APB reset lowers no longer answers the next transfer with
+its reply, and a command starts only once its fields are known to be held.
+`rst_n` puts the sequencer in REQUEST with `pwr_req` at 0, so the power
+handshake keeps its four phases. One-beat frames that all append a template
+run at one frame in two cycles, and appending trains behind a deep frame
+meet 15 cycles, with template reads and writes too. The edit unit's repair
+for frames that lose option words is not in this tree, so those frames and
+the frames behind them miss the latency limit (signoff/pending). No layout
+has been made of the RTL after a539369. The outline at freeze is a core of
 335.88 x 167.94 um and a die of 340.20 x 172.26 um (2:1, long edges north
 and south). Runs up to r17, r16t included, were placed in the trial core of
 345.6 x 172.8 um; runs from r18 on are placed in the freeze outline. The
@@ -126,9 +138,29 @@ first full pass of the frozen RTL (r16t), whose sign-off run passes lock,
 size, structure, design, bench, equiv, coverage, LVS, placement, gatesim,
 crossings, mutants, DRC, grid, power, parasitics, corners, macros,
 constrained, exceptions, sdc and routing. Its verdict is SIGNOFF FAIL, and
-the block is not signed off.
+the block is not signed off. Also closed: where a frame's path is decided at
+a switch between core and bypass (Interface, section 7.5), the repairs of the
+stale table reply after an APB reset, of the power handshake across `rst_n`
+and of the template append rate, each with its test in the resets, power or
+template run at `LANES` = 6 and 8, and the latency limit's conditions, now
+the requirement's own, with the cases that miss it listed in Interface,
+section 5.3.
 
 Open, each with its figure and cause in signoff/pending:
+
+- Frames that lose option words (`latency_delete_spaced`,
+  `latency_delete_train`, `latency_delete_stream`): a spaced frame that
+  loses three or more of view words 13 to 19 leaves at 11 cycles against
+  10, a frame behind one that loses words at 16, and a back-to-back stream
+  of such frames holds `s_axis_tready` low for 15 cycles with latencies up
+  to 46. The edit unit's output beat waits for a second chunk, and a
+  frame's last beat leaves a cycle after its last chunk. The repair of the
+  edit unit is not in this tree, and the latency run prints these misses.
+- Latency limit (`goals`): 16 cycles behind a frame that leaves with one
+  beat more, and when a rule read or write holds the steer stage under a
+  deep header (Interface, section 5.3), besides the misses above.
+- No layout of the RTL after a539369: the repairs above, and the sign-off
+  of the block with them, wait for a new run from synthesis.
 
 - Setup (`slack`): -0.150 ns at SS on r16t, -0.147 ns (TNS -58.6 ns) on
   r16y. Repair now meets a wire estimate that matches global routing from
