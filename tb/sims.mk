@@ -16,7 +16,7 @@ SIMS_TIMEOUT ?= 1800
 
 SIMS_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIMS_CELLS   := $(addprefix $(SIMS_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
-                  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+                  OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v) $(SIMS_BUILD)/seq_cells.v
 SIMS_MACROS  := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
 SIMS_COMPILE := iverilog -g2012 -I $(SIMS_BUILD)
 SIMS_RUN      = /usr/bin/time -f "$(1) %e s, %M kB" timeout $(SIMS_TIMEOUT) vvp -n
@@ -42,6 +42,16 @@ $(SIMS_WRITTEN) &: $(SIMS_ODB) $(SIMS_CHAINS) scripts/sims_netlist.tcl $(SIMS_ED
 # function, so the simulation copy of the netlist names the RVT models.
 $(SIMS_BUILD)/grw_cells.v: $(SIMS_NETLIST)
 	sed -E 's/_ASAP7_75t_S?L([^A-Za-z0-9_])/_ASAP7_75t_R\1/g' $< > $@
+
+# The kit's models switch in zero time, so a register or clock gate whose
+# clock passes more tree cells than the clock of a register that feeds it
+# samples the new value. Every flop and latch output switches 10 ps (the
+# model file's time precision) after its clock, so each clock edge settles
+# ahead of the data that it launches.
+$(SIMS_BUILD)/seq_cells.v: $(SIMS_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(SIMS_BUILD)
+	sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.01) (\2, \3);/' $< > $@
+	test $$(grep -c 'buf #(0.01)' $@) -eq 23
 
 # The netlist and the testbench carry no timescale of their own
 $(SIMS_BUILD)/timescale.v:
