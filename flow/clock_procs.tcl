@@ -175,3 +175,101 @@ proc clock_input {inst} {
   }
   return $pin
 }
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# Each driver whose slowest load pin reads over limit ps at SS gets its loads
+# split by location into as many parts as the slew is over, the first part
+# kept and each other part driven by a copy on the same input nets. Returns
+# the copies.
+set split_count 0
+proc split_slow_drivers {drivers limit} {
+  global split_count
+  set copies {}
+  foreach inst $drivers {
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set loads [clock_loads $net]
+    if {[llength $loads] < 2} continue
+    # A slow macro clock pin gets a copy of its own at the pin, since the
+    # macro's centre, from which the loads are split, lies far from it
+    set worst   0.0
+    set macros  {}
+    set others  {}
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      set slew  ""
+      set pin   [get_pins -quiet [pin_name $iterm]]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max]
+      }
+      if {[[[$iterm getInst] getMaster] isBlock] && $slew ne "" && $slew > $limit} {
+        set box [$iterm getBBox]
+        lappend macros [list [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                          [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        continue
+      }
+      lappend others $load
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit && [llength $macros] == 0} continue
+    set groups $macros
+    if {[llength $others] > 0} {
+      set parts  [expr {max(1, int(ceil($worst / $limit)))}]
+      set size   [expr {int(ceil(double([llength $others]) / $parts))}]
+      set groups [concat [bisect $others $size] $groups]
+    }
+    # The driver's domain, or that of a load where the driver has none yet
+    set group [$inst getGroup]
+    foreach load $loads {
+      if {$group ne "NULL"} break
+      set group [[[lindex $load 0] getInst] getGroup]
+    }
+    if {$group eq "NULL"} {
+      puts "Clock pin slew: [$inst getName] and its loads are in no domain group, left as they are"
+      continue
+    }
+    set group [$group getName]
+    place_at $inst [loads_centre [lindex $groups 0]] $group
+    foreach part [lrange $groups 1 end] {
+      incr split_count
+      set name "[$inst getName]_split$split_count"
+      if {[string match "ICG*" [[$inst getMaster] getName]]} {
+        lappend copies [clone_gate $inst $part $name $group]
+      } else {
+        lappend copies [drive_loads [[clock_input $inst] getNet] $part [$inst getMaster] $name $group]
+      }
+    }
+  }
+  return $copies
+}
+
+# Leaf buffers of the tree builder: those whose loads hold no buffer of its
+# own. It sizes them for their loads as they stand, and the late gates that
+# the balance makes ICGx8DC (5.7 fF against 2.1 fF) come on top. In r21 at
+# global route (TT, placement parasitics) 43 gate clock pins read over 60 ps,
+# up to 181 ps at u_beat_buffer's gate copies behind one BUFx8.
+proc tree_leaves {} {
+  global block
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set leaf 1
+    foreach load [clock_loads $net] {
+      if {[string match clkbuf_* [[[lindex $load 0] getInst] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}

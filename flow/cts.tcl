@@ -242,6 +242,21 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Clock pins over 55 ps at SS, at the gates and at the registers, are split
+# off to copies of their driver, in rounds until none is left. In r21 after
+# the tree (TT, placement parasitics) 573 register and 43 gate clock pins
+# read over the 60 ps limit; one round at 60 ps left 11 in r24.
+set pin_slew 55.0
+set second_copies {}
+for {set round 1} {$round <= 3} {incr round} {
+  set leaf_copies [split_slow_drivers [tree_leaves] $pin_slew]
+  set copies [split_slow_drivers [concat {*}[dict values $second_level] $second_copies] $pin_slew]
+  lappend second_copies {*}$copies
+  puts "Slew round $round: [llength $leaf_copies] leaf buffer copies, [llength $copies] second-level copies"
+  estimate_parasitics -placement
+  if {[llength $leaf_copies] + [llength $copies] == 0} break
+}
+
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set delay_step   24.0
 
@@ -290,7 +305,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set arrivals [arrivals_below $first_level [slow_latencies]]
 }
 
-set second_drivers [concat {*}[dict values $second_level]]
+set second_drivers [concat {*}[dict values $second_level] $second_copies]
 set arrivals [arrivals_below $second_drivers [slow_latencies]]
 set sorted   [lsort -real [dict values $arrivals]]
 set target   [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
@@ -312,6 +327,11 @@ dict for {driver arrival} $arrivals {
 puts "Late second-level gates made ICGx8DC: $swapped"
 if {$swapped > 0} {
   estimate_parasitics -placement
+  set copies [split_slow_drivers [concat {*}[dict values $second_level] $second_copies] $pin_slew]
+  lappend second_copies {*}$copies
+  puts "Slew after the swap: [llength [split_slow_drivers [tree_leaves] $pin_slew]] leaf buffer copies, [llength $copies] second-level copies"
+  estimate_parasitics -placement
+  set second_drivers [concat {*}[dict values $second_level] $second_copies]
   set arrivals [arrivals_below $second_drivers [slow_latencies]]
   set sorted   [lsort -real [dict values $arrivals]]
   set target   [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
