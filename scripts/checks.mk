@@ -29,7 +29,7 @@ CHECKS_TOOL = mkdir -p $(CHECKS_BUILD) && set -o pipefail && \
 CHECKS_RUN  = $(CHECKS_TOOL) && grep -q '^CHECK ' $(CHECKS_LOG) && \
               ! grep -q '^CHECK .* FAIL$$' $(CHECKS_LOG)
 
-.PHONY: checks check-vt check-domains check-clocks check-ir
+.PHONY: checks check-vt check-domains check-clocks check-ir check-gating
 
 checks: check-vt check-domains check-clocks check-ir
 
@@ -41,6 +41,14 @@ check-domains:
 
 check-clocks:
 	$(call CHECKS_RUN,check_clocks)
+
+# Every register's clock gates and their enables against the placement
+# repair's database beside CHECKS_ODB; the bad input is
+# tests/cases/check_gating/moved_register.tcl
+CHECKS_REFERENCE ?= $(dir $(CHECKS_ODB))placed.odb
+
+check-gating:
+	$(call CHECKS_RUN,check_gating,CHECK_REFERENCE=$(CHECKS_REFERENCE))
 
 # ----------------------------------------------------------------------------
 # Timing models
