@@ -10,11 +10,13 @@ proc pin_name {iterm} {
   return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
+# Clock pin latencies at SS by pin name, registers and macros apart
 proc slow_latencies {} {
-  set latencies [dict create]
-  set measured [::clock_arrival::latencies [::clock_arrival::macros]]
-  dict for {pin corners} [dict get $measured clk] {
-    dict set latencies [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  set macros    [::clock_arrival::macros]
+  set latencies [dict create registers {} macros {}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set kind [expr {[[[$pin instance] cell] name] in $macros ? "macros" : "registers"}]
+    dict set latencies $kind [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
   }
   return $latencies
 }

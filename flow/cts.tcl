@@ -260,14 +260,22 @@ for {set round 1} {$round <= 3} {incr round} {
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set delay_step   24.0
 
+# The mean arrival of the registers below each driver. A driver without
+# registers takes its macros' arrival instead, since the clock pin split
+# gives a slow macro clock pin a copy of its own, and that copy must be
+# brought to the registers' target too.
 proc arrivals_below {drivers latencies} {
   set arrivals [dict create]
   foreach driver $drivers {
-    set values {}
-    foreach pin [register_pins [output_net $driver]] {
-      if {[dict exists $latencies $pin]} {
-        lappend values [dict get $latencies $pin]
+    set pins [register_pins [output_net $driver]]
+    foreach kind {registers macros} {
+      set values {}
+      foreach pin $pins {
+        if {[dict exists $latencies $kind $pin]} {
+          lappend values [dict get $latencies $kind $pin]
+        }
       }
+      if {[llength $values] > 0} break
     }
     if {[llength $values] > 0} {
       dict set arrivals $driver [mean $values]
