@@ -1228,15 +1228,18 @@ with the other figures of the tree.
 
 The tree builder builds only the first level's nets, each as a tree from
 its first-level cell to the second-level cells below it. The second-level
-nets are not buffered. After the tree the three branches are brought to
+nets are not buffered. The SRAM clock pins join the nearest ungated
+second-level net after the tree. Leaf buffers and second-level cells whose
+clock pins read over 55 ps at SS are then split among copies by location,
+in rounds, and a slow SRAM clock pin gets a copy of its own, because
+sign-off allows 60 ps of clock slew at TT. The three branches are brought to
 the latest one by delay chains ahead of their first-level cells, and each
 second-level cell whose registers arrive early is brought to the arrival
-that three in four of them reach by a chain ahead of its input. Sign-off
-holds each register on a port path within 42.7 ps (5% of the period) of
-the mean arrival over all ``clk`` registers, and the balance serves that
-check as well as the skew. The SRAM clock pins join the nearest ungated
-second-level net after the tree. ``apb_pclk`` has a tree of its own in
-PD_AON.
+that 19 in 20 of them reach by a chain ahead of its input. A copy that
+drives SRAMs alone is brought to the same target by their arrival. Sign-off
+holds each register on a port path within 42.7 ps (5% of the period) of the
+mean arrival over all ``clk`` registers, and the balance serves that check
+as well as the skew. ``apb_pclk`` has a tree of its own in PD_AON.
 
 ========================
 6  Test and verification

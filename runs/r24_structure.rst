@@ -219,8 +219,9 @@ of 6f0f9cb (probe)
 
 So the RTL change and the removal of synthesis buffers simulate correctly
 before the tree, and the tree stage of 6f0f9cb does on r21's placement, but
-r25's tree stage changed its function. A delta-cycle race is ruled out by
-the run with flop delays. Two probes of r25's ``7_repair`` through the tree
+r25's tree stage changed its function. The run with flop delays was taken
+to rule out a delta-cycle race, but the kit's models run at 10 ps precision,
+so 1 ps rounded to nothing; run r27 found the race (r27_clock_split). Two probes of r25's ``7_repair`` through the tree
 stage of main then split the cause: without the clock pin split the power
 simulation passes (13,003 checks, none unknown), and with the split but
 without the scan reorder it fails the same way. The split is therefore taken
@@ -230,6 +231,5 @@ carry the fault, so its figures after the tree stage are for timing only.
 Not yet run or judged
 =====================
 
-the cause of GRT-0229 in r25's global route; r26 after its tree stage;
-the fault in the clock pin split; a fix of the congested pin edge of ``g_macro[2]``; the gate-level simulations of the changed RTL; the cause of the
+the cause of GRT-0229 in r25's global route; r26 after its tree stage; a fix of the congested pin edge of ``g_macro[2]``; the gate-level simulations of the changed RTL; the cause of the
 difference in placement repair between r21 and r24.

@@ -65,6 +65,7 @@ r22    60d0044     timing repair   -0.152       -232.6         --      --       
 r23    b6a5966     tree repair     -0.084       -156.9         --      --        --    --          r21_switched_feeds
 r24    6c5ca44     timing repair   -0.094       -169.9         --      --        --    32,192      r24_structure
 r25    a539369     timing repair   -0.107       -189.9         --      --        --    32,618      r24_structure
+r27    a27c9cc     timing repair   -0.107       -189.9         --      --        --    --          r27_clock_split
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -84,3 +85,4 @@ Repair cells behind switched drivers, the corrected placement estimate (r19b, r2
 r21's misses by cause, the RTL change F1 and runs r24 and r25 (synthesis buffers removed, clock pin split) are recorded in r24_structure.
 Survivors 31 and 109 of the mutant group on a539369 are answered in m07_survivor_31.
 The bench runs of the RTL repairs F3 to F5 and of the template row queue are recorded in b01_rtl_repairs.
+Run r27 (the clock pin split put back, r25's power simulation failure traced to a race of the zero-delay models) is recorded in r27_clock_split.

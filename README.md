@@ -80,10 +80,10 @@ runs named, not of a release.
 | Scan chains | one domain and clock, at most 1,000 flops | 32 chains of 349 to 690 flops, ordered by clock leaf | r15, ba0784a |
 | Scan shift through every chain | every chain shifts, `pwr_req` constant | 32 of 32 chains, `pwr_req` never changed | `make check-sims`, r16t routed netlist, 3af2dff |
 | No output unknown after reset | every output known | passes (885 checks) | `make check-sims`, r16t routed netlist, 3af2dff |
-| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7). On the changed RTL: passes on r25's placement repair (13,003 checks); fails on r25's tree stage (packet 0 beat 0 differs from the model, none unknown), cause not yet found | `make check-sims`, r16t routed netlist, 3af2dff; r25, a539369 |
+| Four-state power-down and power-up | no unknown at an always-on flop or port, traffic as the model | passes: 13,003 checks, none unknown, 2 power-downs and 3 power-ups; the bench's scan step in OFF is left out (V7). r25's tree stage failed with the zero-delay cell models (a race, runs/r27_clock_split.rst); with flop outputs 10 ps after their clock, r27's tree stage (a build of 2cf3c01 with the clock pin split) passes the reset (885 checks), power (13,003) and scan (32 of 32 chains) simulations. Not run on the RTL after a539369 | `make check-sims`, r16t routed netlist, 3af2dff; r27, ed5c494 |
 | Clock tree, `clk` | reported | 569.2 ps insertion, 92.3 ps skew at SS, extracted; with the two-level structure, after the tree's repair at SS with placement parasitics: registers at 330.9 to 389.2 ps, mean 357.7 ps (58.3 ps apart) | `make checks`, r16t routed, 3af2dff; r18, fae9aa5 |
 | Port skew, `clk` | within 5% of the period (42.7 ps) of the mean | 48.9 ps at SS (`u_ingress/skid_q[346]` at 525.5 against 476.6 ps), 313 of 2,755 port registers over; 46.1 ps at TT, 44.2 ps at FF; fails; after one eco round (r16y): 64.3 ps at SS, 1,194 over | `signoff run`, r16t, 3af2dff; `signoff run`, r16y, b6a5966 |
-| Clock slew | at most 60 ps | passes on r16t; the two-level tree of r18 to r21 read 618 clock pins over 60 ps at TT after the tree stage (placement parasitics, worst 181.4 ps at gate copies); with the clock pin split in rounds, a probe of r21's placement left no register or gate pin over 60 ps, but the split changed r25's function and is taken out again | `signoff run`, r16t, 3af2dff; r21, 0b3d4c2; probe of 6f0f9cb |
+| Clock slew | at most 60 ps | passes on r16t; the two-level tree of r18 to r21 read 618 clock pins over 60 ps at TT after the tree stage (placement parasitics, worst 181.4 ps at gate copies); with the clock pin split, r27 (a build of 2cf3c01) reads none over after the tree stage, worst 46.6 ps, against 602 (worst 98.4 ps) without it on the same placement | `signoff run`, r16t, 3af2dff; r21, 0b3d4c2; r27, ed5c494 |
 | Clock tree, `apb_pclk` | reported | 206.0 ps insertion, 24.7 ps skew at SS, extracted | `make checks`, r16t routed, 3af2dff |
 | Power at the workload, TT | reported | 103.20 mW, macros by the specification's figures (estimate) | `signoff run`, r16t, 3af2dff |
 | Static drop at the workload (sign-off) | at most 2.4% per net | VDD and VDD_SW pass; VSS 3.74% (26.2 mV in the top rows of the band's west end); fails | `signoff run`, r16t, 3af2dff |
@@ -207,17 +207,14 @@ Open, each with its figure and cause in signoff/pending:
   with placement parasitics. Splitting slow leaf buffers and second-level
   drivers among copies (a2a6302, 6f0f9cb) left no clock pin over in a probe
   of r21's placement and in r25, with a later second-level target (409.2
-  ps against r21's 380 ps), but it changed r25's function and is taken out
-  again; clock pin slew stays open.
-- Function after the tree (`make check-sims`, new): r25's netlist after
-  the tree stage fails the power simulation (output packet 0 beat 0
-  differs from the model, no unknown value), while its netlist after
-  placement repair passes, as do r21's tree stage and a probe of the tree
-  stage of 6f0f9cb on r21's placement. A race is ruled out (the same with
-  1 ps on every flop output). On r25's placement the tree stage passes
-  without the clock pin split and fails with it, so the split is taken out
-  of the flow again until its fault is found; r25's later stages carry the
-  fault (runs/r24_structure.rst).
+  ps against r21's 380 ps). r25's netlist then failed the power simulation,
+  which turned out to be a race of the zero-delay cell models and not a
+  fault of the split: the gate-level simulations now switch flop and latch
+  outputs 10 ps after their clock, and the split is back in the tree stage
+  with SRAMs on copies of their own balanced (run r27, a build of 2cf3c01:
+  no clock pin over 60 ps at TT after the tree stage, worst 46.6 ps, against
+  602 without the split; `check-gating` finds every register's gating
+  unchanged; runs/r27_clock_split.rst). No routed run has it yet.
 - Static drop (`ir`): VSS 3.74% at the workload on r16t against 2.4%. The
   grid of f27f8c1, put into r18's placed database, reads VDD 1.34%, VDD_SW
   2.09%, VSS 2.19% and bypass VDD 1.37% with check-ir; runs from r19 on
