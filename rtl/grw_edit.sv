@@ -43,12 +43,32 @@ module grw_edit
   output logic               payload_empty
 );
 
-  // A chunk is 16 view words of one beat plus the first 4 of the next, so the first output beat,
-  // which needs 17 words, comes from the first chunk alone
-  localparam int CHUNK          = 20;
+  // The first chunk of a frame is the 16 view words of its first beat and the first 4 of its
+  // second, so that with up to three deletes the first output beat, which needs 17 words, comes
+  // from the first chunk alone. The second chunk takes the next 16 words. The third takes the rest
+  // of the third beat and all of the fourth, and every later chunk one beat, so from then on the
+  // compaction runs a beat ahead of the output and deleted words cost the output no cycle. A first
+  // chunk that cannot make the first beat goes into the accumulator a beat early, above the last
+  // beat of the frame before, so its second chunk is in when that beat has left.
+  localparam int FIRST_CHUNK    = 20;
+  localparam int CHUNK          = 28;
+  localparam int OLDER_WORDS    = 12;
+  localparam int STEP_WORDS     = 16;
+  localparam int WINDOW_WORDS   = 32;
   localparam int TEMPLATE_WORDS = 8;
-  localparam int ACCUMULATOR    = 41;
+  localparam int ACCUMULATOR    = 44;
   localparam int WORD_W         = 32;
+
+  // Chunk after the first: a short chunk of the slot's last 12 words and the head's first 4, a
+  // long chunk of the slot's last 12 words and all 16 of the head, a beat chunk of the head's 16
+  // words, or a tail chunk of the two bytes that a last beat of 63 or 64 bytes leaves in its last
+  // view word. The second chunk is short, and the third long unless the frame's template is still
+  // to come after its first chunk, because a long chunk and the template together might not fit
+  // the accumulator. Such a frame takes short chunks throughout.
+  localparam logic [1:0] STEP_LONG  = 2'd0;
+  localparam logic [1:0] STEP_BEAT  = 2'd1;
+  localparam logic [1:0] STEP_TAIL  = 2'd2;
+  localparam logic [1:0] STEP_SHORT = 2'd3;
 
   typedef logic [WORD_W-1:0] word_t;
 
@@ -63,24 +83,23 @@ module grw_edit
     endcase
   endfunction
 
-  typedef logic [CHUNK-1:0][4:0] count_array_t;
+  typedef logic [STEP_WORDS-1:0][4:0] count_array_t;
 
-  // Number of set bits below each position, as a parallel prefix so the depth grows with the log
-  function automatic count_array_t exclusive_count(input logic [CHUNK-1:0] bits);
-    count_array_t inclusive;
+  // A base plus the number of set bits below each of 16 positions, as a parallel prefix so the
+  // depth grows with the log. The base takes the place of a count below position 0, so it costs
+  // no level.
+  function automatic count_array_t exclusive_count(input logic [4:0]            base,
+                                                   input logic [STEP_WORDS-1:0] bits);
     count_array_t result;
 
-    for (int k = 0; k < CHUNK; k++) begin
-      inclusive[k] = 5'(bits[k]);
+    result[0] = base;
+    for (int k = 1; k < STEP_WORDS; k++) begin
+      result[k] = 5'(bits[k-1]);
     end
-    for (int span = 1; span < CHUNK; span = span * 2) begin
-      for (int k = CHUNK - 1; k >= span; k--) begin
-        inclusive[k] = inclusive[k] + inclusive[k - span];
+    for (int span = 1; span < STEP_WORDS; span = span * 2) begin
+      for (int k = STEP_WORDS - 1; k >= span; k--) begin
+        result[k] = result[k] + result[k - span];
       end
-    end
-    result[0] = 5'd0;
-    for (int k = 1; k < CHUNK; k++) begin
-      result[k] = inclusive[k-1];
     end
     return result;
   endfunction
@@ -96,7 +115,6 @@ module grw_edit
   logic [3:0]  desc_tlen;
   logic [7:0]  desc_delta;
   logic [6:0]  desc_template_word;
-  logic [6:0]  desc_known;
 
   always_comb begin
     desc_geneve = (desc.kind == KIND_GENEVE);
@@ -108,8 +126,6 @@ module grw_edit
     // Output view word of the first template word. It is read only when the frame appends, so it
     // takes the template length without the frame kind and append flag.
     desc_template_word = 7'(desc.opt_start) + 7'(desc.new_len) - 7'(desc.tmpl_len);
-    // Output view words up to the option end, which a rewritten frame holds in full
-    desc_known = desc_geneve ? 7'(desc.opt_start) + 7'(desc.new_len) : 7'd0;
   end
 
   // Edit code of each option word, decoded before the move to view word positions so the deep
@@ -139,11 +155,11 @@ module grw_edit
 
   // Word k of the first chunk holds option word k - opt_start, opt_start being 13 to 20. The
   // controls of option words 0 to 6 and the deletes before each come decoded in the descriptor.
-  logic [2:0]  first_control [CHUNK];
-  logic [2:0]  first_shift   [CHUNK];
+  logic [2:0]  first_control [FIRST_CHUNK];
+  logic [2:0]  first_shift   [FIRST_CHUNK];
 
   always_comb begin
-    for (int k = 0; k < CHUNK; k++) begin
+    for (int k = 0; k < FIRST_CHUNK; k++) begin
       first_control[k] = 3'd0;
       first_shift[k]   = 3'd0;
       for (int o = 0; o < 8; o++) begin
@@ -160,7 +176,8 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   // The slot holds the beat of the chunk. The beat buffer's head, not yet taken, serves as the next
-  // beat, whose first 14 bytes complete the chunk.
+  // beat. A first or short chunk reads its first four words. A long or beat chunk reads all of it,
+  // with the last two bytes of the slot, which then holds the beat before.
   logic [DATA_W-1:0]  window_data  [2];
   logic               window_valid [2];
   logic               window_last  [2];
@@ -182,7 +199,6 @@ module grw_edit
     window_count[1] = rd_count;
   end
 
-  logic [15:0]        prev_tail;
   logic               beat_is_last;
   logic               next_is_last;
   logic               window_ready;
@@ -191,14 +207,16 @@ module grw_edit
   // for stage1_go, which needs a valid head unless the slot ends the frame.
   assign beat_is_last = window_valid[0] && window_last[0];
   assign next_is_last = !window_last[0] && window_last[1];
-  assign window_ready = window_valid[0] && (window_last[0] || window_valid[1]);
 
   // --------------------------------------------------------------------------
   // First stage state (packet whose chunks are being compacted)
   // --------------------------------------------------------------------------
 
   logic               frame_active;
-  logic [9:0]         frame_chunk;
+  logic [1:0]         frame_step;
+  logic               frame_long;
+  logic [CHUNK-1:0]   step_skip;
+  logic [9:0]         window_beat;
   logic [6:0]         frame_end;
   logic [3:0]         frame_tlen;
   logic               frame_template_pending;
@@ -209,9 +227,8 @@ module grw_edit
   logic               frame_ipv6;
   logic [1:0]         frame_vlans;
   logic [USER_W-1:0]  frame_user;
-  logic [2:0]         option_reg [64];
-  logic [2:0]         frame_offset;
-  logic [3:0]         shift_reg     [BEAT_WORDS];
+  logic [2:0]         view_control [64];
+  logic [4:0]         shift_reg     [CHUNK];
 
   logic               stage2_valid;
   logic               stage2_ready;
@@ -219,6 +236,20 @@ module grw_edit
   logic               accept;
   logic               first;
   logic               frame_active_copy;
+
+  // A chunk needs the next beat at the head unless the slot ends the frame. A beat chunk takes no
+  // word of the slot but its last two bytes, and a tail chunk takes only those.
+  always_comb begin
+    if (!frame_active_copy || (frame_step == STEP_SHORT)) begin
+      window_ready = window_valid[0] && (window_last[0] || window_valid[1]);
+    end else if (frame_step == STEP_LONG) begin
+      window_ready = window_last[0] || window_valid[1];
+    end else if (frame_step == STEP_BEAT) begin
+      window_ready = window_valid[1];
+    end else begin
+      window_ready = 1'b1;
+    end
+  end
 
   // out_ready settles late, so every control that follows it is formed for both of its values
   // from registers, and out_ready only picks one in u_ready_select. Bit r of an answer holds the
@@ -243,70 +274,70 @@ module grw_edit
   assign desc_take = accept;
 
   // Chunk parameters, from the descriptor for the first chunk and from registers after it
-  logic [9:0]  chunk_index;
+  logic [9:0]  chunk_beat;
   logic [6:0]  current_end;
   logic [3:0]  current_tlen;
   logic        current_template_pending;
   logic [6:0]  current_words_sent;
 
   always_comb begin
-    chunk_index              = first ? 10'd0 : frame_chunk;
+    chunk_beat               = first ? 10'd0 : window_beat;
     current_end              = first ? desc_end : frame_end;
     current_tlen             = first ? desc_tlen : frame_tlen;
     current_template_pending = first ? desc_append : frame_template_pending;
     current_words_sent       = first ? 7'd0 : frame_words_sent;
   end
 
-  // View word k of beat c is packet bytes 4k-2 to 4k+1 of that beat
-  logic [7:0]  chunk_byte [CHUNK*4];
-  logic [31:0] chunk_word [CHUNK];
+  // View word k of the window is bytes 4k-2 to 4k+1 of the slot, counted on into the head. The two
+  // bytes before the slot are read only by a first chunk, whose view starts with two zero bytes.
+  logic [7:0]  window_byte [WINDOW_WORDS*4];
+  word_t       chunk_word  [WINDOW_WORDS];
 
   always_comb begin
-    chunk_byte[0] = prev_tail[15:8];
-    chunk_byte[1] = prev_tail[7:0];
+    window_byte[0] = 8'd0;
+    window_byte[1] = 8'd0;
     for (int b = 0; b < 64; b++) begin
-      chunk_byte[b + 2] = window_data[0][8*b +: 8];
+      window_byte[b + 2] = window_data[0][8*b +: 8];
     end
-    for (int b = 0; b < 14; b++) begin
-      chunk_byte[b + 66] = window_data[1][8*b +: 8];
+    for (int b = 0; b < 62; b++) begin
+      window_byte[b + 66] = window_data[1][8*b +: 8];
     end
-    for (int k = 0; k < CHUNK; k++) begin
-      chunk_word[k] = {chunk_byte[4*k], chunk_byte[4*k+1], chunk_byte[4*k+2], chunk_byte[4*k+3]};
+    for (int k = 0; k < WINDOW_WORDS; k++) begin
+      chunk_word[k] = {window_byte[4*k], window_byte[4*k+1], window_byte[4*k+2], window_byte[4*k+3]};
     end
   end
 
   // Valid words and edit controls
-  logic              last_chunk;
-  logic [CHUNK-1:0]  word_valid;
-  logic [CHUNK-1:0]  first_delete;
-  logic [2:0]        chunk_control [CHUNK];
-  logic [7:0]        bytes_present;
+  logic                    last_chunk;
+  logic [FIRST_CHUNK-1:0]  word_valid;
+  logic [FIRST_CHUNK-1:0]  first_delete;
+  logic [CHUNK-1:0]        chunk_delete;
+  logic [7:0]              bytes_present;
+  logic [5:0]              window_count_words;
 
   always_comb begin
-    last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd14));
+    // A first or short chunk ends the frame when the head holds no more than the 14 bytes of its
+    // four words in the chunk, any other chunk when it holds no more than the 62 bytes of its
+    // sixteen
+    if (first || (frame_step == STEP_SHORT)) begin
+      last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd14));
+    end else begin
+      last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd62));
+    end
 
-    // Bytes of the frame from the first byte of this beat on, when its end is in view
+    // Bytes of the frame from the first byte of the slot on, when its end is in the window
     if (beat_is_last) begin
       bytes_present = 8'(window_count[0]);
-    end else begin
+    end else if (next_is_last) begin
       bytes_present = 8'd64 + 8'(window_count[1]);
+    end else begin
+      bytes_present = 8'd128;
     end
+    window_count_words = 6'((10'(bytes_present) + 10'd5) >> 2);
 
-    // Word k of a later chunk c holds option word 16c + k - opt_start, entry k + 3 - offset of the
-    // option register, which moves down 16 entries per chunk
-    for (int k = 0; k < CHUNK; k++) begin
-      first_delete[k]  = first_control[k][0];
-      chunk_control[k] = 3'd0;
-      for (int o = 0; o < 8; o++) begin
-        if ((k + 3 - o >= 0) && (3'(o) == frame_offset)) begin
-          chunk_control[k] = option_reg[k + 3 - o];
-        end
-      end
-    end
-
-    // Words inside the frame: those of a last slot beat were decoded as it loaded, and the head
-    // beat's words past the slot beat's own 17 need only its count
-    for (int k = 0; k < CHUNK; k++) begin
+    // Words of the first chunk inside the frame: those of a last slot beat were decoded as it
+    // loaded, and the head beat's words past the slot beat's own 17 need only its count
+    for (int k = 0; k < FIRST_CHUNK; k++) begin
       if (beat_is_last) begin
         word_valid[k] = (k < 17) ? slot_words[k] : 1'b0;
       end else if (next_is_last && (k >= 17)) begin
@@ -315,41 +346,55 @@ module grw_edit
         word_valid[k] = 1'b1;
       end
     end
+
+    for (int k = 0; k < FIRST_CHUNK; k++) begin
+      first_delete[k] = first_control[k][0];
+    end
+
+    // Position p of a later chunk is window word p + 4. The positions that the chunk does not take
+    // count as deleted: the first twelve of a beat or tail chunk, and those from 16 on of a short
+    // chunk, as set in step_skip a cycle ahead.
+    for (int p = 0; p < CHUNK; p++) begin
+      chunk_delete[p] = view_control[p][0] || step_skip[p];
+    end
   end
 
   // Kept words move to the bottom of the chunk, one shift bit per level from bit 0 up. Shifts never
   // fall along the chunk, so no two live words meet at any level. The first chunk of a frame is
   // compacted apart, because its deletes come late from the descriptor and only its words 13 to 19
   // can be deleted: each of those positions picks the one word whose shift lands it there.
-  word_t       first_word  [CHUNK];
-  logic        first_alive [CHUNK];
-  logic        first_kept  [CHUNK];
-  word_t       compact_word  [5][BEAT_WORDS];
-  logic        compact_alive [5][BEAT_WORDS];
-  logic [3:0]  compact_shift [5][BEAT_WORDS];
+  word_t       first_word  [FIRST_CHUNK];
+  logic        first_alive [FIRST_CHUNK];
+  logic        first_kept  [FIRST_CHUNK];
+  word_t       first_data  [FIRST_CHUNK];
+  word_t       compact_word  [6][CHUNK];
+  logic        compact_alive [6][CHUNK];
+  logic [4:0]  compact_shift [6][CHUNK];
   word_t       chunk_q     [CHUNK];
   logic [CHUNK-1:0] chunk_alive;
   logic [4:0]  chunk_count;
-  logic [5:0]  valid_count;
-  logic [4:0]  delete_count;
+  logic [4:0]  first_valid;
+  logic [4:0]  first_deletes;
+  logic [4:0]  later_valid;
+  logic [4:0]  later_deletes;
+  logic [4:0]  later_count;
   logic [4:0]  chunk_before_end;
   logic        chunk_template;
-
-  word_t       first_data  [CHUNK];
+  logic [13:0] chunk_view_end;
 
   always_comb begin
-    for (int k = 0; k < CHUNK; k++) begin
+    for (int k = 0; k < FIRST_CHUNK; k++) begin
       first_kept[k] = word_valid[k] && !first_delete[k];
       first_data[k] = overwritten(chunk_word[k], first_control[k][2:1], desc.user[95:0]);
     end
-    for (int x = 0; x < CHUNK; x++) begin
+    for (int x = 0; x < FIRST_CHUNK; x++) begin
       if (x < 13) begin
         first_word[x]  = chunk_word[x];
         first_alive[x] = first_kept[x];
       end else begin
         first_word[x]  = '0;
         first_alive[x] = 1'b0;
-        for (int k = x; k < CHUNK; k++) begin
+        for (int k = x; k < FIRST_CHUNK; k++) begin
           if (first_kept[k] && (first_shift[k] == 3'(k - x))) begin
             first_word[x]  = first_word[x] | first_data[k];
             first_alive[x] = 1'b1;
@@ -358,16 +403,18 @@ module grw_edit
       end
     end
 
-    // Words 0 to 3 of a later chunk belong to the chunk before and are dropped on the way in, so
-    // its network takes 16 words and four levels
-    for (int m = 0; m < BEAT_WORDS; m++) begin
-      compact_word[0][m]  = overwritten(chunk_word[m+4], chunk_control[m+4][2:1], frame_user[95:0]);
-      compact_alive[0][m] = word_valid[m+4] && !chunk_control[m+4][0];
-      compact_shift[0][m] = shift_reg[m];
+    // Later chunks take window words 4 to 31. Their controls were moved to view word positions as
+    // the frame began, so the network reads them from flops, five levels for shifts up to 27. Words
+    // past the frame's end, which follow all its kept words, move as kept ones, and the count of
+    // kept words marks them off after the network, so the beat counts stay out of its selects.
+    for (int p = 0; p < CHUNK; p++) begin
+      compact_word[0][p]  = overwritten(chunk_word[p+4], view_control[p][2:1], frame_user[95:0]);
+      compact_alive[0][p] = !chunk_delete[p];
+      compact_shift[0][p] = shift_reg[p];
     end
-    for (int level = 0; level < 4; level++) begin
-      for (int x = 0; x < BEAT_WORDS; x++) begin
-        if ((x + (1 << level) < BEAT_WORDS) && compact_alive[level][x + (1 << level)] &&
+    for (int level = 0; level < 5; level++) begin
+      for (int x = 0; x < CHUNK; x++) begin
+        if ((x + (1 << level) < CHUNK) && compact_alive[level][x + (1 << level)] &&
             compact_shift[level][x + (1 << level)][level]) begin
           compact_word[level+1][x]  = compact_word[level][x + (1 << level)];
           compact_alive[level+1][x] = 1'b1;
@@ -380,47 +427,43 @@ module grw_edit
       end
     end
 
-    // A frame that is not rewritten passes its first chunk unchanged. Words 16 to 19 of a later
-    // chunk are empty after compaction.
+    // Kept words are the words in the frame less the deleted ones, which all lie inside it. A later
+    // chunk's count is formed apart from the descriptor, and its deletes are the shift of its last
+    // position and that position's own delete.
+    if (frame_step == STEP_SHORT) begin
+      later_valid   = 5'((window_count_words > 6'(STEP_WORDS + 4)) ? 6'(STEP_WORDS) : window_count_words - 6'd4);
+      later_deletes = shift_reg[STEP_WORDS-1] + 5'(chunk_delete[STEP_WORDS-1]);
+    end else begin
+      later_valid   = 5'((window_count_words > 6'(CHUNK + 4)) ? 6'(CHUNK) : window_count_words - 6'd4);
+      later_deletes = shift_reg[CHUNK-1] + 5'(chunk_delete[CHUNK-1]);
+    end
+    later_count = later_valid - later_deletes;
+
+    first_valid = (window_count_words > 6'(FIRST_CHUNK)) ? 5'(FIRST_CHUNK) : 5'(window_count_words);
+    if (desc_geneve) begin
+      first_deletes = 5'(first_shift[FIRST_CHUNK-1]) + 5'(first_delete[FIRST_CHUNK-1]);
+    end else begin
+      first_deletes = 5'd0;
+    end
+    chunk_count = first ? first_valid - first_deletes : later_count;
+
+    // A frame that is not rewritten passes its first chunk unchanged. A later chunk's kept words
+    // are the bottom ones.
     for (int k = 0; k < CHUNK; k++) begin
-      if (first && desc_geneve) begin
+      if (first && (k >= FIRST_CHUNK)) begin
+        chunk_q[k]     = chunk_word[k];
+        chunk_alive[k] = 1'b0;
+      end else if (first && desc_geneve) begin
         chunk_q[k]     = first_word[k];
         chunk_alive[k] = first_alive[k];
       end else if (first) begin
         chunk_q[k]     = chunk_word[k];
         chunk_alive[k] = word_valid[k];
-      end else if (k < BEAT_WORDS) begin
-        chunk_q[k]     = compact_word[4][k];
-        chunk_alive[k] = compact_alive[4][k];
       end else begin
-        chunk_q[k]     = chunk_word[k];
-        chunk_alive[k] = 1'b0;
+        chunk_q[k]     = compact_word[5][k];
+        chunk_alive[k] = (5'(k) < later_count);
       end
     end
-
-    // Kept words are the words in the frame less the deleted ones, which all lie inside it
-    if (!(beat_is_last || next_is_last)) begin
-      valid_count = first ? 6'd20 : 6'd16;
-    end else begin
-      valid_count = 6'((10'(bytes_present) + 10'd5) >> 2);
-      if (valid_count > 6'd20) begin
-        valid_count = 6'd20;
-      end
-      // A later chunk holds more than 14 bytes of its beat, since the chunk before takes a last beat
-      // of 14 bytes or fewer
-      if (!first) begin
-        valid_count = valid_count - 6'd4;
-      end
-    end
-    // Deletes of a later chunk are the shift of its word 19 and that word's own delete
-    if (!first) begin
-      delete_count = 5'(shift_reg[BEAT_WORDS-1]) + 5'(chunk_control[CHUNK-1][0]);
-    end else if (desc_geneve) begin
-      delete_count = 5'(first_shift[CHUNK-1]) + 5'(first_delete[CHUNK-1]);
-    end else begin
-      delete_count = 5'd0;
-    end
-    chunk_count  = 5'(valid_count) - delete_count;
 
     // Kept words of this chunk before the option end are the template position less the words
     // that earlier chunks of the frame have already sent, none for the first chunk
@@ -430,9 +473,26 @@ module grw_edit
       chunk_before_end = 5'(frame_template_word - frame_words_sent);
     end
 
-    // The template goes after the last option word, or after the frame when it ends there
-    chunk_template = current_template_pending &&
-                 ((11'(current_end) < 11'({chunk_index, 4'd0}) + 11'(CHUNK)) || last_chunk);
+    // The template goes after the last option word, or after the frame when it ends there. With
+    // the slot holding beat b, a short chunk ends before view word 16 (b + 1) + 4, after the head's
+    // fourth word, and any other later chunk before view word 16 (b + 2), at the head's end.
+    if (first) begin
+      chunk_view_end = 14'(FIRST_CHUNK);
+    end else if (frame_step == STEP_SHORT) begin
+      chunk_view_end = {chunk_beat + 10'd1, 4'd4};
+    end else begin
+      chunk_view_end = {chunk_beat + 10'd2, 4'd0};
+    end
+    chunk_template = current_template_pending && ((14'(current_end) < chunk_view_end) || last_chunk);
+  end
+
+  // Every kept word of a later chunk is a live word after the network
+  always_ff @(posedge clk) begin
+    if (rst_n && stage1_go && !first) begin
+      for (int k = 0; k < CHUNK; k++) begin
+        assert ((5'(k) >= later_count) || compact_alive[5][k]);
+      end
+    end
   end
 
   // Frame length in and out, known at the last chunk
@@ -441,9 +501,9 @@ module grw_edit
 
   always_comb begin
     if (beat_is_last) begin
-      length_in = {chunk_index, 6'd0} + 16'(window_count[0]);
+      length_in = {chunk_beat, 6'd0} + 16'(window_count[0]);
     end else begin
-      length_in = {chunk_index + 10'd1, 6'd0} + 16'(window_count[1]);
+      length_in = {chunk_beat + 10'd1, 6'd0} + 16'(window_count[1]);
     end
     // The first chunk adds the new and subtracts the old option length in one sum, since both come
     // late from the descriptor
@@ -456,7 +516,7 @@ module grw_edit
   end
 
   // The head beat moves into the slot after each chunk, or is dropped with the slot when the chunk
-  // used up both beats
+  // used it as the frame's last beat
   logic       drop_slot;
   logic       slot_load;
   logic [1:0] rd_ready_answer;
@@ -499,11 +559,30 @@ module grw_edit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prev_tail <= '0;
-    end else if (stage1_go) begin
-      prev_tail <= last_chunk ? 16'd0 : {window_data[0][8*62 +: 8], window_data[0][8*63 +: 8]};
+  // Kind of the next chunk, and the positions that it skips
+  logic [1:0]       step_next;
+  logic             long_next;
+  logic [CHUNK-1:0] skip_next;
+
+  always_comb begin
+    long_next = !first && (frame_step == STEP_SHORT) && (chunk_beat == 10'd1) && frame_long;
+    if (first || ((frame_step == STEP_SHORT) && !long_next)) begin
+      step_next = STEP_SHORT;
+    end else if (long_next) begin
+      step_next = STEP_LONG;
+    end else if (next_is_last) begin
+      step_next = STEP_TAIL;
+    end else begin
+      step_next = STEP_BEAT;
+    end
+    for (int p = 0; p < CHUNK; p++) begin
+      if (step_next == STEP_SHORT) begin
+        skip_next[p] = (p >= STEP_WORDS);
+      end else if (step_next == STEP_LONG) begin
+        skip_next[p] = 1'b0;
+      end else begin
+        skip_next[p] = (p < OLDER_WORDS);
+      end
     end
   end
 
@@ -511,14 +590,20 @@ module grw_edit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active           <= 1'b0;
-      frame_chunk            <= '0;
+      frame_step             <= STEP_SHORT;
+      frame_long             <= 1'b0;
+      window_beat            <= '0;
       frame_template_pending <= 1'b0;
       frame_words_sent       <= '0;
     end else if (stage1_go) begin
       frame_active           <= !last_chunk;
-      frame_chunk            <= chunk_index + 10'd1;
+      window_beat            <= chunk_beat + 10'd1;
       frame_template_pending <= current_template_pending && !chunk_template;
       frame_words_sent       <= current_words_sent + 7'(chunk_count);
+      frame_step             <= step_next;
+      if (first) begin
+        frame_long <= !(current_template_pending && !chunk_template);
+      end
     end
   end
 
@@ -551,7 +636,6 @@ module grw_edit
     frame_end           <= desc_end;
     frame_tlen          <= desc_tlen;
     frame_delta         <= desc_delta;
-    frame_offset        <= desc_offset;
     frame_template_word <= desc_template_word;
     frame_kind          <= desc.kind;
     frame_ipv6          <= desc.ipv6;
@@ -559,38 +643,68 @@ module grw_edit
     frame_user          <= desc.user;
   end
 
-  // Codes of the following chunks. The option register moves down 16 entries per chunk, and the
-  // shifts of the next chunk are counted a cycle ahead.
-  logic [3:0] shift_next     [BEAT_WORDS];
-  logic [CHUNK-1:0] delete_from_desc;
-  logic [CHUNK-1:0] delete_from_reg;
-  count_array_t     shift_from_desc;
-  count_array_t     shift_from_reg;
+  // Codes of the following chunks. Entry e of the view register holds the controls of the view
+  // word at position e of the next chunk. The first chunk loads it from view word 20 on, and it
+  // moves down 16 entries per chunk, which keeps a beat's words at positions 12 to 27. The shifts
+  // of the next chunk are counted a cycle ahead, over at most 16 positions each: a short chunk's
+  // over its positions 0 to 15, a beat chunk's over 12 to 27 on top of the 12 it skips, and a long
+  // chunk's over 0 to 11 and, above them, over 12 to 27 on top of the deletes of 0 to 11, which the
+  // first chunk counts from the descriptor.
+  logic [4:0]            shift_next     [CHUNK];
+  logic [STEP_WORDS-1:0] delete_from_desc;
+  logic [STEP_WORDS-1:0] delete_long;
+  logic [STEP_WORDS-1:0] delete_short;
+  logic [STEP_WORDS-1:0] delete_beat;
+  count_array_t          shift_from_desc;
+  count_array_t          shift_long;
+  count_array_t          shift_short;
+  count_array_t          shift_beat;
+  logic [4:0]            beat_base;
+  logic [4:0]            long_deletes;
+  logic [2:0]            view_from_desc [64];
 
   always_comb begin
-    // Shifts count the deletes from word 4 of the chunk up. Both sources are counted side by side
-    // and chosen last.
-    for (int k = 0; k < CHUNK; k++) begin
-      delete_from_desc[k] = 1'b0;
-      delete_from_reg[k]  = 1'b0;
+    for (int p = 0; p < STEP_WORDS; p++) begin
+      delete_from_desc[p] = 1'b0;
       for (int o = 0; o < 8; o++) begin
-        if ((k >= 4) && (k + 3 - o >= 0) && (3'(o) == desc_offset)) begin
-          delete_from_desc[k] = area_control[k + 3 - o][0];
+        if ((p + 7 - o < 64) && (3'(o) == desc_offset)) begin
+          delete_from_desc[p] = area_control[p + 7 - o][0];
         end
-        if ((k >= 4) && (k + 19 - o < 64) && (3'(o) == frame_offset)) begin
-          delete_from_reg[k] = option_reg[k + 19 - o][0];
+      end
+      delete_short[p] = view_control[p + 16][0];
+      delete_beat[p]  = view_control[p + 28][0];
+    end
+
+    // View word 20 + e holds option word e + 7 - offset. The third chunk's position p is entry
+    // p + 16.
+    for (int e = 0; e < 64; e++) begin
+      view_from_desc[e] = 3'd0;
+      for (int o = 0; o < 8; o++) begin
+        if ((e + 7 - o < 64) && (3'(o) == desc_offset)) begin
+          view_from_desc[e] = option_control[e + 7 - o];
         end
       end
     end
-    shift_from_desc = exclusive_count(delete_from_desc);
-    shift_from_reg  = exclusive_count(delete_from_reg);
-    for (int m = 0; m < BEAT_WORDS; m++) begin
-      if (!first) begin
-        shift_next[m] = shift_from_reg[m+4][3:0];
-      end else if (desc_geneve) begin
-        shift_next[m] = shift_from_desc[m+4][3:0];
+    for (int p = 0; p < STEP_WORDS; p++) begin
+      delete_long[p] = (p < OLDER_WORDS) && view_from_desc[p + 16][0];
+    end
+
+    // A beat chunk moves its words down past the 12 positions it skips, a long chunk past the
+    // deleted ones of its first 12 positions
+    beat_base = long_next ? long_deletes : 5'(OLDER_WORDS);
+
+    shift_from_desc = exclusive_count(5'd0, delete_from_desc);
+    shift_long      = exclusive_count(5'd0, delete_long);
+    shift_short     = exclusive_count(5'd0, delete_short);
+    shift_beat      = exclusive_count(beat_base, delete_beat);
+
+    for (int p = 0; p < CHUNK; p++) begin
+      if (first) begin
+        shift_next[p] = ((p < STEP_WORDS) && desc_geneve) ? shift_from_desc[p] : 5'd0;
+      end else if ((step_next == STEP_SHORT) || (p < OLDER_WORDS)) begin
+        shift_next[p] = (p < STEP_WORDS) ? shift_short[p] : 5'd0;
       end else begin
-        shift_next[m] = 4'd0;
+        shift_next[p] = shift_beat[p - OLDER_WORDS];
       end
     end
   end
@@ -607,15 +721,19 @@ module grw_edit
   // Under this gate, first is the same as accept and comes from a flop, while accept waits for
   // out_ready
   always_ff @(posedge chunk_clk) begin
-    for (int j = 0; j < 64; j++) begin
+    for (int e = 0; e < 64; e++) begin
       if (first) begin
-        option_reg[j] <= option_control[j];
+        view_control[e] <= view_from_desc[e];
       end else begin
-        option_reg[j] <= (j + 16 < 64) ? option_reg[j + 16] : 3'd0;
+        view_control[e] <= (e + 16 < 64) ? view_control[e + 16] : 3'd0;
       end
     end
-    for (int m = 0; m < BEAT_WORDS; m++) begin
-      shift_reg[m] <= shift_next[m];
+    if (first) begin
+      long_deletes <= shift_long[OLDER_WORDS];
+    end
+    for (int p = 0; p < CHUNK; p++) begin
+      shift_reg[p] <= shift_next[p];
+      step_skip[p] <= skip_next[p];
     end
   end
 
@@ -632,7 +750,7 @@ module grw_edit
   logic [3:0]  stage2_tlen;
   logic [15:0] stage2_length;
   logic        stage2_unused;
-  logic [6:0]  stage2_known;
+  logic        stage2_short;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -663,19 +781,20 @@ module grw_edit
     stage2_tlen       <= current_tlen;
     stage2_length     <= length_out;
     stage2_unused     <= first && desc.taken && (desc.tmpl_len != 4'd0) && !desc_append;
-    stage2_known      <= desc_known;
+    stage2_short      <= (6'(chunk_count) + (chunk_template ? 6'(current_tlen) : 6'd0) <= 6'd16);
   end
 
   // The alive and post masks have one copy for the words that stay at the first expansion level and
-  // one for the words that move up by 16, each kept through synthesis
-  logic [1:0][CHUNK-1:0] stage2_alive;
-  logic [1:0][CHUNK-1:0] stage2_post;
+  // one for the words that move up by 16, each kept through synthesis. A template comes only with a
+  // first or short chunk, of at most 20 words, so only those words can follow the option end.
+  logic [1:0][CHUNK-1:0]       stage2_alive;
+  logic [1:0][FIRST_CHUNK-1:0] stage2_post;
 
   for (genvar c = 0; c < 2; c++) begin : g_stage2_mask
     (* keep *)
     always_ff @(posedge stage2_clk) begin
       stage2_alive[c] <= chunk_alive;
-      for (int k = 0; k < CHUNK; k++) begin
+      for (int k = 0; k < FIRST_CHUNK; k++) begin
         stage2_post[c][k] <= chunk_template && (5'(k) >= chunk_before_end);
       end
     end
@@ -685,6 +804,7 @@ module grw_edit
     if (rst_n && stage2_valid) begin
       assert (stage2_alive[1] == stage2_alive[0]);
       assert (stage2_post[1] == stage2_post[0]);
+      assert (!stage2_template || (stage2_alive[0][CHUNK-1:FIRST_CHUNK] == '0));
     end
   end
 
@@ -808,54 +928,84 @@ module grw_edit
   logic [15:0] out_frame_udp_len;
   logic [15:0] out_frame_udp_csum;
 
+  // Every beat but the last is full, and the last one holds the frame length modulo 64 bytes, so its
+  // byte enables are decoded from the length as the last chunk comes in
+  logic [KEEP_W-1:0] last_keep;
+  logic [KEEP_W-1:0] last_keep_new;
+  logic [KEEP_W-1:0] last_keep_next [2];
+
+  always_comb begin
+    for (int i = 0; i < KEEP_W; i++) begin
+      last_keep_new[i] = (stage2_length[5:0] == 6'd0) || (6'(i) < stage2_length[5:0]);
+    end
+    for (int r = 0; r < 2; r++) begin
+      last_keep_next[r] = (append_answer[r] && stage2_last) ? last_keep_new : last_keep;
+    end
+  end
+
   // The output beat is the bottom of the accumulator. The append position comes from registers
-  // alone, because at eighteen words or more a chunk is appended only together with an emitted
+  // alone, because at seventeen words or more a chunk is appended only together with an emitted
   // beat. Every next state is formed for both values of out_ready, which picks one at the register.
+  //
+  // A frame's first chunk goes in when the frame before leaves with its last beat, or a beat
+  // earlier, above that last beat, if the chunk holds no more than 16 words and so cannot make the
+  // first beat alone. It then waits from word 16 while the last beat, of at most 16 words and 62
+  // bytes, leaves below it, and the frame's second chunk goes in with that beat. The output state
+  // stays with the frame before until its last beat has left, and the new frame's takes over then.
+  // Such a chunk is not its frame's last, so the new frame's length comes only after that.
   logic        beat_last;
   logic        emit;
   logic        fill_high;
   logic [5:0]  fill_minus_beat;
   logic [4:0]  pre_shift;
   logic [4:0]  post_shift;
-  logic        room_emit;
   logic        append_ready;
+  logic        overlap_ready;
   logic [1:0]  emit_answer;
+  logic [1:0]  overlap_answer;
+  logic [1:0]  start_answer;
   logic [1:0]  out_frame_answer;
   logic        out_frame_load;
 
   logic        out_valid_q;
   logic        fill_high_q;
-  logic        room_emit_q;
   logic [4:0]  base_q;
   logic [4:0]  post_q;
 
-  // Words from the start of the current beat that the frame holds for certain. Seventeen of them
-  // end the beat with a full word, so the beat can leave before an eighteenth word shows that the
-  // frame goes on.
-  logic [6:0]  out_known;
   logic        out_first_beat;
   logic        out_early_beats;
+  logic        out_overlap;
+  logic        overlap_ready_q;
 
   always_comb begin
     out_valid       = out_valid_q;
     emit            = out_valid && out_ready;
     fill_high       = fill_high_q;
     fill_minus_beat = fill_level - 6'd16;
-    room_emit       = room_emit_q;
     pre_shift       = base_q;
     post_shift      = post_q;
 
     append_ready = stage2_valid && (!stage2_template || template_ready);
+
+    // The frame in the accumulator is all in, and its last beat, of at most 62 bytes and so at most
+    // 16 words, comes after the current one, as registered a cycle ahead. The waiting first chunk is
+    // short and not its frame's last.
+    overlap_ready = overlap_ready_q && stage2_short && !stage2_last;
+
     for (int r = 0; r < 2; r++) begin
       emit_answer[r] = out_valid && 1'(r);
       if (stage2_first) begin
-        append_answer[r] = append_ready && (!out_frame_active || (emit_answer[r] && beat_last));
+        append_answer[r] = append_ready &&
+                           (!out_frame_active || (emit_answer[r] && (beat_last || overlap_ready)));
       end else if (fill_high) begin
-        append_answer[r] = append_ready && room_emit && emit_answer[r];
+        append_answer[r] = append_ready && emit_answer[r];
       end else begin
         append_answer[r] = append_ready;
       end
-      out_frame_answer[r] = append_answer[r] && stage2_first;
+      overlap_answer[r]   = append_answer[r] && stage2_first && out_frame_active && !beat_last;
+      start_answer[r]     = (append_answer[r] && stage2_first && !overlap_answer[r]) ||
+                            (out_overlap && emit_answer[r]);
+      out_frame_answer[r] = start_answer[r];
     end
   end
 
@@ -915,18 +1065,25 @@ module grw_edit
 
   always_comb begin
     for (int p = 0; p < ACCUMULATOR; p++) begin
-      if (p < CHUNK) begin
+      if (p < FIRST_CHUNK) begin
         expand_word[0][p] = stage2_word[p];
         pre_alive[0][p]   = stage2_alive[0][p] && !stage2_post[0][p];
         post_alive[0][p]  = stage2_alive[0][p] && stage2_post[0][p];
+      end else if (p < CHUNK) begin
+        expand_word[0][p] = stage2_word[p];
+        pre_alive[0][p]   = stage2_alive[0][p];
+        post_alive[0][p]  = 1'b0;
       end else begin
         expand_word[0][p] = '0;
         pre_alive[0][p]   = 1'b0;
         post_alive[0][p]  = 1'b0;
       end
-      if ((p >= 16) && (p < CHUNK + 16)) begin
+      if ((p >= 16) && (p < FIRST_CHUNK + 16)) begin
         pre_moving[p]  = stage2_alive[1][p - 16] && !stage2_post[1][p - 16];
         post_moving[p] = stage2_alive[1][p - 16] && stage2_post[1][p - 16];
+      end else if ((p >= 16) && (p < CHUNK + 16)) begin
+        pre_moving[p]  = stage2_alive[1][p - 16];
+        post_moving[p] = 1'b0;
       end else begin
         pre_moving[p]  = 1'b0;
         post_moving[p] = 1'b0;
@@ -995,7 +1152,7 @@ module grw_edit
       for (int p = 0; p < ACCUMULATOR; p++) begin
         if (append_answer[r] && placed_write[p]) begin
           accumulator_next[r][p] = placed_word[p];
-        end else if (emit_answer[r] && !beat_last) begin
+        end else if (emit_answer[r] && (!beat_last || out_overlap)) begin
           accumulator_next[r][p] = (p + 16 < ACCUMULATOR) ? accumulator[p + 16] : '0;
         end else begin
           accumulator_next[r][p] = accumulator[p];
@@ -1014,33 +1171,44 @@ module grw_edit
   logic [5:0]  fill_next        [2];
   logic        active_next      [2];
   logic        all_in_next      [2];
-  logic [6:0]  known_next       [2];
   logic        first_beat_next  [2];
   logic        early_beats_next [2];
   logic        high_next        [2];
   logic        out_valid_next   [2];
   logic [4:0]  base_next        [2];
   logic [4:0]  post_next        [2];
+  logic [5:0]  post_wide        [2];
   logic [9:0]  frame_beat_next  [2];
+  logic        overlap_next     [2];
+  logic        overlap_ready_next [2];
+  logic [5:0]  fill_appended;
 
   always_comb begin
+    // An appended chunk goes in at the base, so the fill after it is known from registers
+    fill_appended = 6'(base_q) + splice_count;
+
     for (int r = 0; r < 2; r++) begin
-      logic [5:0] splice;
+      logic       last_leaves;
       logic [3:0] tlen;
       logic [4:0] before_end;
+      logic [5:0] base;
 
-      splice = append_answer[r] ? splice_count : 6'd0;
-      if (emit_answer[r] && beat_last) begin
-        fill_next[r] = splice;
+      // The last beat of a frame leaves with no first chunk above it
+      last_leaves = emit_answer[r] && beat_last && !out_overlap;
+
+      if (append_answer[r]) begin
+        fill_next[r] = fill_appended;
+      end else if (last_leaves) begin
+        fill_next[r] = 6'd0;
       end else if (emit_answer[r]) begin
-        fill_next[r] = fill_minus_beat + splice;
+        fill_next[r] = fill_minus_beat;
       end else begin
-        fill_next[r] = fill_level + splice;
+        fill_next[r] = fill_level;
       end
 
       if (append_answer[r] && stage2_first) begin
         active_next[r] = 1'b1;
-      end else if (emit_answer[r] && beat_last) begin
+      end else if (last_leaves) begin
         active_next[r] = 1'b0;
       end else begin
         active_next[r] = out_frame_active;
@@ -1048,37 +1216,51 @@ module grw_edit
 
       if (append_answer[r] && stage2_last) begin
         all_in_next[r] = 1'b1;
-      end else if (emit_answer[r] && beat_last) begin
+      end else if ((append_answer[r] && stage2_first) || last_leaves) begin
         all_in_next[r] = 1'b0;
       end else begin
         all_in_next[r] = out_frame_all_in;
       end
 
-      if (append_answer[r] && stage2_first) begin
-        known_next[r]       = stage2_known;
+      if (overlap_answer[r]) begin
+        overlap_next[r] = 1'b1;
+      end else if (emit_answer[r]) begin
+        overlap_next[r] = 1'b0;
+      end else begin
+        overlap_next[r] = out_overlap;
+      end
+
+      if (start_answer[r]) begin
         first_beat_next[r]  = 1'b1;
         early_beats_next[r] = 1'b1;
       end else if (emit_answer[r]) begin
-        known_next[r]       = (out_known > 7'd16) ? out_known - 7'd16 : 7'd0;
         first_beat_next[r]  = 1'b0;
         early_beats_next[r] = out_first_beat;
       end else begin
-        known_next[r]       = out_known;
         first_beat_next[r]  = out_first_beat;
         early_beats_next[r] = out_early_beats;
       end
 
-      // A beat can leave at eighteen words, or at seventeen certain ones
-      high_next[r]      = (fill_next[r] >= 6'd18) || ((fill_next[r] == 6'd17) && (known_next[r] >= 7'd17));
+      // A beat leaves at seventeen words. Chunks before a frame's last one hold whole words only,
+      // so the seventeenth shows that the frame goes on past the beat.
+      high_next[r]      = (fill_next[r] >= 6'd17);
       out_valid_next[r] = active_next[r] && (high_next[r] || (all_in_next[r] && (fill_next[r] != 6'd0)));
 
-      if (all_in_next[r] || !active_next[r]) begin
-        base_next[r] = 5'd0;
+      overlap_ready_next[r] = all_in_next[r] && !overlap_next[r] && high_next[r] && (fill_next[r] <= 6'd32) &&
+                              !last_keep_next[r][62];
+
+      // A frame that is all in takes the next frame's first chunk at word 0 after its last beat, or
+      // at word 16 above it while more than its last beat of at most 62 bytes is left
+      if (!active_next[r]) begin
+        base = 6'd0;
+      end else if (all_in_next[r]) begin
+        base = (high_next[r] && !last_keep_next[r][62]) ? 6'd16 : 6'd0;
       end else if (high_next[r]) begin
-        base_next[r] = 5'(fill_next[r] - 6'd16);
+        base = fill_next[r] - 6'd16;
       end else begin
-        base_next[r] = 5'(fill_next[r]);
+        base = fill_next[r];
       end
+      base_next[r] = 5'(base);
 
       // Template length and kept words before the option end of the chunk in the stage register next
       if (stage1_go_answer[r]) begin
@@ -1090,8 +1272,9 @@ module grw_edit
       end
       post_next[r]   = base_next[r] + 5'(tlen);
       offset_next[r] = 6'(base_next[r]) + 6'(before_end);
+      post_wide[r]   = base + 6'(tlen);
 
-      if (append_answer[r] && stage2_first) begin
+      if (start_answer[r]) begin
         frame_beat_next[r] = '0;
       end else if (emit_answer[r]) begin
         frame_beat_next[r] = out_frame_beat + 10'd1;
@@ -1107,12 +1290,12 @@ module grw_edit
       out_frame_active  <= 1'b0;
       out_frame_all_in  <= 1'b0;
       out_frame_beat    <= '0;
-      out_known         <= '0;
       out_first_beat    <= 1'b0;
       out_early_beats   <= 1'b0;
+      out_overlap       <= 1'b0;
+      overlap_ready_q   <= 1'b0;
       out_valid_q       <= 1'b0;
       fill_high_q       <= 1'b0;
-      room_emit_q       <= 1'b1;
       base_q            <= '0;
       post_q            <= '0;
     end else begin
@@ -1120,14 +1303,43 @@ module grw_edit
       out_frame_active  <= active_next[out_ready];
       out_frame_all_in  <= all_in_next[out_ready];
       out_frame_beat    <= frame_beat_next[out_ready];
-      out_known         <= known_next[out_ready];
       out_first_beat    <= first_beat_next[out_ready];
       out_early_beats   <= early_beats_next[out_ready];
+      out_overlap       <= overlap_next[out_ready];
+      overlap_ready_q   <= overlap_ready_next[out_ready];
       out_valid_q       <= out_valid_next[out_ready];
       fill_high_q       <= high_next[out_ready];
-      room_emit_q       <= (fill_next[out_ready] - 6'd16 <= 6'd17);
       base_q            <= base_next[out_ready];
       post_q            <= post_next[out_ready];
+    end
+  end
+
+  // Both shifts stay below 32 and the fill within the accumulator. Up to the long chunk, the chunks
+  // after the first hold at most 16 words with no template or 24 with it, and a first chunk that
+  // goes in above a last beat at most 16 words with its template, so the fill stays at most 32
+  // words before the template and 40 after it, and the template goes in at most 16 words up.
+  // The long chunk, of at most 28 words and no template, comes to at most 16 words, or 32 of which
+  // a beat leaves, and every chunk after it holds at most a beat, so the fill stays within 44
+  // words. The shifts matter only for a chunk that is in the stage register in the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((post_wide[out_ready] <= 6'd31) || !(stage1_go || (stage2_valid && !append_answer[out_ready])));
+      assert (fill_level <= 6'(ACCUMULATOR));
+    end
+  end
+
+  // A first chunk waits above a last beat only until that beat leaves, and no other first chunk
+  // comes meanwhile
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (overlap_ready_q == (out_frame_all_in && !out_overlap && (fill_level >= 6'd17) &&
+                                  (fill_level <= 6'd32) && !last_keep[62]));
+    end
+    if (rst_n && out_overlap) begin
+      assert (out_valid && beat_last && out_frame_active && !out_frame_all_in);
+      assert (!(stage2_valid && stage2_first));
+      assert ((fill_level >= 6'd29) && (fill_level <= 6'd32));
+      assert (!last_keep[62]);
     end
   end
 
@@ -1147,7 +1359,7 @@ module grw_edit
     for (int r = 0; r < 2; r++) begin
       remaining_next[r] = remaining;
       if (append_answer[r] && stage2_last) begin
-        if (stage2_first) begin
+        if (stage2_first || out_overlap) begin
           remaining_next[r] = stage2_length;
         end else if (emit_answer[r]) begin
           remaining_next[r] = length_from_next;
@@ -1173,7 +1385,7 @@ module grw_edit
     for (int r = 0; r < 2; r++) begin
       beat_last_next[r] = beat_last;
       if (append_answer[r] && stage2_last) begin
-        if (stage2_first) begin
+        if (stage2_first || out_overlap) begin
           beat_last_next[r] = (stage2_length <= 16'd64);
         end else if (emit_answer[r]) begin
           beat_last_next[r] = (length_from_next <= 16'd64);
@@ -1185,21 +1397,6 @@ module grw_edit
       end else if (emit_answer[r]) begin
         beat_last_next[r] = out_frame_all_in && (remaining <= 16'd128);
       end
-    end
-  end
-
-  // Every beat but the last is full, and the last one holds the frame length modulo 64 bytes, so its
-  // byte enables are decoded from the length as the last chunk comes in
-  logic [KEEP_W-1:0] last_keep;
-  logic [KEEP_W-1:0] last_keep_new;
-  logic [KEEP_W-1:0] last_keep_next [2];
-
-  always_comb begin
-    for (int i = 0; i < KEEP_W; i++) begin
-      last_keep_new[i] = (stage2_length[5:0] == 6'd0) || (6'(i) < stage2_length[5:0]);
-    end
-    for (int r = 0; r < 2; r++) begin
-      last_keep_next[r] = (append_answer[r] && stage2_last) ? last_keep_new : last_keep;
     end
   end
 
@@ -1297,7 +1494,7 @@ module grw_edit
       logic [1:0] vlans_next;
       logic       parity_next;
 
-      if (append_answer[r] && stage2_first) begin
+      if (start_answer[r]) begin
         kind_next   = frame_kind;
         ipv6_next   = frame_ipv6;
         vlans_next  = frame_vlans;
