@@ -467,6 +467,27 @@ in the following table.
      - fixed
      - the template run (60 such frames with ``s_axis_tready`` low for at
        most 62 cycles; 55 measured)
+   * - F6
+     - A deep frame that lost every third option was followed back to back by
+       shallow frames, which left 16 cycles after their last header beat. A
+       spaced frame whose only option of three words was deleted left at 11
+       cycles against 10. A stream of frames that lost four options each held
+       ``s_axis_tready`` low and reached 48 cycles. An output beat left only
+       from 18 words, or 17 known to be in the frame, and a frame's last beat
+       left a cycle after its last chunk, before which the next frame's first
+       chunk could not enter.
+     - serious
+     - An output beat leaves at 17 words, since chunks before a frame's last
+       hold only whole words. The third chunk takes the rest of the third beat
+       and the whole fourth, so compaction runs a beat ahead of the output. A
+       first chunk that cannot make a beat alone enters above the previous
+       frame's last beat. Appending trains behind a deep frame also needed a
+       third template row in the edit unit.
+     - partly fixed: a spaced IPv4 frame that loses four or more of view words
+       13 to 19 still leaves at 11, and back-to-back frames that lose words
+       still reach 21 cycles (signoff/pending)
+     - the latency run (deep and shallow trains at 15, spaced frames, the
+       stream, appending and template command trains held to 15)
 
 4.1  Review of F1
 -----------------

@@ -573,8 +573,10 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - the beat buffer full, after back-pressure at ``m_axis`` or behind
        frames that leave with more beats than they entered
      - until an entry is free
-   * - back-to-back frames that lose option words (section 5.3)
-     - at most one cycle for each such frame
+   * - a frame that loses option words but keeps its beat count, behind a
+       frame whose last chunk used up the beat buffer's head beat (section
+       5.3)
+     - at most 1 for the frame
    * - the first beat of an appending frame right behind the first beat of
        another, while a template row waits for its word read
      - 1 for the beat (Specification, section 3.3)
@@ -650,7 +652,7 @@ appending trains, trains behind a frame that leaves with one beat more than it
 entered, and trains of the deepest header with a rule read, a rule write, a
 template read or a template write at each of 41 cycle offsets.
 
-The limit is missed in the cases of the following table, so the figure is 46.
+The limit is missed in the cases of the following table, so the figure is 21.
 
 .. list-table::
    :header-rows: 1
@@ -666,17 +668,14 @@ The limit is missed in the cases of the following table, so the figure is 46.
        cycle of the lanes (section 9.1)
      - 16 cycles
      - the command holds the steer stage for that cycle
-   * - a spaced frame that loses three or more of view words 13 to 19
+   * - a spaced IPv4 frame that loses four or more of view words 13 to 19
      - 11 cycles, 12 if it loses its whole first chunk and more
      - its first output beat waits for the second chunk
-   * - a frame behind a frame that loses option words
-     - 16 cycles
-     - a frame's last beat leaves a cycle after its last chunk, and the next
-       frame's first chunk enters only then
    * - back-to-back frames that each lose option words
-     - up to 46 cycles
-     - the output falls behind the input by up to a cycle a frame, and the
-       ingress is held once the core is full
+     - up to 21 cycles
+     - when a frame's last chunk uses up the buffer's head beat, the next
+       frame's first chunk can come too late to enter above the last beat, and
+       the output falls a cycle behind
 
 5.4  Bypass
 -----------

@@ -211,8 +211,9 @@ synthesis.
      - 1,500
    * - ``grw_edit``
      - SW
-     - one-beat slot and 20-word chunks, delete, overwrite, template append,
-       32-bit compaction, 2-byte realignment
+     - one-beat slot and chunks of 20, 16 and 28 words and then a beat,
+       delete, overwrite, template append, 32-bit compaction, 2-byte
+       realignment
      - 4,800
      - 11,000
    * - ``grw_length``
@@ -252,14 +253,21 @@ carries the edits and the sideband but not the frame length.
 
 The edit unit holds one beat in its slot register and uses the beat buffer's
 head, not yet taken, as the next beat. A frame's first beat waits in the slot
-for the descriptor (section 3.3). The unit then compacts one chunk a cycle,
-the 16 view words of the slot beat and the first 4 of the next, so that
-without deletes the first output beat, which needs 17 words, comes from the
-first chunk alone. Kept words, metadata words and template words collect in a
-41-word accumulator. An output beat leaves from it once it holds 18 words, or
-17 that the frame is known to hold, or the frame's last words. A first output
-beat from which many words were deleted takes as many chunks as it needs, and
-a frame streams out before its last beat has arrived if need be. A frame's
+for the descriptor (section 3.3). The unit then compacts one chunk a cycle.
+The first chunk is the 16 view words of the slot beat and the first 4 of the
+next, so that without deletes the first output beat, which needs 17 words,
+comes from the first chunk alone. The second chunk holds 16 words, the third
+the rest of the third beat and the whole fourth (28 words), and each later
+chunk one beat, so that compaction runs a beat ahead of the output. A frame
+whose template comes after its first chunk keeps 16-word chunks. Kept words,
+metadata words and template words collect in a 44-word accumulator. An output
+beat leaves from it once it holds 17 words, because a chunk before a frame's
+last holds only whole words, or the frame's last words. A first chunk that
+cannot make the first beat alone enters above the previous frame's last beat
+when that beat holds at most 62 bytes, so the next chunk follows as the beat
+leaves. A first output beat of an IPv4 frame from which four or more of view
+words 13 to 19 were deleted still takes a second chunk, and a frame streams
+out before its last beat has arrived if need be. A frame's
 descriptor is complete by its sixth beat or its last, whichever comes first,
 because the option area of any frame ends by byte 329. No frame waits for its
 end, and no length is limited.

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. b01_rtl_repairs.rst    Bench runs of the RTL repairs F3 to F5
+.. b01_rtl_repairs.rst    Bench runs of the RTL repairs F3 to F6
 .. ---------------------------------------------------------------------------
 
 =================================================
-b01  Bench runs of the RTL repairs F3 to F5
+b01  Bench runs of the RTL repairs F3 to F6
 =================================================
 
 Four failing cases were worked through the RTL after a539369 (F3 to F5 of the
@@ -11,8 +11,8 @@ design review, and the template row queue). Each case went into the bench
 first, was seen to fail on the RTL before its repair, and passes after it, at
 ``LANES`` = 6 (``signoff run --only lock,design,bench``) and at ``LANES`` = 8
 (``make check-lanes``, which builds the bench from a copy of ``grw.sv`` whose
-default reads 8). A fifth case, frames that lose option words, is in the
-latency run, but its repair is not in this tree.
+default reads 8). A fifth case, frames that lose option words, is repaired
+in part.
 
 Stale table reply after an APB reset (F3)
 =========================================
@@ -79,20 +79,40 @@ The template run fails above 62 cycles low, and the latency run now fails an
 appending or template command train above 15; on the RTL of 1923dfe (two
 rows) it fails with 80 misses of 16 to 21 cycles.
 
-Frames that lose option words
-=============================
+Frames that lose option words (F6)
+==================================
 
 The latency run sends a deep frame that loses every third option before
 shallow frames, spaced frames that lose words of their first chunk, and a
-stream of 100 frames that lose four options each. On the RTL of this tree
-they read 16, 11 and up to 46 cycles, with ``s_axis_tready`` low for 15
-cycles in the stream, against 15, 10 and a stream held only by the causes of
-Interface, section 5.1. The edit unit's output beat waits for a second chunk
-when the first lost words, and a frame's last beat leaves a cycle after its
-last chunk. A repair of the edit unit was worked on and reached 15 behind a
-deep frame but not 10 for spaced frames or a held-free stream; it is not in
-this tree. The run prints these 125 misses as listed in signoff/pending and
-goes on, so its figure is 46.
+stream of 100 frames that lose four options each. The following table gives
+the figures of the run, the same at ``LANES`` = 6 and 8.
+
+=========================================  ===========  ===========
+Case                                       1923dfe      aff441f
+=========================================  ===========  ===========
+behind a deep frame that loses words       16           15
+behind the deepest header                  16           15
+spaced, E = 62 and like shapes             11           10 or 11
+stream: worst latency                      46 to 48     21
+stream: cycles of ``s_axis_tready`` low    15 to 17     0
+listed misses of the run                   125          53
+=========================================  ===========  ===========
+
+An output beat now leaves at 17 words, compaction runs a beat ahead of the
+output from the third chunk on, and a first chunk that cannot make a beat
+alone enters above the previous frame's last beat (805dc85). Measured on
+``grw_edit`` alone (Yosys, ASAP7 LVT at SS, ideal clocks, no wires), its
+worst path went from 780 to 724 ps and from 15 to 14 logic levels, the
+accumulator's inputs from 654 to 686 ps, and its area from 1,393 to 1,727
+um2 (4,003 to 4,417 flops); two netlists of the same logic differed by up to
+60 ps, so only a placed run will settle the accumulator's figure.
+
+Still missed: a spaced IPv4 frame that loses four or more of view words 13
+to 19 leaves at 11, since its first output beat takes a second chunk, and in
+the stream 49 frames take 16 to 21 cycles, since the edit unit's slot takes
+a cycle to refill when a frame's last chunk uses up the head beat. The run
+prints these 53 misses as listed in signoff/pending and goes on, so its
+figure is 21.
 
 Not run
 =======

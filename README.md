@@ -51,9 +51,9 @@ runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run's checks of frames that lose option words print 125 listed misses (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, 2653770; r16t, 3af2dff |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run's checks of frames that lose option words print 53 listed misses (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, aff441f; r16t, 3af2dff |
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
-| `header_latency_cycles` | at most 15 | 46: frames that lose option words (up to 46 in a back-to-back stream, 16 behind them, 11 spaced against 10); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); every other train, template reads and writes among them, 15; fails. r16t's 15 was measured without those trains | `signoff run --only bench`, 2653770; r16t, 3af2dff |
+| `header_latency_cycles` | at most 15 | 21: back-to-back frames that lose option words (up to 21), and a spaced IPv4 frame that loses four or more of view words 13 to 19 (11 against 10); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); every other train, deep frames that lose words and template reads and writes among them, 15; fails. r16t's 15 was measured without those trains | `signoff run --only bench`, aff441f; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, 2653770; r16t, 3af2dff |
 | Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109) | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369 |
@@ -96,7 +96,7 @@ runs named, not of a release.
 
 ## Status
 
-The README's figures for the RTL, the testbench and the latency come from 2653770, and the layout figures from the runs and commits named in the table.
+The README's figures for the RTL, the testbench and the latency come from aff441f, and the layout figures from the runs and commits named in the table.
 
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
@@ -115,10 +115,12 @@ its reply, and a command starts only once its fields are known to be held.
 `rst_n` puts the sequencer in REQUEST with `pwr_req` at 0, so the power
 handshake keeps its four phases. One-beat frames that all append a template
 run at one frame in two cycles, and appending trains behind a deep frame
-meet 15 cycles, with template reads and writes too. The edit unit's repair
-for frames that lose option words is not in this tree, so those frames and
-the frames behind them miss the latency limit (signoff/pending). No layout
-has been made of the RTL after a539369. The outline at freeze is a core of
+meet 15 cycles, with template reads and writes too. Frames that lose option
+words no longer hold the frames behind them (F6): an output beat leaves at 17
+words, compaction runs a beat ahead of the output, and a short first chunk
+enters above the previous frame's last beat. Some such frames still miss the
+latency limit (signoff/pending). No layout has been made of the RTL after
+a539369. The outline at freeze is a core of
 335.88 x 167.94 um and a die of 340.20 x 172.26 um (2:1, long edges north
 and south). Runs up to r17, r16t included, were placed in the trial core of
 345.6 x 172.8 um; runs from r18 on are placed in the freeze outline. The
@@ -149,13 +151,13 @@ section 5.3.
 Open, each with its figure and cause in signoff/pending:
 
 - Frames that lose option words (`latency_delete_spaced`,
-  `latency_delete_train`, `latency_delete_stream`): a spaced frame that
-  loses three or more of view words 13 to 19 leaves at 11 cycles against
-  10, a frame behind one that loses words at 16, and a back-to-back stream
-  of such frames holds `s_axis_tready` low for 15 cycles with latencies up
-  to 46. The edit unit's output beat waits for a second chunk, and a
-  frame's last beat leaves a cycle after its last chunk. The repair of the
-  edit unit is not in this tree, and the latency run prints these misses.
+  `latency_delete_stream`): a spaced IPv4 frame that loses four or more of
+  view words 13 to 19 leaves at 11 cycles against 10, since its first
+  output beat still takes a second chunk, and in a back-to-back stream of
+  such frames 49 of 100 take 16 to 21 cycles, since the edit unit's slot
+  takes a cycle to refill when a frame's last chunk uses up the head beat.
+  `s_axis_tready` no longer falls in that stream. The latency run prints
+  these misses.
 - Latency limit (`goals`): 16 cycles behind a frame that leaves with one
   beat more, and when a rule read or write holds the steer stage under a
   deep header (Interface, section 5.3), besides the misses above.
