@@ -932,10 +932,10 @@ VDD_SW while ``pwr_req`` is 1. The sequencer waits for ``pwr_ack`` in WAKE and
 REQUEST, and its value has no effect in the other states, so any controller
 delay is allowed. REQUEST looks at ``pwr_ack`` only after 16 cycles, so that
 the value seen was sampled after ``pwr_req`` fell. ``pwr_req`` rises only in
-WAKE, which is entered from OFF after ``pwr_ack`` was seen at 0 in REQUEST,
-and a reset on ``rst_n`` returns the sequencer to REQUEST (section 8.2). A ``pwr_ack`` of 1 seen in WAKE is
-therefore a rise that follows the last fall of ``pwr_req``, and the handshake
-keeps its four phases across resets.
+WAKE, which is entered from OFF after ``pwr_ack`` was seen at 0 in REQUEST, and
+a reset on ``rst_n`` returns the sequencer to REQUEST (section 8.2). A
+``pwr_ack`` of 1 seen in WAKE is therefore a rise that follows the last fall of
+``pwr_req``, and the handshake keeps its four phases across resets.
 
 7.2  Sequencer states
 ---------------------
@@ -1277,15 +1277,15 @@ same resource is given in the following table.
        the command is answered with an error. A command already taken may or may
        not have taken effect, and the tables are cleared again anyway.
    * - table command when ``apb_presetn`` is asserted
-     - The transfer is not completed. A command whose request the reset
-       lowers before its table access starts is abandoned, with no access and
-       no reply. A command whose access has started finishes in the ``clk``
+     - The transfer is not completed. A command whose request the reset lowers
+       before its table access starts is abandoned, with no access and no
+       reply. A command whose access has started finishes in the ``clk``
        domain, and its reply is dropped. Either way the command may or may not
        have taken effect, and if it does, it uses the TBL_ADDR and TBL_WDATA
-       values that software wrote before the reset. STATUS and counter reads issued after the reset are
-       answered while that command runs. A table command issued after the
-       reset waits until it is done and is then carried out and answered on
-       its own.
+       values that software wrote before the reset. STATUS and counter reads
+       issued after the reset are answered while that command runs. A table
+       command issued after the reset waits until it is done and is then
+       carried out and answered on its own.
 
 9.2  Registers and power states
 -------------------------------

@@ -606,19 +606,19 @@ only selects between them. A popped entry is free at once.
 A sum read of a nonzero template length also pushes its row into a 16-entry
 row queue, from which the row is read a second time for its words. The edit
 unit asks for a row while it holds fewer than three. The template macro serves
-sum reads first, then table reads, word reads and a held template write. A
-word read follows another in the next cycle only while the edit unit holds at
-most one row. The first beat of an appending frame waits one cycle behind the first
+sum reads first, then table reads, word reads and a held template write. A word
+read follows another in the next cycle only while the edit unit holds at most
+one row. The first beat of an appending frame waits one cycle behind the first
 beat of another appending frame while a row will still wait for its word read
 two cycles later, so each sum read leaves the next cycle to a word read. A
 GENEVE frame that appends waits at its template chunk for its row, which holds
-the header path and then the ingress, and so stops the sum reads until the
-rows are read. A frame that carries the append bit but leaves unchanged gives
-its row up without waiting, and the row is skipped when it comes. The
-template unit also holds the first beat of every appending frame while 11
-rows wait. Up to three sum reads can already be under way when that hold is
-registered, so at most 14 rows wait, and the edit unit's 4-bit count of rows
-to skip cannot overflow.
+the header path and then the ingress, and so stops the sum reads until the rows
+are read. A frame that carries the append bit but leaves unchanged gives its
+row up without waiting, and the row is skipped when it comes. The template unit
+also holds the first beat of every appending frame while 11 rows wait. Up to
+three sum reads can already be under way when that hold is registered, so at
+most 14 rows wait, and the edit unit's 4-bit count of rows to skip cannot
+overflow.
 
 Two assertions in the template unit check that no row is pushed into a full
 row queue and no sum is written into a full sum FIFO. The other assertions of
@@ -1376,8 +1376,8 @@ the following table.
 
 ``make check-lanes`` runs every testbench run at ``LANES`` = 8, from a copy of
 ``grw.sv`` whose default reads 8. A script in CI also holds the placed design
-and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides and layers, macro
-orientation, chains, routing layers).
+and the flow's settings to the floorplan and scan targets (utilization, keep-
+outs, pin sides and layers, macro orientation, chains, routing layers).
 
 6.4  Scan
 ---------
