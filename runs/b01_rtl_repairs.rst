@@ -118,4 +118,4 @@ Not run
 =======
 
 No synthesis, layout, gate-level simulation or timing run has been made of
-this RTL, and the mutant check has not been run on it outside CI.
+this RTL, and the mutant check ran only in the CI dry run on aff441f (27 of 30, 19 of 20; survivors 30 and 100 in the edit unit are not yet answered).

@@ -56,7 +56,7 @@ runs named, not of a release.
 | `header_latency_cycles` | at most 15 | 21: back-to-back frames that lose option words (up to 21), and a spaced IPv4 frame that loses four or more of view words 13 to 19 (11 against 10); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); every other train, deep frames that lose words and template reads and writes among them, 15; fails. r16t's 15 was measured without those trains | `signoff run --only bench`, aff441f; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, aff441f; r16t, 3af2dff |
-| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109) | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369 |
+| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109); on the RTL of aff441f a new draw: 27 of 30 (90%), 19 of 20 in control (95%), survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF), 11 (a template length's reset), 30 (`u_edit` `overlap_ready_q` inverted) and 100 (`u_edit` `append_answer` stuck at 0); 30 and 100 are new and not yet answered | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369; CI dry run, aff441f |
 | Cells at the chosen `LANES` = 6 | about 50,000 | 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
 | Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
@@ -158,6 +158,9 @@ Open, each with its figure and cause in signoff/pending:
   takes a cycle to refill when a frame's last chunk uses up the head beat.
   `s_axis_tready` no longer falls in that stream. The latency run prints
   these misses.
+- Mutants 30 and 100 of the draw on aff441f survive in the edit unit's new
+  logic (`overlap_ready_q` inverted, `append_answer` stuck at 0); they need a
+  better test or a shown reason. The draw still passes (90% and 95%).
 - Latency limit (`goals`): 16 cycles behind a frame that leaves with one
   beat more, and when a rule read or write holds the steer stage under a
   deep header (Interface, section 5.3), besides the misses above.
