@@ -96,10 +96,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # Beat buffer: a facing pair at the north edge and one at the south fence,
 # in the eastern half, with the pair registers between their pin edges and
-# the edit window beside them
+# the edit window beside them. Each pair's channel takes both macros' 777
+# pins, and the read data of both climb from M4 to M6 at the west macro's
+# pin edge to cross it westward. At 23.76 um the south channel, which the
+# bypass and egress buses also cross on M6, held the detailed router's last
+# violations (r18, r21); 28.08 um gives it 90 more M5 tracks.
 set buffer_width   33.25
 set buffer_height  46.8
-set buffer_channel 23.76
+set buffer_channel 28.08
 set core_middle_x  [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
 set buffer_x0      [snap_site [expr {$core_middle_x + 10.8}]]
 set north_buffer_y [snap_down [expr {$fence_y1 - $buffer_height}]]
