@@ -313,6 +313,7 @@ module grw_tb;
   int  ready_mode = 0;
   bit  ready_hold = 1'b0;
   int  hold_until = 0;
+  bit  held_flow = 1'b0;
   int  ready_phase = 0;
   int  rx_pkt = 0;
   int  rx_beat = 0;
@@ -527,6 +528,7 @@ module grw_tb;
     bit any;
     if (!failed && !rst_n) begin
       quiet_cycles = 4;
+      held_flow = 1'b0;
       if (m_axis_tvalid && m_axis_tready) begin
         fail("m_axis completed a transfer while rst_n was low");
       end
@@ -544,6 +546,12 @@ module grw_tb;
         fail("m_axis data, tkeep, tuser or tlast not 0 while m_axis_tvalid is 0");
       end
 
+      // A frame that waited behind a hold leaves right behind the held frame, with no idle cycle
+      // at m_axis (Interface, section 5.1)
+      if (held_flow && m_axis_tvalid !== 1'b1) begin
+        fail($sformatf("m_axis_tvalid fell behind a hold, at output packet %0d beat %0d", rx_pkt, rx_beat));
+      end
+
       if (m_axis_tvalid && m_axis_tready) begin
         got = {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
         if (rx_pkt >= n_pkt) begin
@@ -557,6 +565,7 @@ module grw_tb;
         // Expected outputs allowed by the versions seen so far
         if (rx_beat == 0) begin
           first_out_time[rx_pkt] = cycle;
+          held_flow = pkt_hold(rx_pkt) > 0;
           low = current_version > low_version[rx_pkt] ? current_version : low_version[rx_pkt];
           any = 1'b0;
           rx_reference = -1;
