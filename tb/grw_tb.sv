@@ -1028,6 +1028,7 @@ module grw_tb;
 
   localparam int LATENCY_LIMIT  = 15;
   localparam int LATENCY_SPACED = 10;
+  localparam int LATENCY_LISTED = 21;
 
   // The command's setup phase starts this many apb_pclk cycles after an edge at a set clk phase
   localparam int COMMAND_LEAD_APB = 10;
@@ -1226,6 +1227,11 @@ module grw_tb;
         if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LIMIT) begin
           listed_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
                                 group_name(group), latency, LATENCY_LIMIT));
+        end
+        // Such a miss stays within the worst case that Interface, section 5.3, lists
+        if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LISTED) begin
+          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, listed %0d", p,
+                                 group_name(group), latency, LATENCY_LISTED));
         end
         if ((group == GROUP_TEMPLATE_READ || group >= GROUP_APPEND_TRAIN) && latency > LATENCY_LIMIT) begin
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
