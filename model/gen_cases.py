@@ -1549,6 +1549,7 @@ def run_backpressure():
         run.add(frame, random_user(rng, rng.randrange(16)), tables=tables, garbage=rng.random() < 0.4,
                 gaps=rng.choice([0, 0, 0, 0, 1, 2, 5]))
     add_stalled_pairs(run, random.Random(1112), rules, tables)
+    add_stalled_triples(run, random.Random(1113), rules, tables)
     run.watchdog = 60000
     return run
 
@@ -1607,6 +1608,47 @@ def add_stalled_pairs(run, rng, rules, tables):
         run.add(frame, user, tables=tables, gaps=100 if index == 0 else 40, hold=40)
         frame, user = one_chunk_frame(rng, rules, tables, low, high)
         run.add(frame, user, tables=tables, gaps=rng.randrange(2, 13), garbage=rng.random() < 0.4)
+
+
+def full_second_chunk_frame(rng, rules, tables):
+    """An IPv4 frame of at most 142 bytes, so two chunks in the edit unit, whose first chunk loses
+    four words and whose second takes a template of 6 to 8 words.
+    """
+    rows = [row for row in range(16) if tables.template_length[row] >= 6]
+    kept = next(pair for pair in rules.pairs["keep"] if tables.lookup(*pair)[0] == model.ACTION_KEEP)
+    options = word_options(rng, [rules.pairs["delete"][0], kept], [3, rng.randrange(3, 7)])
+    size = rng.randrange(124, 143)
+    frame = build_frame(rng, False, 0, options, total=size)
+    user = random_user(rng, rng.choice(rows), 1)
+    kind, output = model.rewrite(frame, user, tables)
+    assert kind == model.KIND_GENEVE and len(output) == size - 16 + 4 * tables.template_length[(user >> 96) & 0x3F]
+    return frame, user
+
+
+def short_first_chunk_frame(rng, rules):
+    """An IPv4 frame of 2 to 5 beats whose four options are all deleted, so that its first chunk
+    keeps at most 16 words, without a template.
+    """
+    beats = rng.randrange(2, 6)
+    vlans = rng.randrange(2)
+    options = word_options(rng, [rules.pairs["delete"][0]] * 4, [rng.randrange(2, 6) for _ in range(4)])
+    size = rng.randrange(64 * beats - 63, 64 * beats + 1)
+    size = max(size, header_size(False, vlans) + 4 * option_words(options) + 30)
+    return build_frame(rng, False, vlans, options, total=size), random_user(rng, 0, 0)
+
+
+def add_stalled_triples(run, rng, rules, tables):
+    """Two-beat frames that fill the egress while m_axis_tready is low, each followed by a frame
+    that fills the edit unit's accumulator to 33 words or more before the hold ends, and by a
+    frame whose short first chunk must wait until only that frame's last beat is left.
+    """
+    for _ in range(12):
+        frame, user = two_beat_frame(rng, rules, tables)
+        run.add(frame, user, tables=tables, gaps=40, hold=40)
+        frame, user = full_second_chunk_frame(rng, rules, tables)
+        run.add(frame, user, tables=tables, gaps=rng.randrange(10, 17))
+        frame, user = short_first_chunk_frame(rng, rules)
+        run.add(frame, user, tables=tables, gaps=0, garbage=rng.random() < 0.4)
 
 
 RUNS = {
