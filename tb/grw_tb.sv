@@ -1104,7 +1104,8 @@ module grw_tb;
 
   // Frames that lose option words still take a cycle more than Specification,
   // sections 2.3 and 2.5, allow. The edit unit's repair is open, so these
-  // checks print their misses, which signoff/pending lists, and do not stop the run.
+  // checks print their misses, which signoff/pending lists, and stop the run
+  // only above the worst case that Interface, section 5.3, lists.
   int listed_misses = 0;
 
   function automatic void listed_miss(string message);
@@ -1228,7 +1229,6 @@ module grw_tb;
           listed_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
                                 group_name(group), latency, LATENCY_LIMIT));
         end
-        // Such a miss stays within the worst case that Interface, section 5.3, lists
         if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LISTED) begin
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, listed %0d", p,
                                  group_name(group), latency, LATENCY_LISTED));
