@@ -313,6 +313,7 @@ module grw_tb;
   int  ready_mode = 0;
   bit  ready_hold = 1'b0;
   int  hold_until = 0;
+  bit  held_flow = 1'b0;
   int  ready_phase = 0;
   int  rx_pkt = 0;
   int  rx_beat = 0;
@@ -527,6 +528,7 @@ module grw_tb;
     bit any;
     if (!failed && !rst_n) begin
       quiet_cycles = 4;
+      held_flow = 1'b0;
       if (m_axis_tvalid && m_axis_tready) begin
         fail("m_axis completed a transfer while rst_n was low");
       end
@@ -544,6 +546,12 @@ module grw_tb;
         fail("m_axis data, tkeep, tuser or tlast not 0 while m_axis_tvalid is 0");
       end
 
+      // A frame that waited behind a hold leaves right behind the held frame, with no idle cycle
+      // at m_axis (Interface, section 5.1)
+      if (held_flow && m_axis_tvalid !== 1'b1) begin
+        fail($sformatf("m_axis_tvalid fell behind a hold, at output packet %0d beat %0d", rx_pkt, rx_beat));
+      end
+
       if (m_axis_tvalid && m_axis_tready) begin
         got = {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
         if (rx_pkt >= n_pkt) begin
@@ -557,6 +565,7 @@ module grw_tb;
         // Expected outputs allowed by the versions seen so far
         if (rx_beat == 0) begin
           first_out_time[rx_pkt] = cycle;
+          held_flow = pkt_hold(rx_pkt) > 0;
           low = current_version > low_version[rx_pkt] ? current_version : low_version[rx_pkt];
           any = 1'b0;
           rx_reference = -1;
@@ -1019,6 +1028,7 @@ module grw_tb;
 
   localparam int LATENCY_LIMIT  = 15;
   localparam int LATENCY_SPACED = 10;
+  localparam int LATENCY_LISTED = 21;
 
   // The command's setup phase starts this many apb_pclk cycles after an edge at a set clk phase
   localparam int COMMAND_LEAD_APB = 10;
@@ -1094,7 +1104,8 @@ module grw_tb;
 
   // Frames that lose option words still take a cycle more than Specification,
   // sections 2.3 and 2.5, allow. The edit unit's repair is open, so these
-  // checks print their misses, which signoff/pending lists, and do not stop the run.
+  // checks print their misses, which signoff/pending lists, and stop the run
+  // only above the worst case that Interface, section 5.3, lists.
   int listed_misses = 0;
 
   function automatic void listed_miss(string message);
@@ -1217,6 +1228,10 @@ module grw_tb;
         if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LIMIT) begin
           listed_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
                                 group_name(group), latency, LATENCY_LIMIT));
+        end
+        if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LISTED) begin
+          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, listed %0d", p,
+                                 group_name(group), latency, LATENCY_LISTED));
         end
         if ((group == GROUP_TEMPLATE_READ || group >= GROUP_APPEND_TRAIN) && latency > LATENCY_LIMIT) begin
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
