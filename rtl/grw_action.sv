@@ -522,17 +522,17 @@ module grw_action
   logic [2:0]                  code_beat_q;
   logic [4:0]                  code_start_q;
   logic [15:0][2:0]            code_word_q;
-  logic [6:0]                  first_write_q;
+  logic [FIRST_OPTION_WORDS-1:0] first_write_q;
 
-  // The writes of option words 0 to 6 are decoded a cycle early, because the
-  // first chunk controls count their codes on the way into the output register
+  // The writes of the first chunk's option words are decoded a cycle early, because
+  // the first chunk controls count their codes on the way into the output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       code_done_q   <= 1'b0;
       first_write_q <= '0;
     end else begin
       code_done_q <= beat_done;
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < FIRST_OPTION_WORDS; i++) begin
         first_write_q[i] <= beat_done && (3'((7'(i) + {2'd0, result_beat.opt_start}) >> 4) == result_beat.beat);
       end
     end
@@ -686,7 +686,7 @@ module grw_action
     for (int i = 0; i < 64; i++) begin
       logic [2:0] view_beat;
       view_beat = 3'((7'(i) + {2'd0, code_start_q}) >> 4);
-      if (i < 7) begin
+      if (i < FIRST_OPTION_WORDS) begin
         code_write[i] = first_write_q[i];
       end else begin
         code_write[i] = code_done_q && (view_beat == code_beat_q);
@@ -765,10 +765,9 @@ module grw_action
   logic                        load;
   logic [1:0]                  load_answer;
   logic [5:0]                  next_old_length;
-  logic [6:0][2:0]             next_first_control;
-  logic [6:0][2:0]             next_first_shift;
-  logic [5:0]                  next_first_delete;
-  logic [2:0]                  low_deletes;
+  logic [FIRST_OPTION_WORDS-1:0][2:0] next_first_control;
+  logic [FIRST_OPTION_WORDS-1:0][4:0] next_first_shift;
+  logic [FIRST_OPTION_WORDS-1:0]      next_first_delete;
 
   // The control selects with a one-hot copy of the pointer, which keeps it clear of
   // the fanout of the binary pointer over the field selects
@@ -807,11 +806,11 @@ module grw_action
     end
   end
 
-  // First chunk controls of option words 0 to 6 and the deletes before each, so the
+  // First chunk controls of option words 0 to 18 and the deletes before each, so the
   // edit compacts the first chunk from flops: [0] delete, [2:1] metadata index plus one
   always_comb begin
     next_old_length = slot_geneve[next_q][13:8];
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < FIRST_OPTION_WORDS; i++) begin
       logic in_area;
       in_area                  = (6'(i) < next_old_length);
       next_first_control[i][0] = in_area && !next_code[i][2] && next_code[i][0];
@@ -820,18 +819,19 @@ module grw_action
       end else begin
         next_first_control[i][2:1] = 2'd0;
       end
+      next_first_delete[i] = next_first_control[i][0];
     end
-    // Counts as two halves of three words, which keeps the adders two deep
-    next_first_delete   = {next_first_control[5][0], next_first_control[4][0], next_first_control[3][0],
-                           next_first_control[2][0], next_first_control[1][0], next_first_control[0][0]};
-    low_deletes         = 3'(next_first_delete[0]) + 3'(next_first_delete[1]) + 3'(next_first_delete[2]);
-    next_first_shift[0] = 3'd0;
-    next_first_shift[1] = 3'(next_first_delete[0]);
-    next_first_shift[2] = 3'(next_first_delete[0]) + 3'(next_first_delete[1]);
-    next_first_shift[3] = low_deletes;
-    next_first_shift[4] = low_deletes + 3'(next_first_delete[3]);
-    next_first_shift[5] = low_deletes + (3'(next_first_delete[3]) + 3'(next_first_delete[4]));
-    next_first_shift[6] = low_deletes + (3'(next_first_delete[3]) + 3'(next_first_delete[4]) + 3'(next_first_delete[5]));
+
+    // Deletes before each word as a parallel prefix, so the depth grows with the log
+    next_first_shift[0] = 5'd0;
+    for (int i = 1; i < FIRST_OPTION_WORDS; i++) begin
+      next_first_shift[i] = 5'(next_first_delete[i-1]);
+    end
+    for (int span = 1; span < FIRST_OPTION_WORDS; span = span * 2) begin
+      for (int i = FIRST_OPTION_WORDS - 1; i >= span; i--) begin
+        next_first_shift[i] = next_first_shift[i] + next_first_shift[i - span];
+      end
+    end
   end
 
   logic                        out_clk;

@@ -45,32 +45,24 @@ module grw_edit
   output logic               payload_empty
 );
 
-  // The first chunk of a frame is the 16 view words of its first beat and the first 4 of its
-  // second, so that with up to three deletes the first output beat, which needs 17 words, comes
-  // from the first chunk alone. The second chunk takes the next 16 words. The third takes the rest
-  // of the third beat and all of the fourth, and every later chunk one beat, so from then on the
+  // The first chunk of a frame is the 32 view words of its first two beats, so that the first
+  // output beat, which needs 17 words, comes from the first chunk alone unless more than 15 of
+  // view words 13 to 31 are deleted. Every later chunk takes the next beat's 16 words, so the
   // compaction runs a beat ahead of the output and deleted words cost the output no cycle. A first
   // chunk that cannot make the first beat goes into the accumulator a beat early, above the last
   // beat of the frame before, so its second chunk is in when that beat has left.
-  localparam int FIRST_CHUNK    = 20;
-  localparam int CHUNK          = 28;
-  localparam int OLDER_WORDS    = 12;
+  localparam int CHUNK          = 32;
+  localparam int FIRST_DELETE   = 13;
   localparam int STEP_WORDS     = 16;
   localparam int WINDOW_WORDS   = 32;
   localparam int TEMPLATE_WORDS = 8;
-  localparam int ACCUMULATOR    = 44;
+  localparam int ACCUMULATOR    = 40;
   localparam int WORD_W         = 32;
 
-  // Chunk after the first: a short chunk of the slot's last 12 words and the head's first 4, a
-  // long chunk of the slot's last 12 words and all 16 of the head, a beat chunk of the head's 16
-  // words, or a tail chunk of the two bytes that a last beat of 63 or 64 bytes leaves in its last
-  // view word. The second chunk is short, and the third long unless the frame's template is still
-  // to come after its first chunk, because a long chunk and the template together might not fit
-  // the accumulator. Such a frame takes short chunks throughout.
-  localparam logic [1:0] STEP_LONG  = 2'd0;
-  localparam logic [1:0] STEP_BEAT  = 2'd1;
-  localparam logic [1:0] STEP_TAIL  = 2'd2;
-  localparam logic [1:0] STEP_SHORT = 2'd3;
+  // Chunk after the first: a beat chunk of the head's 16 words, or a tail chunk of the two bytes
+  // that a last beat of 63 or 64 bytes leaves in its last view word
+  localparam logic STEP_BEAT = 1'b0;
+  localparam logic STEP_TAIL = 1'b1;
 
   typedef logic [WORD_W-1:0] word_t;
 
@@ -156,18 +148,18 @@ module grw_edit
   end
 
   // Word k of the first chunk holds option word k - opt_start, opt_start being 13 to 20. The
-  // controls of option words 0 to 6 and the deletes before each come decoded in the descriptor.
-  logic [2:0]  first_control [FIRST_CHUNK];
-  logic [2:0]  first_shift   [FIRST_CHUNK];
+  // controls of option words 0 to 18 and the deletes before each come decoded in the descriptor.
+  logic [2:0]  first_control [CHUNK];
+  logic [4:0]  first_shift   [CHUNK];
 
   always_comb begin
-    for (int k = 0; k < FIRST_CHUNK; k++) begin
+    for (int k = 0; k < CHUNK; k++) begin
       first_control[k] = 3'd0;
-      first_shift[k]   = 3'd0;
+      first_shift[k]   = 5'd0;
       for (int o = 0; o < 8; o++) begin
-        if ((k - 13 - o >= 0) && (3'(o) == desc_offset)) begin
-          first_control[k] = desc.first_control[k - 13 - o];
-          first_shift[k]   = desc.first_shift[k - 13 - o];
+        if ((k - FIRST_DELETE - o >= 0) && (k - FIRST_DELETE - o < FIRST_OPTION_WORDS) && (3'(o) == desc_offset)) begin
+          first_control[k] = desc.first_control[k - FIRST_DELETE - o];
+          first_shift[k]   = desc.first_shift[k - FIRST_DELETE - o];
         end
       end
     end
@@ -178,8 +170,8 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   // The slot holds the beat of the chunk. The beat buffer's head, not yet taken, serves as the next
-  // beat. A first or short chunk reads its first four words. A long or beat chunk reads all of it,
-  // with the last two bytes of the slot, which then holds the beat before.
+  // beat. Every chunk but a tail chunk reads all of it, a later chunk with the last two bytes of the
+  // slot, which then holds the beat before.
   logic [DATA_W-1:0]  window_data  [2];
   logic               window_valid [2];
   logic               window_last  [2];
@@ -215,9 +207,7 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   logic               frame_active;
-  logic [1:0]         frame_step;
-  logic               frame_long;
-  logic [CHUNK-1:0]   step_skip;
+  logic               frame_step;
   logic [9:0]         window_beat;
   logic [6:0]         frame_end;
   logic [3:0]         frame_tlen;
@@ -230,7 +220,7 @@ module grw_edit
   logic [1:0]         frame_vlans;
   logic [USER_W-1:0]  frame_user;
   logic [2:0]         view_control [64];
-  logic [4:0]         shift_reg     [CHUNK];
+  logic [4:0]         shift_reg     [STEP_WORDS];
 
   logic               stage2_valid;
   logic               stage2_ready;
@@ -242,10 +232,8 @@ module grw_edit
   // A chunk needs the next beat at the head unless the slot ends the frame. A beat chunk takes no
   // word of the slot but its last two bytes, and a tail chunk takes only those.
   always_comb begin
-    if (!frame_active_copy || (frame_step == STEP_SHORT)) begin
+    if (!frame_active_copy) begin
       window_ready = window_valid[0] && (window_last[0] || window_valid[1]);
-    end else if (frame_step == STEP_LONG) begin
-      window_ready = window_last[0] || window_valid[1];
     end else if (frame_step == STEP_BEAT) begin
       window_ready = window_valid[1];
     end else begin
@@ -311,21 +299,16 @@ module grw_edit
 
   // Valid words and edit controls
   logic                    last_chunk;
-  logic [FIRST_CHUNK-1:0]  word_valid;
-  logic [FIRST_CHUNK-1:0]  first_delete;
-  logic [CHUNK-1:0]        chunk_delete;
+  logic [CHUNK-1:0]        word_valid;
+  logic [CHUNK-1:0]        first_delete;
+  logic [STEP_WORDS-1:0]   chunk_delete;
   logic [7:0]              bytes_present;
   logic [5:0]              window_count_words;
 
   always_comb begin
-    // A first or short chunk ends the frame when the head holds no more than the 14 bytes of its
-    // four words in the chunk, any other chunk when it holds no more than the 62 bytes of its
-    // sixteen
-    if (first || (frame_step == STEP_SHORT)) begin
-      last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd14));
-    end else begin
-      last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd62));
-    end
+    // A chunk ends the frame when the head holds no more than the 62 bytes of its sixteen words in
+    // the chunk
+    last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd62));
 
     // Bytes of the frame from the first byte of the slot on, when its end is in the window
     if (beat_is_last) begin
@@ -339,7 +322,7 @@ module grw_edit
 
     // Words of the first chunk inside the frame: those of a last slot beat were decoded as it
     // loaded, and the head beat's words past the slot beat's own 17 need only its count
-    for (int k = 0; k < FIRST_CHUNK; k++) begin
+    for (int k = 0; k < CHUNK; k++) begin
       if (beat_is_last) begin
         word_valid[k] = (k < 17) ? slot_words[k] : 1'b0;
       end else if (next_is_last && (k >= 17)) begin
@@ -349,55 +332,53 @@ module grw_edit
       end
     end
 
-    for (int k = 0; k < FIRST_CHUNK; k++) begin
+    for (int k = 0; k < CHUNK; k++) begin
       first_delete[k] = first_control[k][0];
     end
 
-    // Position p of a later chunk is window word p + 4. The positions that the chunk does not take
-    // count as deleted: the first twelve of a beat or tail chunk, and those from 16 on of a short
-    // chunk, as set in step_skip a cycle ahead.
-    for (int p = 0; p < CHUNK; p++) begin
-      chunk_delete[p] = view_control[p][0] || step_skip[p];
+    // Position p of a later chunk is window word p + 16
+    for (int p = 0; p < STEP_WORDS; p++) begin
+      chunk_delete[p] = view_control[p][0];
     end
   end
 
   // Kept words move to the bottom of the chunk, one shift bit per level from bit 0 up. Shifts never
   // fall along the chunk, so no two live words meet at any level. The first chunk of a frame is
-  // compacted apart, because its deletes come late from the descriptor and only its words 13 to 19
+  // compacted apart, because its deletes come late from the descriptor and only its words 13 to 31
   // can be deleted: each of those positions picks the one word whose shift lands it there.
-  word_t       first_word  [FIRST_CHUNK];
-  logic        first_alive [FIRST_CHUNK];
-  logic        first_kept  [FIRST_CHUNK];
-  word_t       first_data  [FIRST_CHUNK];
-  word_t       compact_word  [6][CHUNK];
-  logic        compact_alive [6][CHUNK];
-  logic [4:0]  compact_shift [6][CHUNK];
+  word_t       first_word  [CHUNK];
+  logic        first_alive [CHUNK];
+  logic        first_kept  [CHUNK];
+  word_t       first_data  [CHUNK];
+  word_t       compact_word  [5][STEP_WORDS];
+  logic        compact_alive [5][STEP_WORDS];
+  logic [4:0]  compact_shift [5][STEP_WORDS];
   word_t       chunk_q     [CHUNK];
   logic [CHUNK-1:0] chunk_alive;
-  logic [4:0]  chunk_count;
-  logic [4:0]  first_valid;
-  logic [4:0]  first_deletes;
+  logic [5:0]  chunk_count;
+  logic [5:0]  first_valid;
+  logic [5:0]  first_deletes;
   logic [4:0]  later_valid;
   logic [4:0]  later_deletes;
   logic [4:0]  later_count;
-  logic [4:0]  chunk_before_end;
+  logic [5:0]  chunk_before_end;
   logic        chunk_template;
   logic [13:0] chunk_view_end;
 
   always_comb begin
-    for (int k = 0; k < FIRST_CHUNK; k++) begin
+    for (int k = 0; k < CHUNK; k++) begin
       first_kept[k] = word_valid[k] && !first_delete[k];
       first_data[k] = overwritten(chunk_word[k], first_control[k][2:1], desc.user[95:0]);
     end
-    for (int x = 0; x < FIRST_CHUNK; x++) begin
-      if (x < 13) begin
+    for (int x = 0; x < CHUNK; x++) begin
+      if (x < FIRST_DELETE) begin
         first_word[x]  = chunk_word[x];
         first_alive[x] = first_kept[x];
       end else begin
         first_word[x]  = '0;
         first_alive[x] = 1'b0;
-        for (int k = x; k < FIRST_CHUNK; k++) begin
-          if (first_kept[k] && (first_shift[k] == 3'(k - x))) begin
+        for (int k = x; (k < CHUNK) && (k < x + FIRST_OPTION_WORDS); k++) begin
+          if (first_kept[k] && (first_shift[k] == 5'(k - x))) begin
             first_word[x]  = first_word[x] | first_data[k];
             first_alive[x] = 1'b1;
           end
@@ -405,18 +386,18 @@ module grw_edit
       end
     end
 
-    // Later chunks take window words 4 to 31. Their controls were moved to view word positions as
-    // the frame began, so the network reads them from flops, five levels for shifts up to 27. Words
+    // Later chunks take window words 16 to 31. Their controls were moved to view word positions as
+    // the frame began, so the network reads them from flops, four levels for shifts up to 15. Words
     // past the frame's end, which follow all its kept words, move as kept ones, and the count of
     // kept words marks them off after the network, so the beat counts stay out of its selects.
-    for (int p = 0; p < CHUNK; p++) begin
-      compact_word[0][p]  = overwritten(chunk_word[p+4], view_control[p][2:1], frame_user[95:0]);
+    for (int p = 0; p < STEP_WORDS; p++) begin
+      compact_word[0][p]  = overwritten(chunk_word[p+STEP_WORDS], view_control[p][2:1], frame_user[95:0]);
       compact_alive[0][p] = !chunk_delete[p];
       compact_shift[0][p] = shift_reg[p];
     end
-    for (int level = 0; level < 5; level++) begin
-      for (int x = 0; x < CHUNK; x++) begin
-        if ((x + (1 << level) < CHUNK) && compact_alive[level][x + (1 << level)] &&
+    for (int level = 0; level < 4; level++) begin
+      for (int x = 0; x < STEP_WORDS; x++) begin
+        if ((x + (1 << level) < STEP_WORDS) && compact_alive[level][x + (1 << level)] &&
             compact_shift[level][x + (1 << level)][level]) begin
           compact_word[level+1][x]  = compact_word[level][x + (1 << level)];
           compact_alive[level+1][x] = 1'b1;
@@ -432,37 +413,29 @@ module grw_edit
     // Kept words are the words in the frame less the deleted ones, which all lie inside it. A later
     // chunk's count is formed apart from the descriptor, and its deletes are the shift of its last
     // position and that position's own delete.
-    if (frame_step == STEP_SHORT) begin
-      later_valid   = 5'((window_count_words > 6'(STEP_WORDS + 4)) ? 6'(STEP_WORDS) : window_count_words - 6'd4);
-      later_deletes = shift_reg[STEP_WORDS-1] + 5'(chunk_delete[STEP_WORDS-1]);
-    end else begin
-      later_valid   = 5'((window_count_words > 6'(CHUNK + 4)) ? 6'(CHUNK) : window_count_words - 6'd4);
-      later_deletes = shift_reg[CHUNK-1] + 5'(chunk_delete[CHUNK-1]);
-    end
-    later_count = later_valid - later_deletes;
+    later_valid   = 5'((window_count_words > 6'(2 * STEP_WORDS)) ? 6'(STEP_WORDS) : window_count_words - 6'(STEP_WORDS));
+    later_deletes = shift_reg[STEP_WORDS-1] + 5'(chunk_delete[STEP_WORDS-1]);
+    later_count   = later_valid - later_deletes;
 
-    first_valid = (window_count_words > 6'(FIRST_CHUNK)) ? 5'(FIRST_CHUNK) : 5'(window_count_words);
+    first_valid = (window_count_words > 6'(CHUNK)) ? 6'(CHUNK) : window_count_words;
     if (desc_geneve) begin
-      first_deletes = 5'(first_shift[FIRST_CHUNK-1]) + 5'(first_delete[FIRST_CHUNK-1]);
+      first_deletes = 6'(first_shift[CHUNK-1]) + 6'(first_delete[CHUNK-1]);
     end else begin
-      first_deletes = 5'd0;
+      first_deletes = 6'd0;
     end
-    chunk_count = first ? first_valid - first_deletes : later_count;
+    chunk_count = first ? first_valid - first_deletes : 6'(later_count);
 
     // A frame that is not rewritten passes its first chunk unchanged. A later chunk's kept words
     // are the bottom ones.
     for (int k = 0; k < CHUNK; k++) begin
-      if (first && (k >= FIRST_CHUNK)) begin
-        chunk_q[k]     = chunk_word[k];
-        chunk_alive[k] = 1'b0;
-      end else if (first && desc_geneve) begin
+      if (first && desc_geneve) begin
         chunk_q[k]     = first_word[k];
         chunk_alive[k] = first_alive[k];
-      end else if (first) begin
+      end else if (first || (k >= STEP_WORDS)) begin
         chunk_q[k]     = chunk_word[k];
-        chunk_alive[k] = word_valid[k];
+        chunk_alive[k] = first && word_valid[k];
       end else begin
-        chunk_q[k]     = compact_word[5][k];
+        chunk_q[k]     = compact_word[4][k];
         chunk_alive[k] = (5'(k) < later_count);
       end
     end
@@ -470,18 +443,15 @@ module grw_edit
     // Kept words of this chunk before the option end are the template position less the words
     // that earlier chunks of the frame have already sent, none for the first chunk
     if (first) begin
-      chunk_before_end = 5'(desc_template_word);
+      chunk_before_end = 6'(desc_template_word);
     end else begin
-      chunk_before_end = 5'(frame_template_word - frame_words_sent);
+      chunk_before_end = 6'(frame_template_word - frame_words_sent);
     end
 
     // The template goes after the last option word, or after the frame when it ends there. With
-    // the slot holding beat b, a short chunk ends before view word 16 (b + 1) + 4, after the head's
-    // fourth word, and any other later chunk before view word 16 (b + 2), at the head's end.
+    // the slot holding beat b, a chunk ends before view word 16 (b + 2), at the head's end.
     if (first) begin
-      chunk_view_end = 14'(FIRST_CHUNK);
-    end else if (frame_step == STEP_SHORT) begin
-      chunk_view_end = {chunk_beat + 10'd1, 4'd4};
+      chunk_view_end = 14'(CHUNK);
     end else begin
       chunk_view_end = {chunk_beat + 10'd2, 4'd0};
     end
@@ -491,8 +461,8 @@ module grw_edit
   // Every kept word of a later chunk is a live word after the network
   always_ff @(posedge clk) begin
     if (rst_n && stage1_go && !first) begin
-      for (int k = 0; k < CHUNK; k++) begin
-        assert ((5'(k) >= later_count) || compact_alive[5][k]);
+      for (int k = 0; k < STEP_WORDS; k++) begin
+        assert ((5'(k) >= later_count) || compact_alive[4][k]);
       end
     end
   end
@@ -564,39 +534,17 @@ module grw_edit
     end
   end
 
-  // Kind of the next chunk, and the positions that it skips
-  logic [1:0]       step_next;
-  logic             long_next;
-  logic [CHUNK-1:0] skip_next;
+  // Kind of the next chunk: a tail chunk when the head is a last beat that this chunk leaves two
+  // bytes of
+  logic step_next;
 
-  always_comb begin
-    long_next = !first && (frame_step == STEP_SHORT) && (chunk_beat == 10'd1) && frame_long;
-    if (first || ((frame_step == STEP_SHORT) && !long_next)) begin
-      step_next = STEP_SHORT;
-    end else if (long_next) begin
-      step_next = STEP_LONG;
-    end else if (next_is_last) begin
-      step_next = STEP_TAIL;
-    end else begin
-      step_next = STEP_BEAT;
-    end
-    for (int p = 0; p < CHUNK; p++) begin
-      if (step_next == STEP_SHORT) begin
-        skip_next[p] = (p >= STEP_WORDS);
-      end else if (step_next == STEP_LONG) begin
-        skip_next[p] = 1'b0;
-      end else begin
-        skip_next[p] = (p < OLDER_WORDS);
-      end
-    end
-  end
+  assign step_next = next_is_last ? STEP_TAIL : STEP_BEAT;
 
   // Packet registers of the first stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active           <= 1'b0;
-      frame_step             <= STEP_SHORT;
-      frame_long             <= 1'b0;
+      frame_step             <= STEP_BEAT;
       window_beat            <= '0;
       frame_template_pending <= 1'b0;
       frame_words_sent       <= '0;
@@ -606,9 +554,6 @@ module grw_edit
       frame_template_pending <= current_template_pending && !chunk_template;
       frame_words_sent       <= current_words_sent + 7'(chunk_count);
       frame_step             <= step_next;
-      if (first) begin
-        frame_long <= !(current_template_pending && !chunk_template);
-      end
     end
   end
 
@@ -649,67 +594,45 @@ module grw_edit
   end
 
   // Codes of the following chunks. Entry e of the view register holds the controls of the view
-  // word at position e of the next chunk. The first chunk loads it from view word 20 on, and it
-  // moves down 16 entries per chunk, which keeps a beat's words at positions 12 to 27. The shifts
-  // of the next chunk are counted a cycle ahead, over at most 16 positions each: a short chunk's
-  // over its positions 0 to 15, a beat chunk's over 12 to 27 on top of the 12 it skips, and a long
-  // chunk's over 0 to 11 and, above them, over 12 to 27 on top of the deletes of 0 to 11, which the
-  // first chunk counts from the descriptor.
-  logic [4:0]            shift_next     [CHUNK];
+  // word at position e of the current later chunk. The first chunk loads it from view word 32 on,
+  // and it moves down 16 entries per chunk. The shifts of the next chunk are counted a cycle ahead
+  // over its 16 positions, from the descriptor at the first chunk and from the view register after
+  // it.
+  logic [4:0]            shift_next     [STEP_WORDS];
   logic [STEP_WORDS-1:0] delete_from_desc;
-  logic [STEP_WORDS-1:0] delete_long;
-  logic [STEP_WORDS-1:0] delete_short;
   logic [STEP_WORDS-1:0] delete_beat;
   count_array_t          shift_from_desc;
-  count_array_t          shift_long;
-  count_array_t          shift_short;
   count_array_t          shift_beat;
-  logic [4:0]            beat_base;
-  logic [4:0]            long_deletes;
   logic [2:0]            view_from_desc [64];
 
   always_comb begin
-    for (int p = 0; p < STEP_WORDS; p++) begin
-      delete_from_desc[p] = 1'b0;
-      for (int o = 0; o < 8; o++) begin
-        if ((p + 7 - o < 64) && (3'(o) == desc_offset)) begin
-          delete_from_desc[p] = area_control[p + 7 - o][0];
-        end
-      end
-      delete_short[p] = view_control[p + 16][0];
-      delete_beat[p]  = view_control[p + 28][0];
-    end
-
-    // View word 20 + e holds option word e + 7 - offset. The third chunk's position p is entry
-    // p + 16.
+    // View word 32 + e holds option word e + 19 - offset
     for (int e = 0; e < 64; e++) begin
       view_from_desc[e] = 3'd0;
       for (int o = 0; o < 8; o++) begin
-        if ((e + 7 - o < 64) && (3'(o) == desc_offset)) begin
-          view_from_desc[e] = option_control[e + 7 - o];
+        if ((e + 19 - o < 64) && (3'(o) == desc_offset)) begin
+          view_from_desc[e] = option_control[e + 19 - o];
         end
       end
     end
     for (int p = 0; p < STEP_WORDS; p++) begin
-      delete_long[p] = (p < OLDER_WORDS) && view_from_desc[p + 16][0];
+      delete_from_desc[p] = 1'b0;
+      for (int o = 0; o < 8; o++) begin
+        if ((p + 19 - o < 64) && (3'(o) == desc_offset)) begin
+          delete_from_desc[p] = area_control[p + 19 - o][0];
+        end
+      end
+      delete_beat[p] = view_control[p + STEP_WORDS][0];
     end
 
-    // A beat chunk moves its words down past the 12 positions it skips, a long chunk past the
-    // deleted ones of its first 12 positions
-    beat_base = long_next ? long_deletes : 5'(OLDER_WORDS);
-
     shift_from_desc = exclusive_count(5'd0, delete_from_desc);
-    shift_long      = exclusive_count(5'd0, delete_long);
-    shift_short     = exclusive_count(5'd0, delete_short);
-    shift_beat      = exclusive_count(beat_base, delete_beat);
+    shift_beat      = exclusive_count(5'd0, delete_beat);
 
-    for (int p = 0; p < CHUNK; p++) begin
+    for (int p = 0; p < STEP_WORDS; p++) begin
       if (first) begin
-        shift_next[p] = ((p < STEP_WORDS) && desc_geneve) ? shift_from_desc[p] : 5'd0;
-      end else if ((step_next == STEP_SHORT) || (p < OLDER_WORDS)) begin
-        shift_next[p] = (p < STEP_WORDS) ? shift_short[p] : 5'd0;
+        shift_next[p] = desc_geneve ? shift_from_desc[p] : 5'd0;
       end else begin
-        shift_next[p] = shift_beat[p - OLDER_WORDS];
+        shift_next[p] = shift_beat[p];
       end
     end
   end
@@ -730,15 +653,11 @@ module grw_edit
       if (first) begin
         view_control[e] <= view_from_desc[e];
       end else begin
-        view_control[e] <= (e + 16 < 64) ? view_control[e + 16] : 3'd0;
+        view_control[e] <= (e + STEP_WORDS < 64) ? view_control[e + STEP_WORDS] : 3'd0;
       end
     end
-    if (first) begin
-      long_deletes <= shift_long[OLDER_WORDS];
-    end
-    for (int p = 0; p < CHUNK; p++) begin
+    for (int p = 0; p < STEP_WORDS; p++) begin
       shift_reg[p] <= shift_next[p];
-      step_skip[p] <= skip_next[p];
     end
   end
 
@@ -747,11 +666,11 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   word_t       stage2_word [CHUNK];
-  logic [4:0]  stage2_count;
+  logic [5:0]  stage2_count;
   logic        stage2_first;
   logic        stage2_last;
   logic        stage2_template;
-  logic [4:0]  stage2_before_end;
+  logic [5:0]  stage2_before_end;
   logic [3:0]  stage2_tlen;
   logic [15:0] stage2_length;
   logic        stage2_unused;
@@ -790,17 +709,16 @@ module grw_edit
   end
 
   // The alive and post masks have one copy for the words that stay at the first expansion level and
-  // one for the words that move up by 16, each kept through synthesis. A template comes only with a
-  // first or short chunk, of at most 20 words, so only those words can follow the option end.
-  logic [1:0][CHUNK-1:0]       stage2_alive;
-  logic [1:0][FIRST_CHUNK-1:0] stage2_post;
+  // one for the words that move up by 16, each kept through synthesis
+  logic [1:0][CHUNK-1:0] stage2_alive;
+  logic [1:0][CHUNK-1:0] stage2_post;
 
   for (genvar c = 0; c < 2; c++) begin : g_stage2_mask
     (* keep *)
     always_ff @(posedge stage2_clk) begin
       stage2_alive[c] <= chunk_alive;
-      for (int k = 0; k < FIRST_CHUNK; k++) begin
-        stage2_post[c][k] <= chunk_template && (5'(k) >= chunk_before_end);
+      for (int k = 0; k < CHUNK; k++) begin
+        stage2_post[c][k] <= chunk_template && (6'(k) >= chunk_before_end);
       end
     end
   end
@@ -809,7 +727,7 @@ module grw_edit
     if (rst_n && stage2_valid) begin
       assert (stage2_alive[1] == stage2_alive[0]);
       assert (stage2_post[1] == stage2_post[0]);
-      assert (!stage2_template || (stage2_alive[0][CHUNK-1:FIRST_CHUNK] == '0));
+      assert (stage2_first || (stage2_alive[0][CHUNK-1:STEP_WORDS] == '0));
     end
   end
 
@@ -1102,25 +1020,18 @@ module grw_edit
 
   always_comb begin
     for (int p = 0; p < ACCUMULATOR; p++) begin
-      if (p < FIRST_CHUNK) begin
+      if (p < CHUNK) begin
         expand_word[0][p] = stage2_word[p];
         pre_alive[0][p]   = stage2_alive[0][p] && !stage2_post[0][p];
         post_alive[0][p]  = stage2_alive[0][p] && stage2_post[0][p];
-      end else if (p < CHUNK) begin
-        expand_word[0][p] = stage2_word[p];
-        pre_alive[0][p]   = stage2_alive[0][p];
-        post_alive[0][p]  = 1'b0;
       end else begin
         expand_word[0][p] = '0;
         pre_alive[0][p]   = 1'b0;
         post_alive[0][p]  = 1'b0;
       end
-      if ((p >= 16) && (p < FIRST_CHUNK + 16)) begin
+      if ((p >= 16) && (p < CHUNK + 16)) begin
         pre_moving[p]  = stage2_alive[1][p - 16] && !stage2_post[1][p - 16];
         post_moving[p] = stage2_alive[1][p - 16] && stage2_post[1][p - 16];
-      end else if ((p >= 16) && (p < CHUNK + 16)) begin
-        pre_moving[p]  = stage2_alive[1][p - 16];
-        post_moving[p] = 1'b0;
       end else begin
         pre_moving[p]  = 1'b0;
         post_moving[p] = 1'b0;
@@ -1227,7 +1138,7 @@ module grw_edit
     for (int r = 0; r < 2; r++) begin
       logic       last_leaves;
       logic [3:0] tlen;
-      logic [4:0] before_end;
+      logic [5:0] before_end;
       logic [5:0] base;
 
       // The last beat of a frame leaves with no first chunk above it
@@ -1351,13 +1262,12 @@ module grw_edit
     end
   end
 
-  // Both shifts stay below 32 and the fill within the accumulator. Up to the long chunk, the chunks
-  // after the first hold at most 16 words with no template or 24 with it, and a first chunk that
-  // goes in above a last beat at most 16 words with its template, so the fill stays at most 32
-  // words before the template and 40 after it, and the template goes in at most 16 words up.
-  // The long chunk, of at most 28 words and no template, comes to at most 16 words, or 32 of which
-  // a beat leaves, and every chunk after it holds at most a beat, so the fill stays within 44
-  // words. The shifts matter only for a chunk that is in the stage register in the next cycle.
+  // Both shifts stay below 32 and the fill within the accumulator. A first chunk of more than 16
+  // words goes in at word 0 and comes to at most 40 words with its template, and one that goes in
+  // above a last beat holds at most 16 words with its template. A later chunk holds at most 16
+  // words, or 24 with the template, and goes in at most 16 words up while the template is still to
+  // come, or 24 words up after it, so the fill stays within 40 words. The shifts matter only for a
+  // chunk that is in the stage register in the next cycle.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((post_wide[out_ready] <= 6'd31) || !(stage1_go || (stage2_valid && !append_answer[out_ready])));

@@ -27,6 +27,9 @@ package grw_pkg;
   localparam int MAX_OPTIONS   = 32;
   localparam int MAX_OPT_WORDS = 63;
 
+  // Option words that can fall in a frame's first chunk, view words 13 to 31
+  localparam int FIRST_OPTION_WORDS = 19;
+
   // Frame outcome
   localparam logic [1:0] KIND_GENEVE     = 2'd0;
   localparam logic [1:0] KIND_NOT_GENEVE = 2'd1;
@@ -64,8 +67,8 @@ package grw_pkg;
     logic [5:0]          old_len;
     logic [5:0]          new_len;
     logic [63:0][3:0]    code;
-    logic [6:0][2:0]     first_control;
-    logic [6:0][2:0]     first_shift;
+    logic [FIRST_OPTION_WORDS-1:0][2:0] first_control;
+    logic [FIRST_OPTION_WORDS-1:0][4:0] first_shift;
     logic                append;
     logic [5:0]          tmpl_row;
     logic [3:0]          tmpl_len;
