@@ -236,7 +236,8 @@ def input_beats(rng, frame, user, garbage=False):
 
 
 class Packet:
-    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0):
+    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0,
+                 late_first_beat=False):
         self.beats = beats
         self.alternatives = alternatives
         self.header_beat = header_beat
@@ -244,11 +245,26 @@ class Packet:
         self.gaps = gaps if gaps is not None else [0] * len(beats)
         self.hold = hold
         self.group = group
+        self.late_first_beat = late_first_beat
 
 
 def header_beat_of(frame):
     last = model.last_header_byte(frame)
     return NO_HEADER if last is None else last // 64
+
+
+def late_first_beat(frame, user, tables):
+    """More than 15 of view words 13 to 31 deleted, so the first output beat needs a later chunk."""
+    kind, info = model.parse(frame)
+    if tables is None or kind != model.KIND_GENEVE or model.rewrite(frame, user, tables)[0] != model.KIND_GENEVE:
+        return False
+    first_view_word = (info.option_start + 2) // 4
+    deleted = 0
+    for start, option_class, option_type, data_words in info.options:
+        if tables.lookup(option_class, option_type)[0] == model.ACTION_DELETE:
+            for word in range(start, start + 1 + data_words):
+                deleted += first_view_word + word <= 31
+    return deleted > 15
 
 
 class Run:
@@ -292,7 +308,8 @@ class Run:
             gaps = [0] * len(beats)
         elif isinstance(gaps, int):
             gaps = [gaps] + [0] * (len(beats) - 1)
-        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold, group)
+        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold, group,
+                        late_first_beat(frame, user, tables))
         self.packets.append(packet)
         return packet
 
@@ -359,7 +376,7 @@ class Run:
                     expected_lines.append("%0192x" % value)
             value = first_beat | (len(packet.beats) << 24) | (packet.header_beat << 36) \
                 | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80) \
-                | (packet.hold << 88) | (packet.group << 96)
+                | (packet.hold << 88) | (packet.group << 96) | (int(packet.late_first_beat) << 104)
             packet_lines.append("%032x" % value)
         apb_lines = []
         for operation, address, value, mask, error, version in self.apb:
@@ -573,8 +590,9 @@ def add_delete_cases(run, tables):
             run.add(shallow_frame(rng, 54), random_user(rng, 0, 0), tables=tables, measure=True,
                     group=GROUP_DELETE_TRAIN)
 
-    # Spaced frames whose first chunk loses 3 to 7 words, then each behind the deepest header
-    shapes = [(0, [2]), (1, [2]), (2, [2]), (0, [6]), (0, [0, 1])]
+    # Spaced frames whose first chunk loses 3 to 7 words, 15 (the most that leaves the first output
+    # beat in the first chunk), 16 and 32, then each behind the deepest header
+    shapes = [(0, [2]), (1, [2]), (2, [2]), (0, [6]), (0, [0, 1]), (0, [14]), (0, [15]), (0, [31])]
     spaced = []
     for vlans, data_words in shapes:
         options = word_options(rng, [DELETE_PAIR] * len(data_words), data_words)
@@ -1662,7 +1680,8 @@ with +test=NAME. Every field is a hexadecimal number, most significant digit fir
             [47:36] last header beat (0xFFF if not Geneve), [55:48] alternatives,
             [79:56] first alternative, [80] latency is measured, [95:88] cycles of
             m_axis_tready held low from the packet's first beat, [103:96] group of
-            the run's checks (latency and template runs, 0 for any other packet)
+            the run's checks (latency and template runs, 0 for any other packet),
+            [104] more than 15 of view words 13 to 31 deleted
   alt.hex   64-bit expected outputs: [23:0] first expected beat, [35:24] beats,
             [43:36] version (0xFF: any), [47:44] kind (0 GENEVE, 1 NOT_GENEVE,
             2 ERROR, 3 BYPASS)

@@ -159,6 +159,9 @@ module grw_action
   logic [SLOTS-1:0][5:0]        slot_keep_length;
   logic [SLOTS-1:0][1:0][15:0]  slot_checksum;
   logic [SLOTS-1:0][63:0][2:0]  slot_code;
+  logic [SLOTS-1:0][FIRST_OPTION_WORDS-1:0][2:0] slot_first_control;
+  logic [SLOTS-1:0][FIRST_OPTION_WORDS-1:0][4:0] slot_first_shift;
+  logic [SLOTS-1:0][4:0]        slot_first_deleted;
   logic [SLOTS-1:0]             slot_ready_q;
   logic [2:0]                   used_q;
 
@@ -522,19 +525,13 @@ module grw_action
   logic [2:0]                  code_beat_q;
   logic [4:0]                  code_start_q;
   logic [15:0][2:0]            code_word_q;
-  logic [FIRST_OPTION_WORDS-1:0] first_write_q;
+  logic [15:0]                 code_area_q;
 
-  // The writes of the first chunk's option words are decoded a cycle early, because
-  // the first chunk controls count their codes on the way into the output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      code_done_q   <= 1'b0;
-      first_write_q <= '0;
+      code_done_q <= 1'b0;
     end else begin
       code_done_q <= beat_done;
-      for (int i = 0; i < FIRST_OPTION_WORDS; i++) begin
-        first_write_q[i] <= beat_done && (3'((7'(i) + {2'd0, result_beat.opt_start}) >> 4) == result_beat.beat);
-      end
     end
   end
 
@@ -542,6 +539,7 @@ module grw_action
     code_beat_q  <= result_beat.beat;
     code_start_q <= result_beat.opt_start;
     code_word_q  <= code_word;
+    code_area_q  <= result_beat.area;
   end
 
   // Checksum terms: complemented sums of removed words, and the metadata sum of
@@ -685,12 +683,8 @@ module grw_action
     end
     for (int i = 0; i < 64; i++) begin
       logic [2:0] view_beat;
-      view_beat = 3'((7'(i) + {2'd0, code_start_q}) >> 4);
-      if (i < FIRST_OPTION_WORDS) begin
-        code_write[i] = first_write_q[i];
-      end else begin
-        code_write[i] = code_done_q && (view_beat == code_beat_q);
-      end
+      view_beat     = 3'((7'(i) + {2'd0, code_start_q}) >> 4);
+      code_write[i] = code_done_q && (view_beat == code_beat_q);
     end
   end
 
@@ -699,6 +693,74 @@ module grw_action
       if (code_write[i]) begin
         slot_code[merge_slot_q][i] <= code_rotated[i % 16];
       end
+    end
+  end
+
+  // First chunk controls of view words 13 to 31 and the deletes before each in the chunk, kept by
+  // view word so that the edit compacts the first chunk from flops with no offset select. View
+  // beat 0 writes them all, beat 1's words as unedited ones, and view beat 1 then writes its own.
+  // The deletes are counted within the beat, and beat 1 adds those of beat 0.
+  logic [15:0][2:0]                   view_control;
+  logic [16:0][4:0]                   view_deletes;
+  logic [4:0]                         beat0_deleted;
+  logic [FIRST_OPTION_WORDS-1:0][2:0] first_control_new;
+  logic [FIRST_OPTION_WORDS-1:0][4:0] first_shift_new;
+  logic [4:0]                         first_deleted_new;
+  logic [FIRST_OPTION_WORDS-1:0]      first_write;
+
+  always_comb begin
+    for (int w = 0; w < BEAT_WORDS; w++) begin
+      view_control[w][0] = code_area_q[w] && !code_word_q[w][2] && code_word_q[w][0];
+      if (code_area_q[w] && code_word_q[w][2] && (code_word_q[w][1:0] != 2'd3)) begin
+        view_control[w][2:1] = code_word_q[w][1:0] + 2'd1;
+      end else begin
+        view_control[w][2:1] = 2'd0;
+      end
+    end
+
+    // Deletes before each word of the beat as a parallel prefix, the whole beat's at 16
+    view_deletes[0] = 5'd0;
+    for (int w = 1; w <= BEAT_WORDS; w++) begin
+      view_deletes[w] = 5'(view_control[w-1][0]);
+    end
+    for (int span = 1; span <= BEAT_WORDS; span = span * 2) begin
+      for (int w = BEAT_WORDS; w >= span; w--) begin
+        view_deletes[w] = view_deletes[w] + view_deletes[w - span];
+      end
+    end
+
+    beat0_deleted = slot_first_deleted[merge_slot_q];
+    for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
+      if (j < 3) begin
+        first_control_new[j] = view_control[13 + j];
+        first_shift_new[j]   = view_deletes[13 + j];
+        first_write[j]       = code_done_q && (code_beat_q == 3'd0);
+      end else if (code_beat_q == 3'd0) begin
+        first_control_new[j] = 3'd0;
+        first_shift_new[j]   = view_deletes[BEAT_WORDS];
+        first_write[j]       = code_done_q;
+      end else begin
+        first_control_new[j] = view_control[j - 3];
+        first_shift_new[j]   = beat0_deleted + view_deletes[j - 3];
+        first_write[j]       = code_done_q && (code_beat_q == 3'd1);
+      end
+    end
+    if (code_beat_q == 3'd0) begin
+      first_deleted_new = view_deletes[BEAT_WORDS];
+    end else begin
+      first_deleted_new = beat0_deleted + view_deletes[BEAT_WORDS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
+      if (first_write[j]) begin
+        slot_first_control[merge_slot_q][j] <= first_control_new[j];
+        slot_first_shift[merge_slot_q][j]   <= first_shift_new[j];
+      end
+    end
+    if (first_write[FIRST_OPTION_WORDS-1]) begin
+      slot_first_deleted[merge_slot_q] <= first_deleted_new;
     end
   end
 
@@ -767,7 +829,7 @@ module grw_action
   logic [5:0]                  next_old_length;
   logic [FIRST_OPTION_WORDS-1:0][2:0] next_first_control;
   logic [FIRST_OPTION_WORDS-1:0][4:0] next_first_shift;
-  logic [FIRST_OPTION_WORDS-1:0]      next_first_delete;
+  logic [4:0]                         next_first_deleted;
 
   // The control selects with a one-hot copy of the pointer, which keeps it clear of
   // the fanout of the binary pointer over the field selects
@@ -806,32 +868,19 @@ module grw_action
     end
   end
 
-  // First chunk controls of option words 0 to 18 and the deletes before each, so the
-  // edit compacts the first chunk from flops: [0] delete, [2:1] metadata index plus one
+  // The completing frame's first chunk controls are written in the same edge
   always_comb begin
     next_old_length = slot_geneve[next_q][13:8];
-    for (int i = 0; i < FIRST_OPTION_WORDS; i++) begin
-      logic in_area;
-      in_area                  = (6'(i) < next_old_length);
-      next_first_control[i][0] = in_area && !next_code[i][2] && next_code[i][0];
-      if (in_area && next_code[i][2] && (next_code[i][1:0] != 2'd3)) begin
-        next_first_control[i][2:1] = next_code[i][1:0] + 2'd1;
+    for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
+      if (bypass && first_write[j]) begin
+        next_first_control[j] = first_control_new[j];
+        next_first_shift[j]   = first_shift_new[j];
       end else begin
-        next_first_control[i][2:1] = 2'd0;
-      end
-      next_first_delete[i] = next_first_control[i][0];
-    end
-
-    // Deletes before each word as a parallel prefix, so the depth grows with the log
-    next_first_shift[0] = 5'd0;
-    for (int i = 1; i < FIRST_OPTION_WORDS; i++) begin
-      next_first_shift[i] = 5'(next_first_delete[i-1]);
-    end
-    for (int span = 1; span < FIRST_OPTION_WORDS; span = span * 2) begin
-      for (int i = FIRST_OPTION_WORDS - 1; i >= span; i--) begin
-        next_first_shift[i] = next_first_shift[i] + next_first_shift[i - span];
+        next_first_control[j] = slot_first_control[next_q][j];
+        next_first_shift[j]   = slot_first_shift[next_q][j];
       end
     end
+    next_first_deleted = (bypass && first_write[FIRST_OPTION_WORDS-1]) ? first_deleted_new : slot_first_deleted[next_q];
   end
 
   logic                        out_clk;
@@ -866,6 +915,7 @@ module grw_action
     out_q.taken         <= next_taken;
     out_q.first_control <= next_first_control;
     out_q.first_shift   <= next_first_shift;
+    out_q.first_deleted <= next_first_deleted;
     out_code_q          <= next_code;
   end
 

@@ -147,20 +147,19 @@ module grw_edit
     end
   end
 
-  // Word k of the first chunk holds option word k - opt_start, opt_start being 13 to 20. The
-  // controls of option words 0 to 18 and the deletes before each come decoded in the descriptor.
+  // Only words 13 to 31 of the first chunk can be option words. Their controls and the deletes
+  // before each come decoded by view word in the descriptor.
   logic [2:0]  first_control [CHUNK];
   logic [4:0]  first_shift   [CHUNK];
 
   always_comb begin
     for (int k = 0; k < CHUNK; k++) begin
-      first_control[k] = 3'd0;
-      first_shift[k]   = 5'd0;
-      for (int o = 0; o < 8; o++) begin
-        if ((k - FIRST_DELETE - o >= 0) && (k - FIRST_DELETE - o < FIRST_OPTION_WORDS) && (3'(o) == desc_offset)) begin
-          first_control[k] = desc.first_control[k - FIRST_DELETE - o];
-          first_shift[k]   = desc.first_shift[k - FIRST_DELETE - o];
-        end
+      if (k < FIRST_DELETE) begin
+        first_control[k] = 3'd0;
+        first_shift[k]   = 5'd0;
+      end else begin
+        first_control[k] = desc.first_control[k - FIRST_DELETE];
+        first_shift[k]   = desc.first_shift[k - FIRST_DELETE];
       end
     end
   end
@@ -418,11 +417,7 @@ module grw_edit
     later_count   = later_valid - later_deletes;
 
     first_valid = (window_count_words > 6'(CHUNK)) ? 6'(CHUNK) : window_count_words;
-    if (desc_geneve) begin
-      first_deletes = 6'(first_shift[CHUNK-1]) + 6'(first_delete[CHUNK-1]);
-    end else begin
-      first_deletes = 6'd0;
-    end
+    first_deletes = desc_geneve ? 6'(desc.first_deleted) : 6'd0;
     chunk_count = first ? first_valid - first_deletes : 6'(later_count);
 
     // A frame that is not rewritten passes its first chunk unchanged. A later chunk's kept words

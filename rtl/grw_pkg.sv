@@ -27,7 +27,7 @@ package grw_pkg;
   localparam int MAX_OPTIONS   = 32;
   localparam int MAX_OPT_WORDS = 63;
 
-  // Option words that can fall in a frame's first chunk, view words 13 to 31
+  // View words 13 to 31 of a frame's first chunk, which can hold option words
   localparam int FIRST_OPTION_WORDS = 19;
 
   // Frame outcome
@@ -69,6 +69,7 @@ package grw_pkg;
     logic [63:0][3:0]    code;
     logic [FIRST_OPTION_WORDS-1:0][2:0] first_control;
     logic [FIRST_OPTION_WORDS-1:0][4:0] first_shift;
+    logic [4:0]          first_deleted;
     logic                append;
     logic [5:0]          tmpl_row;
     logic [3:0]          tmpl_len;

@@ -195,6 +195,10 @@ module grw_tb;
     return int'(pkt_mem[p][103:96]);
   endfunction
 
+  function automatic bit pkt_late_first_beat(int p);
+    return pkt_mem[p][104];
+  endfunction
+
   function automatic int first_of_group(int group);
     for (int p = 0; p < n_pkt; p++) begin
       if (pkt_group(p) == group) begin
@@ -1092,9 +1096,9 @@ module grw_tb;
     latency_misses = latency_misses + 1;
   endfunction
 
-  // Frames that lose option words still take a cycle more than Specification,
-  // sections 2.3 and 2.5, allow. The edit unit's repair is open, so these
-  // checks print their misses, which signoff/pending lists, and do not stop the run.
+  // A spaced frame that loses more than 15 of view words 13 to 31 still leaves later than
+  // Specification, section 2.3, allows. Its check prints the miss, which signoff/pending
+  // lists, and does not stop the run.
   int listed_misses = 0;
 
   function automatic void listed_miss(string message);
@@ -1215,8 +1219,8 @@ module grw_tb;
                                  group_name(group), latency, LATENCY_LIMIT));
         end
         if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LIMIT) begin
-          listed_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
-                                group_name(group), latency, LATENCY_LIMIT));
+          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
+                                 group_name(group), latency, LATENCY_LIMIT));
         end
         if ((group == GROUP_TEMPLATE_READ || group >= GROUP_APPEND_TRAIN) && latency > LATENCY_LIMIT) begin
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
@@ -1228,9 +1232,12 @@ module grw_tb;
           spaced_low = latency < spaced_low ? latency : spaced_low;
           spaced_high = latency > spaced_high ? latency : spaced_high;
           spaced_count = spaced_count + 1;
-          if (latency != LATENCY_SPACED) begin
-            listed_miss($sformatf("packet %0d (%s), spaced: %0d cycles from its last header beat, expected %0d", p,
-                                  group_name(group), latency, LATENCY_SPACED));
+          if (latency != LATENCY_SPACED && pkt_late_first_beat(p)) begin
+            listed_miss($sformatf("packet %0d (%s), spaced, loses over 15 of view words 13 to 31: %0d, expected %0d",
+                                  p, group_name(group), latency, LATENCY_SPACED));
+          end else if (latency != LATENCY_SPACED) begin
+            latency_miss($sformatf("packet %0d (%s), spaced: %0d cycles from its last header beat, expected %0d", p,
+                                   group_name(group), latency, LATENCY_SPACED));
           end
         end
         if (group == GROUP_DELETE_SPACED && !spaced) begin
@@ -1242,14 +1249,14 @@ module grw_tb;
         span = out_end_time[p] - out_start_time[p] + 1;
         busier = pkt_beats(p) > out_beats(p) ? pkt_beats(p) : out_beats(p);
         if (span > busier) begin
-          listed_miss($sformatf("packet %0d (%s): %0d beats in, %0d out, %0d cycles at m_axis", p,
-                                group_name(group), pkt_beats(p), out_beats(p), span));
+          latency_miss($sformatf("packet %0d (%s): %0d beats in, %0d out, %0d cycles at m_axis", p,
+                                 group_name(group), pkt_beats(p), out_beats(p), span));
         end
       end
     end
     if (low_cycles > 0) begin
-      listed_miss($sformatf("s_axis_tready low for %0d cycles in the %s", low_cycles,
-                            group_name(GROUP_DELETE_STREAM)));
+      latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s", low_cycles,
+                             group_name(GROUP_DELETE_STREAM)));
     end
     if (overall < 0) begin
       fail("no packet was measured");
