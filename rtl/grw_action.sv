@@ -526,6 +526,28 @@ module grw_action
   logic [4:0]                  code_start_q;
   logic [15:0][2:0]            code_word_q;
   logic [15:0]                 code_area_q;
+  logic [15:0][1:0]            quad_before_q;
+  logic [3:0][2:0]             quad_deleted_q;
+
+  // Deletes in the option area of each group of four view words, and before each word within its
+  // group. They are counted here, because the second stage adds them up on the way into the output
+  // register.
+  logic [15:0][1:0]            quad_before;
+  logic [3:0][2:0]             quad_deleted;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] removal;
+      for (int i = 0; i < 4; i++) begin
+        removal[i] = result_beat.area[4*g+i] && deleted[4*g+i] && !overwritten[4*g+i];
+      end
+      quad_before[4*g]   = 2'd0;
+      quad_before[4*g+1] = 2'(removal[0]);
+      quad_before[4*g+2] = 2'(removal[0]) + 2'(removal[1]);
+      quad_before[4*g+3] = 2'(removal[0]) + 2'(removal[1]) + 2'(removal[2]);
+      quad_deleted[g]    = 3'(removal[0]) + 3'(removal[1]) + 3'(removal[2]) + 3'(removal[3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -536,10 +558,12 @@ module grw_action
   end
 
   always_ff @(posedge clk) begin
-    code_beat_q  <= result_beat.beat;
-    code_start_q <= result_beat.opt_start;
-    code_word_q  <= code_word;
-    code_area_q  <= result_beat.area;
+    code_beat_q    <= result_beat.beat;
+    code_start_q   <= result_beat.opt_start;
+    code_word_q    <= code_word;
+    code_area_q    <= result_beat.area;
+    quad_before_q  <= quad_before;
+    quad_deleted_q <= quad_deleted;
   end
 
   // Checksum terms: complemented sums of removed words, and the metadata sum of
@@ -698,10 +722,11 @@ module grw_action
 
   // First chunk controls of view words 13 to 31 and the deletes before each in the chunk, kept by
   // view word so that the edit compacts the first chunk from flops with no offset select. View
-  // beat 0 writes them all, beat 1's words as unedited ones, and view beat 1 then writes its own.
-  // The deletes are counted within the beat, and beat 1 adds those of beat 0.
+  // beat 0 writes them all, beat 1's words as unedited ones, and view beat 1 then writes its own
+  // with the deletes of beat 0 added.
   logic [15:0][2:0]                   view_control;
-  logic [16:0][4:0]                   view_deletes;
+  logic [3:0][4:0]                    quad_start;
+  logic [4:0]                         beat_deleted;
   logic [4:0]                         beat0_deleted;
   logic [FIRST_OPTION_WORDS-1:0][2:0] first_control_new;
   logic [FIRST_OPTION_WORDS-1:0][4:0] first_shift_new;
@@ -718,37 +743,34 @@ module grw_action
       end
     end
 
-    // Deletes before each word of the beat as a parallel prefix, the whole beat's at 16
-    view_deletes[0] = 5'd0;
-    for (int w = 1; w <= BEAT_WORDS; w++) begin
-      view_deletes[w] = 5'(view_control[w-1][0]);
-    end
-    for (int span = 1; span <= BEAT_WORDS; span = span * 2) begin
-      for (int w = BEAT_WORDS; w >= span; w--) begin
-        view_deletes[w] = view_deletes[w] + view_deletes[w - span];
-      end
-    end
+
+    // Deletes of the beat before each group of four words
+    quad_start[0] = 5'd0;
+    quad_start[1] = 5'(quad_deleted_q[0]);
+    quad_start[2] = 5'(quad_deleted_q[0]) + 5'(quad_deleted_q[1]);
+    quad_start[3] = quad_start[2] + 5'(quad_deleted_q[2]);
+    beat_deleted  = quad_start[2] + (5'(quad_deleted_q[2]) + 5'(quad_deleted_q[3]));
 
     beat0_deleted = slot_first_deleted[merge_slot_q];
     for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
       if (j < 3) begin
         first_control_new[j] = view_control[13 + j];
-        first_shift_new[j]   = view_deletes[13 + j];
+        first_shift_new[j]   = quad_start[3] + 5'(quad_before_q[13 + j]);
         first_write[j]       = code_done_q && (code_beat_q == 3'd0);
       end else if (code_beat_q == 3'd0) begin
         first_control_new[j] = 3'd0;
-        first_shift_new[j]   = view_deletes[BEAT_WORDS];
+        first_shift_new[j]   = beat_deleted;
         first_write[j]       = code_done_q;
       end else begin
         first_control_new[j] = view_control[j - 3];
-        first_shift_new[j]   = beat0_deleted + view_deletes[j - 3];
+        first_shift_new[j]   = (beat0_deleted + quad_start[(j - 3) / 4]) + 5'(quad_before_q[j - 3]);
         first_write[j]       = code_done_q && (code_beat_q == 3'd1);
       end
     end
     if (code_beat_q == 3'd0) begin
-      first_deleted_new = view_deletes[BEAT_WORDS];
+      first_deleted_new = beat_deleted;
     end else begin
-      first_deleted_new = beat0_deleted + view_deletes[BEAT_WORDS];
+      first_deleted_new = beat0_deleted + beat_deleted;
     end
   end
 

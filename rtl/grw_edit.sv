@@ -355,6 +355,7 @@ module grw_edit
   word_t       chunk_q     [CHUNK];
   logic [CHUNK-1:0] chunk_alive;
   logic [5:0]  chunk_count;
+  logic [5:0]  chunk_full_count;
   logic [5:0]  first_valid;
   logic [5:0]  first_deletes;
   logic [4:0]  later_valid;
@@ -419,6 +420,11 @@ module grw_edit
     first_valid = (window_count_words > 6'(CHUNK)) ? 6'(CHUNK) : window_count_words;
     first_deletes = desc_geneve ? 6'(desc.first_deleted) : 6'd0;
     chunk_count = first ? first_valid - first_deletes : 6'(later_count);
+
+    // A chunk that is not its frame's last holds whole words only, so its count for the template
+    // position of later chunks and for the overlap rule, which reads it only then, is formed
+    // without the beat counts
+    chunk_full_count = first ? 6'(CHUNK) - first_deletes : 6'(STEP_WORDS) - 6'(later_deletes);
 
     // A frame that is not rewritten passes its first chunk unchanged. A later chunk's kept words
     // are the bottom ones.
@@ -547,7 +553,7 @@ module grw_edit
       frame_active           <= !last_chunk;
       window_beat            <= chunk_beat + 10'd1;
       frame_template_pending <= current_template_pending && !chunk_template;
-      frame_words_sent       <= current_words_sent + 7'(chunk_count);
+      frame_words_sent       <= current_words_sent + 7'(chunk_full_count);
       frame_step             <= step_next;
     end
   end
@@ -700,7 +706,7 @@ module grw_edit
     stage2_tlen       <= current_tlen;
     stage2_length     <= length_out;
     stage2_unused     <= first && desc.taken && (desc.tmpl_len != 4'd0) && !desc_append;
-    stage2_short      <= (6'(chunk_count) + (chunk_template ? 6'(current_tlen) : 6'd0) <= 6'd16);
+    stage2_short      <= (chunk_full_count + (chunk_template ? 6'(current_tlen) : 6'd0) <= 6'd16);
   end
 
   // The alive and post masks have one copy for the words that stay at the first expansion level and
