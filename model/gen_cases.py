@@ -533,10 +533,12 @@ GROUP_WRITE_SAME_ROW = 10
 GROUP_WRITE_OTHER_ROW = 11
 GROUP_WRITE_NO_APPEND = 12
 
-# Rules of the latency run's delete cases, and the template of its growing frames
+# Rules of the latency run's delete cases, and the templates of its growing frames and of its
+# appending stream
 DELETE_PAIR = (0x0D0D, 1)
 KEEP_PAIR = (0x0E0E, 2)
 GROWING_ROW = 50
+STREAM_ROW = 52
 
 # Row of the template write trains: two contents that the writes take in turn, the second loaded
 COMMAND_ROW = 51
@@ -616,6 +618,25 @@ def add_delete_cases(run, tables):
         packet = run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40 if index == 0 else 0,
                          measure=True, group=GROUP_DELETE_STREAM)
         assert len(packet.beats) == beats and packet.alternatives[0][1] == model.KIND_GENEVE
+
+    # The stream goes on with frames that append an 8-word template and lose more than 15 of view
+    # words 13 to 31, with kept options after them, so that the first output beat takes a second
+    # chunk, and some keep their beat count
+    kept_beats = 0
+    for index in range(40):
+        beats = rng.randrange(3, 7)
+        vlans = rng.randrange(3)
+        pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
+        data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
+        options = word_options(rng, pairs, data_words)
+        size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
+                   header_size(False, vlans) + 4 * option_words(options))
+        frame = build_frame(rng, False, vlans, options, total=size)
+        packet = run.add(frame, random_user(rng, STREAM_ROW, 1), tables=tables, measure=True,
+                         group=GROUP_DELETE_STREAM)
+        assert packet.late_first_beat and packet.alternatives[0][1] == model.KIND_GENEVE
+        kept_beats += len(packet.alternatives[0][2]) == len(packet.beats)
+    assert kept_beats >= 10
 
 
 def add_growing_trains(run, tables):
@@ -744,6 +765,7 @@ def run_latency():
     tables.write_template(GROWING_ROW, [extra_rng.getrandbits(32) for _ in range(8)], 2)
     contents = [([extra_rng.getrandbits(32) for _ in range(8)], length) for length in COMMAND_ROW_LENGTHS]
     tables.write_template(COMMAND_ROW, *contents[1])
+    tables.write_template(STREAM_ROW, [extra_rng.getrandbits(32) for _ in range(8)], 8)
     run.load_tables(tables)
     max_headers = 6
 

@@ -1034,7 +1034,7 @@ module grw_tb;
       GROUP_DELETE_TRAIN:  return "deep frame losing every third option, then shallow frames";
       GROUP_DELETE_SPACED: return "spaced frame losing words of its first chunk";
       GROUP_DELETE_BEHIND: return "frame losing words of its first chunk behind the deepest header";
-      GROUP_DELETE_STREAM: return "stream of frames losing all four options";
+      GROUP_DELETE_STREAM: return "stream of frames losing options";
       GROUP_GROWING:       return "train behind a frame that leaves with one beat more";
       GROUP_RULE_READ:     return "train with a rule read";
       GROUP_RULE_WRITE:    return "train with a rule write";
