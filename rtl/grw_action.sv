@@ -721,9 +721,9 @@ module grw_action
   end
 
   // First chunk controls of view words 13 to 31 and the deletes before each in the chunk, kept by
-  // view word so that the edit compacts the first chunk from flops with no offset select. View
-  // beat 0 writes them all, beat 1's words as unedited ones, and view beat 1 then writes its own
-  // with the deletes of beat 0 added.
+  // view word so that the edit compacts the first chunk from flops with no offset select: [0]
+  // delete, [2:1] metadata index plus one. View beat 0 writes them all, beat 1's words as unedited
+  // ones, and view beat 1 then writes its own with the deletes of beat 0 added.
   logic [15:0][2:0]                   view_control;
   logic [3:0][4:0]                    quad_start;
   logic [4:0]                         beat_deleted;
@@ -732,6 +732,7 @@ module grw_action
   logic [FIRST_OPTION_WORDS-1:0][4:0] first_shift_new;
   logic [4:0]                         first_deleted_new;
   logic [FIRST_OPTION_WORDS-1:0]      first_write;
+  logic                               first_beats;
 
   always_comb begin
     for (int w = 0; w < BEAT_WORDS; w++) begin
@@ -742,7 +743,6 @@ module grw_action
         view_control[w][2:1] = 2'd0;
       end
     end
-
 
     // Deletes of the beat before each group of four words
     quad_start[0] = 5'd0;
@@ -772,6 +772,7 @@ module grw_action
     end else begin
       first_deleted_new = beat0_deleted + beat_deleted;
     end
+    first_beats = code_done_q && (code_beat_q[2:1] == 2'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -781,7 +782,7 @@ module grw_action
         slot_first_shift[merge_slot_q][j]   <= first_shift_new[j];
       end
     end
-    if (first_write[FIRST_OPTION_WORDS-1]) begin
+    if (first_beats) begin
       slot_first_deleted[merge_slot_q] <= first_deleted_new;
     end
   end
@@ -902,7 +903,7 @@ module grw_action
         next_first_shift[j]   = slot_first_shift[next_q][j];
       end
     end
-    next_first_deleted = (bypass && first_write[FIRST_OPTION_WORDS-1]) ? first_deleted_new : slot_first_deleted[next_q];
+    next_first_deleted = (bypass && first_beats) ? first_deleted_new : slot_first_deleted[next_q];
   end
 
   logic                        out_clk;
