@@ -236,7 +236,8 @@ def input_beats(rng, frame, user, garbage=False):
 
 
 class Packet:
-    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0):
+    def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0,
+                 late_first_beat=False):
         self.beats = beats
         self.alternatives = alternatives
         self.header_beat = header_beat
@@ -244,11 +245,26 @@ class Packet:
         self.gaps = gaps if gaps is not None else [0] * len(beats)
         self.hold = hold
         self.group = group
+        self.late_first_beat = late_first_beat
 
 
 def header_beat_of(frame):
     last = model.last_header_byte(frame)
     return NO_HEADER if last is None else last // 64
+
+
+def late_first_beat(frame, user, tables):
+    """More than 15 of view words 13 to 31 deleted, so the first output beat needs a later chunk."""
+    kind, info = model.parse(frame)
+    if tables is None or kind != model.KIND_GENEVE or model.rewrite(frame, user, tables)[0] != model.KIND_GENEVE:
+        return False
+    first_view_word = (info.option_start + 2) // 4
+    deleted = 0
+    for start, option_class, option_type, data_words in info.options:
+        if tables.lookup(option_class, option_type)[0] == model.ACTION_DELETE:
+            for word in range(start, start + 1 + data_words):
+                deleted += first_view_word + word <= 31
+    return deleted > 15
 
 
 class Run:
@@ -292,7 +308,8 @@ class Run:
             gaps = [0] * len(beats)
         elif isinstance(gaps, int):
             gaps = [gaps] + [0] * (len(beats) - 1)
-        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold, group)
+        packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold, group,
+                        late_first_beat(frame, user, tables))
         self.packets.append(packet)
         return packet
 
@@ -359,7 +376,7 @@ class Run:
                     expected_lines.append("%0192x" % value)
             value = first_beat | (len(packet.beats) << 24) | (packet.header_beat << 36) \
                 | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80) \
-                | (packet.hold << 88) | (packet.group << 96)
+                | (packet.hold << 88) | (packet.group << 96) | (int(packet.late_first_beat) << 104)
             packet_lines.append("%032x" % value)
         apb_lines = []
         for operation, address, value, mask, error, version in self.apb:
@@ -516,10 +533,12 @@ GROUP_WRITE_SAME_ROW = 10
 GROUP_WRITE_OTHER_ROW = 11
 GROUP_WRITE_NO_APPEND = 12
 
-# Rules of the latency run's delete cases, and the template of its growing frames
+# Rules of the latency run's delete cases, and the templates of its growing frames and of its
+# appending stream
 DELETE_PAIR = (0x0D0D, 1)
 KEEP_PAIR = (0x0E0E, 2)
 GROWING_ROW = 50
+STREAM_ROW = 52
 
 # Row of the template write trains: two contents that the writes take in turn, the second loaded
 COMMAND_ROW = 51
@@ -573,8 +592,9 @@ def add_delete_cases(run, tables):
             run.add(shallow_frame(rng, 54), random_user(rng, 0, 0), tables=tables, measure=True,
                     group=GROUP_DELETE_TRAIN)
 
-    # Spaced frames whose first chunk loses 3 to 7 words, then each behind the deepest header
-    shapes = [(0, [2]), (1, [2]), (2, [2]), (0, [6]), (0, [0, 1])]
+    # Spaced frames whose first chunk loses 3 to 7 words, 15 (the most that leaves the first output
+    # beat in the first chunk), 16 and 32, then each behind the deepest header
+    shapes = [(0, [2]), (1, [2]), (2, [2]), (0, [6]), (0, [0, 1]), (0, [14]), (0, [15]), (0, [31])]
     spaced = []
     for vlans, data_words in shapes:
         options = word_options(rng, [DELETE_PAIR] * len(data_words), data_words)
@@ -598,6 +618,25 @@ def add_delete_cases(run, tables):
         packet = run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40 if index == 0 else 0,
                          measure=True, group=GROUP_DELETE_STREAM)
         assert len(packet.beats) == beats and packet.alternatives[0][1] == model.KIND_GENEVE
+
+    # The stream goes on with frames that append an 8-word template and lose more than 15 of view
+    # words 13 to 31, with kept options after them, so that the first output beat takes a second
+    # chunk, and some keep their beat count
+    kept_beats = 0
+    for index in range(40):
+        beats = rng.randrange(3, 7)
+        vlans = rng.randrange(3)
+        pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
+        data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
+        options = word_options(rng, pairs, data_words)
+        size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
+                   header_size(False, vlans) + 4 * option_words(options))
+        frame = build_frame(rng, False, vlans, options, total=size)
+        packet = run.add(frame, random_user(rng, STREAM_ROW, 1), tables=tables, measure=True,
+                         group=GROUP_DELETE_STREAM)
+        assert packet.late_first_beat and packet.alternatives[0][1] == model.KIND_GENEVE
+        kept_beats += len(packet.alternatives[0][2]) == len(packet.beats)
+    assert kept_beats >= 10
 
 
 def add_growing_trains(run, tables):
@@ -726,6 +765,7 @@ def run_latency():
     tables.write_template(GROWING_ROW, [extra_rng.getrandbits(32) for _ in range(8)], 2)
     contents = [([extra_rng.getrandbits(32) for _ in range(8)], length) for length in COMMAND_ROW_LENGTHS]
     tables.write_template(COMMAND_ROW, *contents[1])
+    tables.write_template(STREAM_ROW, [extra_rng.getrandbits(32) for _ in range(8)], 8)
     run.load_tables(tables)
     max_headers = 6
 
@@ -1704,7 +1744,8 @@ with +test=NAME. Every field is a hexadecimal number, most significant digit fir
             [47:36] last header beat (0xFFF if not Geneve), [55:48] alternatives,
             [79:56] first alternative, [80] latency is measured, [95:88] cycles of
             m_axis_tready held low from the packet's first beat, [103:96] group of
-            the run's checks (latency and template runs, 0 for any other packet)
+            the run's checks (latency and template runs, 0 for any other packet),
+            [104] more than 15 of view words 13 to 31 deleted
   alt.hex   64-bit expected outputs: [23:0] first expected beat, [35:24] beats,
             [43:36] version (0xFF: any), [47:44] kind (0 GENEVE, 1 NOT_GENEVE,
             2 ERROR, 3 BYPASS)

@@ -159,6 +159,9 @@ module grw_action
   logic [SLOTS-1:0][5:0]        slot_keep_length;
   logic [SLOTS-1:0][1:0][15:0]  slot_checksum;
   logic [SLOTS-1:0][63:0][2:0]  slot_code;
+  logic [SLOTS-1:0][FIRST_OPTION_WORDS-1:0][2:0] slot_first_control;
+  logic [SLOTS-1:0][FIRST_OPTION_WORDS-1:0][4:0] slot_first_shift;
+  logic [SLOTS-1:0][4:0]        slot_first_deleted;
   logic [SLOTS-1:0]             slot_ready_q;
   logic [2:0]                   used_q;
 
@@ -522,26 +525,45 @@ module grw_action
   logic [2:0]                  code_beat_q;
   logic [4:0]                  code_start_q;
   logic [15:0][2:0]            code_word_q;
-  logic [6:0]                  first_write_q;
+  logic [15:0]                 code_area_q;
+  logic [15:0][1:0]            quad_before_q;
+  logic [3:0][2:0]             quad_deleted_q;
 
-  // The writes of option words 0 to 6 are decoded a cycle early, because the
-  // first chunk controls count their codes on the way into the output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      code_done_q   <= 1'b0;
-      first_write_q <= '0;
-    end else begin
-      code_done_q <= beat_done;
-      for (int i = 0; i < 7; i++) begin
-        first_write_q[i] <= beat_done && (3'((7'(i) + {2'd0, result_beat.opt_start}) >> 4) == result_beat.beat);
+  // Deletes in the option area of each group of four view words, and before each word within its
+  // group. They are counted here, because the second stage adds them up on the way into the output
+  // register.
+  logic [15:0][1:0]            quad_before;
+  logic [3:0][2:0]             quad_deleted;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] removal;
+      for (int i = 0; i < 4; i++) begin
+        removal[i] = result_beat.area[4*g+i] && deleted[4*g+i] && !overwritten[4*g+i];
       end
+      quad_before[4*g]   = 2'd0;
+      quad_before[4*g+1] = 2'(removal[0]);
+      quad_before[4*g+2] = 2'(removal[0]) + 2'(removal[1]);
+      quad_before[4*g+3] = 2'(removal[0]) + 2'(removal[1]) + 2'(removal[2]);
+      quad_deleted[g]    = 3'(removal[0]) + 3'(removal[1]) + 3'(removal[2]) + 3'(removal[3]);
     end
   end
 
   always_ff @(posedge clk) begin
-    code_beat_q  <= result_beat.beat;
-    code_start_q <= result_beat.opt_start;
-    code_word_q  <= code_word;
+    if (!rst_n) begin
+      code_done_q <= 1'b0;
+    end else begin
+      code_done_q <= beat_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_beat_q    <= result_beat.beat;
+    code_start_q   <= result_beat.opt_start;
+    code_word_q    <= code_word;
+    code_area_q    <= result_beat.area;
+    quad_before_q  <= quad_before;
+    quad_deleted_q <= quad_deleted;
   end
 
   // Checksum terms: complemented sums of removed words, and the metadata sum of
@@ -685,12 +707,8 @@ module grw_action
     end
     for (int i = 0; i < 64; i++) begin
       logic [2:0] view_beat;
-      view_beat = 3'((7'(i) + {2'd0, code_start_q}) >> 4);
-      if (i < 7) begin
-        code_write[i] = first_write_q[i];
-      end else begin
-        code_write[i] = code_done_q && (view_beat == code_beat_q);
-      end
+      view_beat     = 3'((7'(i) + {2'd0, code_start_q}) >> 4);
+      code_write[i] = code_done_q && (view_beat == code_beat_q);
     end
   end
 
@@ -699,6 +717,73 @@ module grw_action
       if (code_write[i]) begin
         slot_code[merge_slot_q][i] <= code_rotated[i % 16];
       end
+    end
+  end
+
+  // First chunk controls of view words 13 to 31 and the deletes before each in the chunk, kept by
+  // view word so that the edit compacts the first chunk from flops with no offset select: [0]
+  // delete, [2:1] metadata index plus one. View beat 0 writes them all, beat 1's words as unedited
+  // ones, and view beat 1 then writes its own with the deletes of beat 0 added.
+  logic [15:0][2:0]                   view_control;
+  logic [3:0][4:0]                    quad_start;
+  logic [4:0]                         beat_deleted;
+  logic [4:0]                         beat0_deleted;
+  logic [FIRST_OPTION_WORDS-1:0][2:0] first_control_new;
+  logic [FIRST_OPTION_WORDS-1:0][4:0] first_shift_new;
+  logic [4:0]                         first_deleted_new;
+  logic [FIRST_OPTION_WORDS-1:0]      first_write;
+  logic                               first_beats;
+
+  always_comb begin
+    for (int w = 0; w < BEAT_WORDS; w++) begin
+      view_control[w][0] = code_area_q[w] && !code_word_q[w][2] && code_word_q[w][0];
+      if (code_area_q[w] && code_word_q[w][2] && (code_word_q[w][1:0] != 2'd3)) begin
+        view_control[w][2:1] = code_word_q[w][1:0] + 2'd1;
+      end else begin
+        view_control[w][2:1] = 2'd0;
+      end
+    end
+
+    // Deletes of the beat before each group of four words
+    quad_start[0] = 5'd0;
+    quad_start[1] = 5'(quad_deleted_q[0]);
+    quad_start[2] = 5'(quad_deleted_q[0]) + 5'(quad_deleted_q[1]);
+    quad_start[3] = quad_start[2] + 5'(quad_deleted_q[2]);
+    beat_deleted  = quad_start[2] + (5'(quad_deleted_q[2]) + 5'(quad_deleted_q[3]));
+
+    beat0_deleted = slot_first_deleted[merge_slot_q];
+    for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
+      if (j < 3) begin
+        first_control_new[j] = view_control[13 + j];
+        first_shift_new[j]   = quad_start[3] + 5'(quad_before_q[13 + j]);
+        first_write[j]       = code_done_q && (code_beat_q == 3'd0);
+      end else if (code_beat_q == 3'd0) begin
+        first_control_new[j] = 3'd0;
+        first_shift_new[j]   = beat_deleted;
+        first_write[j]       = code_done_q;
+      end else begin
+        first_control_new[j] = view_control[j - 3];
+        first_shift_new[j]   = (beat0_deleted + quad_start[(j - 3) / 4]) + 5'(quad_before_q[j - 3]);
+        first_write[j]       = code_done_q && (code_beat_q == 3'd1);
+      end
+    end
+    if (code_beat_q == 3'd0) begin
+      first_deleted_new = beat_deleted;
+    end else begin
+      first_deleted_new = beat0_deleted + beat_deleted;
+    end
+    first_beats = code_done_q && (code_beat_q[2:1] == 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
+      if (first_write[j]) begin
+        slot_first_control[merge_slot_q][j] <= first_control_new[j];
+        slot_first_shift[merge_slot_q][j]   <= first_shift_new[j];
+      end
+    end
+    if (first_beats) begin
+      slot_first_deleted[merge_slot_q] <= first_deleted_new;
     end
   end
 
@@ -765,10 +850,9 @@ module grw_action
   logic                        load;
   logic [1:0]                  load_answer;
   logic [5:0]                  next_old_length;
-  logic [6:0][2:0]             next_first_control;
-  logic [6:0][2:0]             next_first_shift;
-  logic [5:0]                  next_first_delete;
-  logic [2:0]                  low_deletes;
+  logic [FIRST_OPTION_WORDS-1:0][2:0] next_first_control;
+  logic [FIRST_OPTION_WORDS-1:0][4:0] next_first_shift;
+  logic [4:0]                         next_first_deleted;
 
   // The control selects with a one-hot copy of the pointer, which keeps it clear of
   // the fanout of the binary pointer over the field selects
@@ -807,31 +891,19 @@ module grw_action
     end
   end
 
-  // First chunk controls of option words 0 to 6 and the deletes before each, so the
-  // edit compacts the first chunk from flops: [0] delete, [2:1] metadata index plus one
+  // The completing frame's first chunk controls are written in the same edge
   always_comb begin
     next_old_length = slot_geneve[next_q][13:8];
-    for (int i = 0; i < 7; i++) begin
-      logic in_area;
-      in_area                  = (6'(i) < next_old_length);
-      next_first_control[i][0] = in_area && !next_code[i][2] && next_code[i][0];
-      if (in_area && next_code[i][2] && (next_code[i][1:0] != 2'd3)) begin
-        next_first_control[i][2:1] = next_code[i][1:0] + 2'd1;
+    for (int j = 0; j < FIRST_OPTION_WORDS; j++) begin
+      if (bypass && first_write[j]) begin
+        next_first_control[j] = first_control_new[j];
+        next_first_shift[j]   = first_shift_new[j];
       end else begin
-        next_first_control[i][2:1] = 2'd0;
+        next_first_control[j] = slot_first_control[next_q][j];
+        next_first_shift[j]   = slot_first_shift[next_q][j];
       end
     end
-    // Counts as two halves of three words, which keeps the adders two deep
-    next_first_delete   = {next_first_control[5][0], next_first_control[4][0], next_first_control[3][0],
-                           next_first_control[2][0], next_first_control[1][0], next_first_control[0][0]};
-    low_deletes         = 3'(next_first_delete[0]) + 3'(next_first_delete[1]) + 3'(next_first_delete[2]);
-    next_first_shift[0] = 3'd0;
-    next_first_shift[1] = 3'(next_first_delete[0]);
-    next_first_shift[2] = 3'(next_first_delete[0]) + 3'(next_first_delete[1]);
-    next_first_shift[3] = low_deletes;
-    next_first_shift[4] = low_deletes + 3'(next_first_delete[3]);
-    next_first_shift[5] = low_deletes + (3'(next_first_delete[3]) + 3'(next_first_delete[4]));
-    next_first_shift[6] = low_deletes + (3'(next_first_delete[3]) + 3'(next_first_delete[4]) + 3'(next_first_delete[5]));
+    next_first_deleted = (bypass && first_beats) ? first_deleted_new : slot_first_deleted[next_q];
   end
 
   logic                        out_clk;
@@ -866,6 +938,7 @@ module grw_action
     out_q.taken         <= next_taken;
     out_q.first_control <= next_first_control;
     out_q.first_shift   <= next_first_shift;
+    out_q.first_deleted <= next_first_deleted;
     out_code_q          <= next_code;
   end
 

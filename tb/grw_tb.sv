@@ -195,6 +195,10 @@ module grw_tb;
     return int'(pkt_mem[p][103:96]);
   endfunction
 
+  function automatic bit pkt_late_first_beat(int p);
+    return pkt_mem[p][104];
+  endfunction
+
   function automatic int first_of_group(int group);
     for (int p = 0; p < n_pkt; p++) begin
       if (pkt_group(p) == group) begin
@@ -1028,7 +1032,6 @@ module grw_tb;
 
   localparam int LATENCY_LIMIT  = 15;
   localparam int LATENCY_SPACED = 10;
-  localparam int LATENCY_LISTED = 21;
 
   // The command's setup phase starts this many apb_pclk cycles after an edge at a set clk phase
   localparam int COMMAND_LEAD_APB = 10;
@@ -1040,7 +1043,7 @@ module grw_tb;
       GROUP_DELETE_TRAIN:  return "deep frame losing every third option, then shallow frames";
       GROUP_DELETE_SPACED: return "spaced frame losing words of its first chunk";
       GROUP_DELETE_BEHIND: return "frame losing words of its first chunk behind the deepest header";
-      GROUP_DELETE_STREAM: return "stream of frames losing all four options";
+      GROUP_DELETE_STREAM: return "stream of frames losing options";
       GROUP_GROWING:       return "train behind a frame that leaves with one beat more";
       GROUP_RULE_READ:     return "train with a rule read";
       GROUP_RULE_WRITE:    return "train with a rule write";
@@ -1102,10 +1105,9 @@ module grw_tb;
     latency_misses = latency_misses + 1;
   endfunction
 
-  // Frames that lose option words still take a cycle more than Specification,
-  // sections 2.3 and 2.5, allow. The edit unit's repair is open, so these
-  // checks print their misses, which signoff/pending lists, and stop the run
-  // only above the worst case that Interface, section 5.3, lists.
+  // A spaced frame that loses more than 15 of view words 13 to 31 still leaves later than
+  // Specification, section 2.3, allows. Its check prints the miss, which signoff/pending
+  // lists, and does not stop the run.
   int listed_misses = 0;
 
   function automatic void listed_miss(string message);
@@ -1226,12 +1228,8 @@ module grw_tb;
                                  group_name(group), latency, LATENCY_LIMIT));
         end
         if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LIMIT) begin
-          listed_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
-                                group_name(group), latency, LATENCY_LIMIT));
-        end
-        if (group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM && latency > LATENCY_LISTED) begin
-          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, listed %0d", p,
-                                 group_name(group), latency, LATENCY_LISTED));
+          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
+                                 group_name(group), latency, LATENCY_LIMIT));
         end
         if ((group == GROUP_TEMPLATE_READ || group >= GROUP_APPEND_TRAIN) && latency > LATENCY_LIMIT) begin
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
@@ -1243,9 +1241,12 @@ module grw_tb;
           spaced_low = latency < spaced_low ? latency : spaced_low;
           spaced_high = latency > spaced_high ? latency : spaced_high;
           spaced_count = spaced_count + 1;
-          if (latency != LATENCY_SPACED) begin
-            listed_miss($sformatf("packet %0d (%s), spaced: %0d cycles from its last header beat, expected %0d", p,
-                                  group_name(group), latency, LATENCY_SPACED));
+          if (latency != LATENCY_SPACED && pkt_late_first_beat(p)) begin
+            listed_miss($sformatf("packet %0d (%s), spaced, loses over 15 of view words 13 to 31: %0d, expected %0d",
+                                  p, group_name(group), latency, LATENCY_SPACED));
+          end else if (latency != LATENCY_SPACED) begin
+            latency_miss($sformatf("packet %0d (%s), spaced: %0d cycles from its last header beat, expected %0d", p,
+                                   group_name(group), latency, LATENCY_SPACED));
           end
         end
         if (group == GROUP_DELETE_SPACED && !spaced) begin
@@ -1257,14 +1258,14 @@ module grw_tb;
         span = out_end_time[p] - out_start_time[p] + 1;
         busier = pkt_beats(p) > out_beats(p) ? pkt_beats(p) : out_beats(p);
         if (span > busier) begin
-          listed_miss($sformatf("packet %0d (%s): %0d beats in, %0d out, %0d cycles at m_axis", p,
-                                group_name(group), pkt_beats(p), out_beats(p), span));
+          latency_miss($sformatf("packet %0d (%s): %0d beats in, %0d out, %0d cycles at m_axis", p,
+                                 group_name(group), pkt_beats(p), out_beats(p), span));
         end
       end
     end
     if (low_cycles > 0) begin
-      listed_miss($sformatf("s_axis_tready low for %0d cycles in the %s", low_cycles,
-                            group_name(GROUP_DELETE_STREAM)));
+      latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s", low_cycles,
+                             group_name(GROUP_DELETE_STREAM)));
     end
     if (overall < 0) begin
       fail("no packet was measured");
