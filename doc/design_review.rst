@@ -478,14 +478,18 @@ in the following table.
        chunk could not enter.
      - serious
      - An output beat leaves at 17 words, since chunks before a frame's last
-       hold only whole words. The third chunk takes the rest of the third beat
-       and the whole fourth, so compaction runs a beat ahead of the output. A
-       first chunk that cannot make a beat alone enters above the previous
-       frame's last beat. Appending trains behind a deep frame also needed a
-       third template row in the edit unit.
-     - partly fixed: a spaced IPv4 frame that loses four or more of view words
-       13 to 19 still leaves at 11, and back-to-back frames that lose words
-       still reach 21 cycles (signoff/pending)
+       hold only whole words. The first chunk takes two whole beats and each
+       later chunk one beat, so compaction runs a beat ahead of the output,
+       and the action unit keeps the first chunk's controls in each slot by
+       view word. A first chunk that cannot make a beat alone enters above the
+       previous frame's last beat. Appending trains behind a deep frame also
+       needed a third template row in the edit unit.
+     - partly fixed: a spaced IPv4 frame that loses more than 15 of view
+       words 13 to 31 leaves at 11 to 13 cycles, and an appending frame that
+       loses that many words and keeps its beat count starts a cycle late
+       behind a last output beat of 63 or 64 bytes, so a stream of such
+       pairs falls behind (signoff/pending). The latency run's stream of 140
+       frames stays within 12 cycles.
      - the latency run (deep and shallow trains at 15, spaced frames, the
        stream, appending and template command trains held to 15)
 

@@ -573,10 +573,6 @@ buffer takes up to two more beats before a hold reaches ``s_axis_tready``.
    * - the beat buffer full, after back-pressure at ``m_axis`` or behind
        frames that leave with more beats than they entered
      - until an entry is free
-   * - a frame that loses option words but keeps its beat count, behind a
-       frame whose last chunk used up the beat buffer's head beat (section
-       5.3)
-     - at most 1 for the frame
    * - the first beat of an appending frame right behind the first beat of
        another, while a template row waits for its word read
      - 1 for the beat (Specification, section 3.3)
@@ -652,7 +648,8 @@ appending trains, trains behind a frame that leaves with one beat more than it
 entered, and trains of the deepest header with a rule read, a rule write, a
 template read or a template write at each of 41 cycle offsets.
 
-The limit is missed in the cases of the following table, so the figure is 21.
+The limit is missed in the cases of the following table. The latency run
+sends the first two, so its figure is 16.
 
 .. list-table::
    :header-rows: 1
@@ -668,14 +665,20 @@ The limit is missed in the cases of the following table, so the figure is 21.
        cycle of the lanes (section 9.1)
      - 16 cycles
      - the command holds the steer stage for that cycle
-   * - a spaced IPv4 frame that loses four or more of view words 13 to 19
-     - 11 cycles, 12 if it loses its whole first chunk and more
-     - its first output beat waits for the second chunk
-   * - back-to-back frames that each lose option words
-     - up to 21 cycles
-     - when a frame's last chunk uses up the buffer's head beat, the next
-       frame's first chunk can come too late to enter above the last beat, and
-       the output falls a cycle behind
+   * - back-to-back frames that append a template, lose more than 15 of view
+       words 13 to 31 and keep their beat count, each behind a frame whose
+       last output beat holds 63 or 64 bytes
+     - a cycle more with each such frame, until ``s_axis_tready`` falls
+     - such a frame's first chunk cannot enter above a last beat of 63 or 64
+       bytes, so its output starts a cycle late, and a frame that keeps its
+       beat count does not make the cycle up
+
+A spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves 11
+cycles after its last header beat, because its first output beat takes a
+second chunk (Specification, section 2.2). It leaves after 12 cycles when it
+loses more than 31 of view words 13 to 47, and after 13 when it loses more
+than 47 of view words 13 to 63. Such frames meet the limit behind the deepest
+header.
 
 5.4  Bypass
 -----------

@@ -211,9 +211,8 @@ synthesis.
      - 1,500
    * - ``grw_edit``
      - SW
-     - one-beat slot and chunks of 20, 16 and 28 words and then a beat,
-       delete, overwrite, template append, 32-bit compaction, 2-byte
-       realignment
+     - one-beat slot, a first chunk of two beats and then a beat, delete,
+       overwrite, template append, 32-bit compaction, 2-byte realignment
      - 4,800
      - 11,000
    * - ``grw_length``
@@ -254,23 +253,22 @@ carries the edits and the sideband but not the frame length.
 The edit unit holds one beat in its slot register and uses the beat buffer's
 head, not yet taken, as the next beat. A frame's first beat waits in the slot
 for the descriptor (section 3.3). The unit then compacts one chunk a cycle.
-The first chunk is the 16 view words of the slot beat and the first 4 of the
-next, so that without deletes the first output beat, which needs 17 words,
-comes from the first chunk alone. The second chunk holds 16 words, the third
-the rest of the third beat and the whole fourth (28 words), and each later
-chunk one beat, so that compaction runs a beat ahead of the output. A frame
-whose template comes after its first chunk keeps 16-word chunks. Kept words,
-metadata words and template words collect in a 44-word accumulator. An output
+The first chunk is the 32 view words of the slot beat and the next, so that
+the first output beat, which needs 17 words, comes from the first chunk alone
+unless more than 15 of view words 13 to 31 are deleted. Each later chunk is
+one beat, so that compaction runs a beat ahead of the output. Kept words,
+metadata words and template words collect in a 40-word accumulator. An output
 beat leaves from it once it holds 17 words, because a chunk before a frame's
 last holds only whole words, or the frame's last words. A first chunk that
 cannot make the first beat alone enters above the previous frame's last beat
 when that beat holds at most 62 bytes, so the next chunk follows as the beat
-leaves. A first output beat of an IPv4 frame from which four or more of view
-words 13 to 19 were deleted still takes a second chunk, and a frame streams
-out before its last beat has arrived if need be. A frame's
-descriptor is complete by its sixth beat or its last, whichever comes first,
-because the option area of any frame ends by byte 329. No frame waits for its
-end, and no length is limited.
+leaves. A first output beat that the first chunk cannot make takes a second
+chunk, a third when more than 31 of view words 13 to 47 are deleted, and a
+fourth when more than 47 of view words 13 to 63 are deleted. A frame streams
+out before its last beat has arrived if need be. A frame's descriptor is
+complete by its sixth beat or its last, whichever comes first, because the
+option area of any frame ends by byte 329. No frame waits for its end, and no
+length is limited.
 
 In an Ethernet II frame the Geneve header begins at an offset of 2 modulo 4.
 The header path and the edit unit therefore work on a view of the frame shifted
@@ -326,6 +324,10 @@ is accepted at ``m_axis`` at edge 10.
    * - 10
      - egress port
      - register to port, beat accepted at ``m_axis``
+
+When a frame's first output beat takes a second chunk (section 2.2), it is
+accepted at ``m_axis`` at edge 11, at edge 12 when it takes a third, and at
+edge 13 when it takes a fourth.
 
 The patched fields lie before the option area, which lets the patch run beside
 the second compaction stage.
@@ -409,7 +411,10 @@ The worst case meets the limit with no margin, and no stage can be added to the
 header path without a matching cut. Frames behind a frame that leaves with more
 beats than it entered wait for those beats too, and a rule table command holds
 the header path for a cycle. Both then take 16 cycles and miss the limit by
-one, as the Interface document lists in section 5.3.
+one, as the Interface document lists in section 5.3. A frame whose first
+output beat takes one to three more chunks leaves as many cycles later
+(section 2.3). Its header then ends at least as many beats later than the
+shallowest one, so behind the deepest header it still meets the limit.
 
 2.6  Throughput
 ---------------
@@ -563,32 +568,37 @@ with the bits counted from its registers.
    * - one slot
      - sideband 128, IP version and tags 3, IP length and checksum 32, UDP
        length and checksum 32, Geneve word 16, outcome 2, kept option length
-       6, checksum pair 32, edit codes of 64 option words at 3 bits each 192
-     - 443
+       6, checksum pair 32, edit codes of 64 option words at 3 bits each 192,
+       first-chunk controls 57, deletes before them 95, first-chunk deletes 5
+     - 600
    * - six slots
      - as above, with a ready flag each
-     - 2,664
+     - 3,606
    * - output register
-     - the fields of one slot in descriptor form (316 bits, with the option
+     - the fields of one slot in descriptor form (431 bits, with the option
        start, the new option length, the template row, length, sum and flags,
-       and the first-chunk controls), edit codes 192, carry half of the
+       and the first-chunk fields), edit codes 192, carry half of the
        checksum pair 16
-     - 524
+     - 639
    * - output valid flag
      -
      - 1
    * - total
      -
-     - 3,189
+     - 4,246
 
-The descriptor type seen by the edit unit is 572 bits wide. Its 256 bits of
+The descriptor type seen by the edit unit is 687 bits wide. Its 256 bits of
 4-bit edit codes are not stored as such, because the register holds the codes
 at 3 bits a word and widens them after its flops. The carry half of the
-checksum pair goes beside the descriptor to the length unit. Of the register's
-bits, 42 carry the controls of option words 0 to 6 and the deletes before each,
-decoded as the register is loaded, so that the edit unit's first chunk reads
-them from flops. The 3,189 flops are more than the flop estimate of the action
-unit in section 2.1.
+checksum pair goes beside the descriptor to the length unit. Of each slot's
+bits, 157 are the first chunk's fields, kept by view word so that the edit
+unit compacts the first chunk from flops without an offset select. For each of
+view words 13 to 31 they hold a 3-bit control (delete, or the metadata word
+that overwrites it) and the number of deleted words before it in the chunk
+(5 bits), and they hold the chunk's deleted word count (5 bits). View beat 0
+writes them all, with the words of view beat 1 as unedited ones, and view beat
+1 then writes its own with the deletes of view beat 0 added. The 4,246 flops
+are more than the flop estimate of the action unit in section 2.1.
 
 The parser starts a template sum read in the cycle after the core takes the
 first beat of a frame with the append bit set, whatever the frame's outcome.
@@ -1279,13 +1289,18 @@ The testbench runs are listed in the following table.
    * - latency
      - every header shape, spaced and in back-to-back deep-then-shallow trains,
        spaced 1500-byte frames, frames that lose option words spaced and
-       behind deeper ones, a stream of 100 such frames, trains behind a frame
-       that leaves with one beat more, and trains of the deepest header with
-       a rule read, rule write, template read or template write at each of
-       41 cycle offsets
+       behind deeper ones, a stream of 100 such frames followed by 40
+       appending frames whose first output beat takes a second chunk, trains
+       behind a frame that leaves with one beat more, and trains of the
+       deepest header with a rule read, rule write, template read or template
+       write at each of 41 cycle offsets
      - the worst ``header_latency_cycles`` over every frame, 10 cycles for a
        spaced frame and 15 behind a deeper one, ``s_axis_tready`` never low
-       in the stream, one template version per frame
+       in the stream, no frame of the stream at ``m_axis`` for more cycles
+       than its beats in or out, whichever are more, and one template
+       version per frame. A spaced frame that loses more than 15 of view
+       words 13 to 31 is listed, not failed, when it takes more than 10
+       cycles
    * - mixed
      - back-to-back frames of 64, 192 and 1500 bytes, Geneve and not, VLAN and
        IPv6 shapes, IPv4 first, middle and last fragments, a frame over 128
@@ -1336,9 +1351,14 @@ The testbench runs are listed in the following table.
        ``pwr_req`` never rises while ``pwr_ack`` is 1
    * - backpressure
      - random and long stretches of ``m_axis_tready`` low, frames longer than
-       the beat buffer, and frames that end in their first chunk appended
-       while the egress is held
-     - no loss or deadlock, output against the model
+       the beat buffer, frames that end in their first chunk appended while
+       the egress is held, and 12 triples of a two-beat frame that holds the
+       egress for 40 cycles, an IPv4 frame of 124 to 142 bytes that loses
+       four option words and appends a template of 6 to 8 words, and an IPv4
+       frame of 2 to 5 beats that loses its four options
+     - no loss or deadlock, output against the model, ``m_axis_tvalid`` held
+       at 1 from the first output beat of a frame that holds
+       ``m_axis_tready`` low to the first beat of the frame behind it
    * - bypass_peak
      - 800 back-to-back frames of three beats through the bypass path with
        VDD_SW off, power-up with frames still streaming

@@ -84,19 +84,23 @@ Frames that lose option words (F6)
 
 The latency run sends a deep frame that loses every third option before
 shallow frames, spaced frames that lose words of their first chunk, and a
-stream of 100 frames that lose four options each. The following table gives
-the figures of the run, the same at ``LANES`` = 6 and 8.
+stream of 100 frames that lose four options each. For 5b8ba58 the spaced
+frames also lose 15, 16 and 32 words, each shape also behind the deepest
+header, and the stream goes on with 40 frames that append an 8-word template
+and lose more than 15 of view words 13 to 31. The following table gives the
+figures of the run, the same at ``LANES`` = 6 and 8.
 
-=========================================  ===========  ===========
-Case                                       1923dfe      aff441f
-=========================================  ===========  ===========
-behind a deep frame that loses words       16           15
-behind the deepest header                  16           15
-spaced, E = 62 and like shapes             11           10 or 11
-stream: worst latency                      46 to 48     21
-stream: cycles of ``s_axis_tready`` low    15 to 17     0
-listed misses of the run                   125          53
-=========================================  ===========  ===========
+=========================================  ===========  ===========  ===========
+Case                                       1923dfe      aff441f      5b8ba58
+=========================================  ===========  ===========  ===========
+behind a deep frame that loses words       16           15           15
+behind the deepest header                  16           15           15
+spaced, E = 62 and like shapes             11           10 or 11     10
+spaced, 16 and 32 words lost               not sent     not sent     11 and 12
+stream: worst latency                      46 to 48     21           12
+stream: cycles of ``s_axis_tready`` low    15 to 17     0            0
+listed misses of the run                   125          53           2
+=========================================  ===========  ===========  ===========
 
 An output beat now leaves at 17 words, compaction runs a beat ahead of the
 output from the third chunk on, and a first chunk that cannot make a beat
@@ -107,15 +111,90 @@ accumulator's inputs from 654 to 686 ps, and its area from 1,393 to 1,727
 um2 (4,003 to 4,417 flops); two netlists of the same logic differed by up to
 60 ps, so only a placed run will settle the accumulator's figure.
 
-Still missed: a spaced IPv4 frame that loses four or more of view words 13
-to 19 leaves at 11, since its first output beat takes a second chunk, and in
-the stream 49 frames take 16 to 21 cycles, since the edit unit's slot takes
-a cycle to refill when a frame's last chunk uses up the head beat. The run
-prints these 53 misses as listed in signoff/pending and goes on, so its
-figure is 21.
+On aff441f the first chunk held 20 words, and a first output beat from which
+more than three of view words 13 to 19 were deleted took a second chunk. In
+the stream the first stage takes exactly n cycles for a frame of n beats, and
+the beat buffer reads at most one beat a cycle while the input writes one, so
+a cycle lost where one frame joins the next was never made up while the stream
+lasted. Cycles were lost where a frame whose first beat needed two or three
+chunks kept most of its beats. The earlier reading, a cycle to refill the edit
+unit's slot, was not the cause.
+
+At 5b8ba58 the first chunk is the two whole beats of view words 0 to 31, each
+later chunk is one beat, and the accumulator holds 40 words (8e89d8a). The
+first chunk's controls, decoded on the descriptor load, reached 947 ps in
+``grw_action``, so the action unit now keeps them in each descriptor slot by
+view word, written as view beats 0 and 1 merge, with the deletes counted by
+groups of four in its first stage (0f89674, c3db1c4, a0b8c02). Each unit was
+synthesized alone (Yosys with ABC, ASAP7 LVT at SS, ideal clocks, no wires,
+853 ps), ``grw_edit`` at c3db1c4 and ``grw_action`` at a0b8c02, whose units
+5b8ba58 holds unchanged, with the figures of the following table.
+
+=============================================  ============  ============
+Unit, path or figure                           db86f8c       5b8ba58
+=============================================  ============  ============
+``grw_edit`` worst path (template_offset)      721.7 ps      732.6 ps
+``grw_edit`` stage2_word                       598 ps        570 ps
+``grw_edit`` stage2_alive                      623 ps        664 ps
+``grw_edit`` accumulator                       670 ps        687 ps
+``grw_edit`` shift_reg                         705 ps        571 ps
+``grw_edit`` area without flops                1,721 um2     1,514 um2
+``grw_edit`` flops                             4,674         4,574
+``grw_action`` descriptor register             704 ps        706 ps
+``grw_action`` slot first-chunk registers      not present   703 ps
+``grw_action`` metadata sums                   675 ps        795 ps
+``grw_action`` area without flops              762 um2       925 um2
+``grw_action`` flops                           3,993         5,099
+=============================================  ============  ============
+
+The worst path of ``grw_edit`` ends in template_offset, whose logic did not
+change, and an earlier netlist of the same logic read 686.8 ps, so that
+figure moves by about 45 ps between netlists. The metadata sums of
+``grw_action`` (read_meta_q, read_pair_q), the worst register path of its
+new netlist, were not touched either. ``grw_action`` was synthesized at
+``LANES`` = 6.
+
+Still missed: a spaced IPv4 frame that loses more than 15 of view words 13
+to 31 leaves at 11 cycles, since its first output beat takes a second chunk,
+and at 12 when it loses more than 31 of view words 13 to 47. The run lists
+packets 120 and 121 at 11 and 12 in signoff/pending, and its figure, 16, comes
+from the growing-frame and rule command trains. A probe outside the run at
+5b8ba58, with 10 spaced IPv4 frames that lose 16 to 63 words and five of them
+behind the deepest header, gave 11 cycles for 16 words lost, 12 for 32 to 47,
+13 for 48 to 63, and 15 behind the deepest header, at ``LANES`` = 6 and 8::
+
+  latency miss, listed in signoff/pending: packet 4 (spaced frame losing words of its first chunk), spaced, loses over 15 of view words 13 to 31: 13, expected 10
+  header latency, frame losing words of its first chunk behind the deepest header: worst 15 cycles at packet 11
+
+A full repair would need the edit unit to see the frame up to beat 4 at its
+first chunk.
+
+A second probe found a stream that still falls behind. It sends 60 pairs back
+to back, each an unchanged Geneve frame of 127 or 128 bytes and a frame of 3
+to 6 beats that appends an 8-word template, loses 16 to 20 option words, more
+than 15 of them in view words 13 to 31, and keeps its beat count. The first
+chunk of such a frame cannot enter above a last beat of 63 or 64 bytes, so the
+frame starts a cycle late, and it never makes the cycle up. At ``LANES`` = 6
+and 8 the latency rose by about a cycle a pair to 33 cycles, 113 frames took
+more than 15, and ``s_axis_tready`` was low for 52 cycles::
+
+  latency check failed: s_axis_tready low for 52 cycles in the stream of frames losing options
+  header latency, stream of frames losing options: worst 33 cycles at packet 38
+  BENCH FAIL: 114 latency checks failed (test latency, time 3772000)
+
+With frames of 125 or 126 bytes ahead, the same stream stayed within 14
+cycles. The latency run sends no such stream.
 
 Not run
 =======
 
-No synthesis, layout, gate-level simulation or timing run has been made of
-this RTL, and the mutant check ran only in the CI dry run on aff441f (27 of 30, 19 of 20; survivors 30 and 100 in the edit unit are not yet answered).
+No synthesis of the block, layout, gate-level simulation or timing run has
+been made of this RTL. The mutant check ran only in the CI dry run on aff441f
+(27 of 30, 19 of 20), and no new draw has been run since. Its survivors 30
+and 100 in the edit unit are now caught by tests. On hand-made copies of the
+RTL of 5b8ba58, ``overlap_ready_q`` inverted fails the latency run (20 checks
+in the stream of frames that lose options, worst 25 cycles), and
+``append_answer`` of a first chunk held at 0 for ``out_ready`` at 0 fails the
+backpressure run (``m_axis_tvalid`` fell behind a hold at output packet 284),
+at ``LANES`` = 6 and 8. On the RTL of db86f8c mutant 30 also failed the
+backpressure run, which at 5b8ba58 no longer catches it.

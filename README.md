@@ -51,12 +51,12 @@ runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run's checks of frames that lose option words print 53 listed misses (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, aff441f; r16t, 3af2dff |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run prints 2 listed misses, spaced frames that lose more than 15 of view words 13 to 31 (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, 5b8ba58; r16t, 3af2dff |
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
-| `header_latency_cycles` | at most 15 | 21: back-to-back frames that lose option words (up to 21), and a spaced IPv4 frame that loses four or more of view words 13 to 19 (11 against 10); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); every other train, deep frames that lose words and template reads and writes among them, 15; fails. r16t's 15 was measured without those trains | `signoff run --only bench`, aff441f; r16t, 3af2dff |
+| `header_latency_cycles` | at most 15 | 16: behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); a spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves at 11 against 10, and at 12 past 31 of view words 13 to 47; every other train, deep frames, the stream of 140 frames that lose option words and template reads and writes among them, within 15; fails. A probe outside the run: 13 past 47 of view words 13 to 63, and 33 in a stream of pairs of a 127- or 128-byte frame and an appending frame that loses more than 15 of view words 13 to 31 but keeps its beat count (signoff/pending). r16t's 15 was measured without those trains | `signoff run --only bench`, 5b8ba58; probe, 5b8ba58; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, aff441f; r16t, 3af2dff |
-| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109); on the RTL of aff441f a new draw: 27 of 30 (90%), 19 of 20 in control (95%), survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF), 11 (a template length's reset), 30 (`u_edit` `overlap_ready_q` inverted) and 100 (`u_edit` `append_answer` stuck at 0); 30 and 100 are new and not yet answered | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369; CI dry run, aff441f |
+| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109); on the RTL of aff441f a new draw: 27 of 30 (90%), 19 of 20 in control (95%), survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF), 11 (a template length's reset), 30 (`u_edit` `overlap_ready_q` inverted) and 100 (`u_edit` `append_answer` stuck at 0); 30 and 100 are now caught by tests, on hand-made copies of the RTL of 5b8ba58 (30 by the latency run, 100 by the backpressure run, runs/b01); no new draw has been run | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369; CI dry run, aff441f; bench on mutated copies, 5b8ba58 |
 | Cells at the chosen `LANES` = 6 | about 50,000 | 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
 | Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
@@ -96,7 +96,7 @@ runs named, not of a release.
 
 ## Status
 
-The README's figures for the RTL, the testbench and the latency come from aff441f, and the layout figures from the runs and commits named in the table.
+The README's figures for the testbench and the latency come from 5b8ba58, those for coverage and the last mutant draw from aff441f, and the layout figures from the runs and commits named in the table.
 
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
@@ -116,10 +116,15 @@ its reply, and a command starts only once its fields are known to be held.
 handshake keeps its four phases. One-beat frames that all append a template
 run at one frame in two cycles, and appending trains behind a deep frame
 meet 15 cycles, with template reads and writes too. Frames that lose option
-words no longer hold the frames behind them (F6): an output beat leaves at 17
-words, compaction runs a beat ahead of the output, and a short first chunk
-enters above the previous frame's last beat. Some such frames still miss the
-latency limit (signoff/pending). No layout has been made of the RTL after
+words no longer hold the frames behind them in the latency run (F6): an
+output beat leaves at 17 words, the first chunk takes two whole beats and
+each later chunk one, so compaction runs a beat ahead of the output, the
+action unit keeps the first chunk's controls in each slot by view word, and
+a short first chunk enters above the previous frame's last beat. Spaced
+frames that lose more than 15 of view words 13 to 31 still leave late, and
+appending frames that lose that many words and keep their beat count fall
+behind a frame whose last output beat holds 63 or 64 bytes
+(signoff/pending). No layout has been made of the RTL after
 a539369. The outline at freeze is a core of
 335.88 x 167.94 um and a die of 340.20 x 172.26 um (2:1, long edges north
 and south). Runs up to r17, r16t included, were placed in the trial core of
@@ -146,21 +151,23 @@ stale table reply after an APB reset, of the power handshake across `rst_n`
 and of the template append rate, each with its test in the resets, power or
 template run at `LANES` = 6 and 8, and the latency limit's conditions, now
 the requirement's own, with the cases that miss it listed in Interface,
-section 5.3.
+section 5.3. Survivors 30 and 100 of the mutant draw on aff441f are now
+caught by the latency and backpressure runs.
 
 Open, each with its figure and cause in signoff/pending:
 
 - Frames that lose option words (`latency_delete_spaced`,
-  `latency_delete_stream`): a spaced IPv4 frame that loses four or more of
-  view words 13 to 19 leaves at 11 cycles against 10, since its first
-  output beat still takes a second chunk, and in a back-to-back stream of
-  such frames 49 of 100 take 16 to 21 cycles, since the edit unit's slot
-  takes a cycle to refill when a frame's last chunk uses up the head beat.
-  `s_axis_tready` no longer falls in that stream. The latency run prints
-  these misses.
-- Mutants 30 and 100 of the draw on aff441f survive in the edit unit's new
-  logic (`overlap_ready_q` inverted, `append_answer` stuck at 0); they need a
-  better test or a shown reason. The draw still passes (90% and 95%).
+  `latency_delete_stream`): a spaced IPv4 frame that loses more than 15 of
+  view words 13 to 31 leaves at 11 cycles against 10, at 12 past 31 of view
+  words 13 to 47 and at 13 past 47 of view words 13 to 63, since its first
+  output beat takes later chunks. The latency run lists packets 120 and 121
+  at 11 and 12, and its stream of 140 such frames stays within 12 cycles
+  with `s_axis_tready` at 1. A probe outside the run found a stream that
+  falls behind: back-to-back pairs of a 127- or 128-byte frame and an
+  appending frame that loses more than 15 of view words 13 to 31 and keeps
+  its beat count reach 33 cycles, with `s_axis_tready` low for 52, since
+  such a frame's first chunk cannot enter above a last beat of 63 or 64
+  bytes.
 - Latency limit (`goals`): 16 cycles behind a frame that leaves with one
   beat more, and when a rule read or write holds the steer stage under a
   deep header (Interface, section 5.3), besides the misses above.
