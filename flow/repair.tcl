@@ -35,7 +35,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Buffering is held to 65% of the free area in each fence, so legalization
-# finds room near each buffer's target place
+# finds room near each buffer's target place. Without a fanout limit the
+# repair splits a net of several hundred loads along its wire into a chain:
+# in r28 the egress register's load enable ran through 25 buffers in series
+# (800 ps), and setup repair ended at -247 ps. A limit of 24 makes it build
+# a tree: -152 ps on the same placement.
+set_max_fanout 24 [current_design]
 repair_design -max_utilization 65 -slew_margin 10 -cap_margin 10
 # New cells join their domain and fence before legalization (setup.tcl).
 # With switched buffers named after always-on units no longer taken as
