@@ -11,7 +11,8 @@ CORES   ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: ci cases check-cases check-function check-lanes check-mutants check-flow check-early check-floorplan picture signoff
+.PHONY: ci cases check-cases check-function check-lanes check-mutants check-flow check-early check-floorplan picture \
+        unit-picture signoff
 
 # ----------------------------------------------------------------------------
 # Test inputs
@@ -94,6 +95,13 @@ picture: $(PICTURE_ODB)
 	mkdir -p $(BUILD)/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(BUILD)/picture/boxes.txt openroad -no_init -exit flow/picture.tcl
 	klayout -zz -rd boxes=$(BUILD)/picture/boxes.txt -rd image=$(PICTURE_PNG) -rd width=1200 -r flow/picture.py
+
+# The same picture with the cells of five units coloured by unit
+unit-picture: $(PICTURE_ODB)
+	mkdir -p $(BUILD)/picture
+	PICTURE_UNITS=1 PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(BUILD)/picture/units.txt \
+	  openroad -no_init -exit flow/picture.tcl
+	klayout -zz -rd boxes=$(BUILD)/picture/units.txt -rd image=$(PICTURE_PNG) -rd width=1200 -r flow/picture.py
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside CI

@@ -11,8 +11,15 @@ colours = {
     "fence":     "#c03030",
     "die":       "#000000",
     "pin":       "#20a020",
+    "edit":        "#3070d0",
+    "action":      "#20a040",
+    "beat_buffer": "#a040c0",
+    "egress":      "#e08020",
+    "ingress":     "#d03030",
+    "other":       "#d8d8d8",
 }
-filled = {"switched", "always_on", "macro", "pin"}
+filled = {"switched", "always_on", "macro", "pin", "edit", "action", "beat_buffer", "egress", "ingress",
+          "other"}
 
 layout = pya.Layout()
 layout.dbu = 0.001

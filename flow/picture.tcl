@@ -32,6 +32,20 @@ proc instance_domain {inst} {
   return [expr {[string match "u_core/*" [$inst getName]] ? "PD_SW" : "PD_AON"}]
 }
 
+# With PICTURE_UNITS set, cells of the units that hold most setup misses
+# take the unit's colour and the rest one grey, in place of the domains
+set units {u_core/u_edit edit u_core/u_action action u_core/u_beat_buffer beat_buffer
+           u_egress egress u_ingress ingress}
+proc instance_unit {inst} {
+  global units
+  foreach {prefix kind} $units {
+    if {[string match "$prefix/*" [$inst getName]]} {
+      return $kind
+    }
+  }
+  return other
+}
+
 # Instances by kind and domain
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -42,6 +56,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master getType] ne "CORE"} {
     continue
+  } elseif {[info exists ::env(PICTURE_UNITS)]} {
+    set kind [instance_unit $inst]
   } elseif {[instance_domain $inst] eq "PD_SW"} {
     set kind switched
   } else {
