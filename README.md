@@ -55,10 +55,10 @@ runs named, not of a release.
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
 | `header_latency_cycles` | at most 15 | 16: behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); a spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves at 11 against 10, and at 12 past 31 of view words 13 to 47; every other train, deep frames, the stream of 140 frames that lose option words and template reads and writes among them, within 15; fails. A probe outside the run: 13 past 47 of view words 13 to 63, and 33 in a stream of pairs of a 127- or 128-byte frame and an appending frame that loses more than 15 of view words 13 to 31 but keeps its beat count (signoff/pending). r16t's 15 was measured without those trains | `signoff run --only bench`, 5b8ba58; probe, 5b8ba58; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
-| Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, aff441f; r16t, 3af2dff |
-| Mutants | 85% caught, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%); survivors 9, 11, 100 and 110, each shown unobservable at the ports or answered (runs/m01, m03, m04, m06); on the RTL of a539369 a new draw: 90% caught, 90% in control, survivors 9, 11, 31, 100 and 109, each shown unobservable at the ports or answered (runs/m07 for 31 and 109); on the RTL of aff441f a new draw: 27 of 30 (90%), 19 of 20 in control (95%), survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF), 11 (a template length's reset), 30 (`u_edit` `overlap_ready_q` inverted) and 100 (`u_edit` `append_answer` stuck at 0); 30 and 100 are now caught by tests, on hand-made copies of the RTL of 5b8ba58 (30 by the latency run, 100 by the backpressure run, runs/b01); no new draw has been run | `signoff run`, r16t, 3af2dff; `signoff run --only mutants`, a539369; CI dry run, aff441f; bench on mutated copies, 5b8ba58 |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.034 ns (TNS -7.3 ns) | r15, ba0784a |
+| Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, 5b8ba58; r16t, 3af2dff |
+| Mutants | 85% caught, 70% in control | on the RTL of 5b8ba58 (a new draw): 28 of 30 (93.3%), 20 of 20 in control (100%); survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03; earlier draws and their survivors in runs/m01 to m07 and b01; 30 and 100 of the draw on aff441f are caught by the latency and backpressure runs | `signoff run --only mutants`, 5b8ba58; earlier draws as recorded |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 130,924 instances after synthesis of the RTL of 5b8ba58 (r29); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r29, 99cd3b3; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.089 ns (TNS -195.2 ns, 5,552 endpoints) on the RTL of 5b8ba58 with a fanout limit of 24 in the placement repair; fails. r15 on the frozen RTL: -0.034 ns (TNS -7.3 ns) | r29, 99cd3b3 (runs/r28_fanout_limit.rst); r15, ba0784a |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, with HB4xp67 delay cells (the kit's delay cell); r18: +0.010 ns with 3,048 delay cells (r17: 5,198) | r16t, 6cf124d; r18, fae9aa5 |
 | Global routing overflow | none | none | r16t, 6cf124d |
@@ -96,7 +96,7 @@ runs named, not of a release.
 
 ## Status
 
-The README's figures for the testbench and the latency come from 5b8ba58, those for coverage and the last mutant draw from aff441f, and the layout figures from the runs and commits named in the table.
+The README's figures for the testbench, the latency, coverage and the last mutant draw come from 5b8ba58, and the layout figures from the runs and commits named in the table.
 
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
@@ -124,8 +124,12 @@ a short first chunk enters above the previous frame's last beat. Spaced
 frames that lose more than 15 of view words 13 to 31 still leave late, and
 appending frames that lose that many words and keep their beat count fall
 behind a frame whose last output beat holds 63 or 64 bytes
-(signoff/pending). No layout has been made of the RTL after
-a539369. The outline at freeze is a core of
+(signoff/pending). Runs r28 (RTL of aff441f) and r29 (RTL of 5b8ba58) are
+the first layouts of the repaired RTL: the placement repair now sets a
+fanout limit of 24, without which it buffered nets of several hundred loads
+as chains along their wires (r28: -0.248 ns), and r29 reached -0.089 ns
+after it (runs/r28_fanout_limit.rst). Neither has been routed or signed
+off. The outline at freeze is a core of
 335.88 x 167.94 um and a die of 340.20 x 172.26 um (2:1, long edges north
 and south). Runs up to r17, r16t included, were placed in the trial core of
 345.6 x 172.8 um; runs from r18 on are placed in the freeze outline. The
