@@ -29,11 +29,15 @@ odb::dbGroup_destroy  [$block findGroup PD_AON]
 odb::dbRegion_destroy [$block findRegion PD_AON]
 
 # A target density of 0.62 spreads PD_SW (about 53% full with its macros)
-# and the always-on cells alike. Placement is not timing driven: at 160,000
-# cells each of its two re-buffering passes took 25 minutes, so timing is
-# repaired in the next stage instead.
+# and the always-on cells alike. Placement is timing driven, with the
+# placement repair's fanout limit for its buffering: r29's placement
+# repaired to -89 ps (TNS -195 ns) without it and to -50 ps (TNS -49 ns)
+# with it; its placement took 1,963 s at three threads, against 1,241 s at
+# eight without it.
+set_max_fanout 24 [current_design]
 global_placement \
   -density        0.62 \
+  -timing_driven \
   -routability_driven \
   -pad_left       1 \
   -pad_right      1
