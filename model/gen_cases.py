@@ -237,7 +237,7 @@ def input_beats(rng, frame, user, garbage=False):
 
 class Packet:
     def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0,
-                 late_first_beat=False):
+                 late_first_beat=0):
         self.beats = beats
         self.alternatives = alternatives
         self.header_beat = header_beat
@@ -254,17 +254,24 @@ def header_beat_of(frame):
 
 
 def late_first_beat(frame, user, tables):
-    """More than 15 of view words 13 to 31 deleted, so the first output beat needs a later chunk."""
+    """Chunks past the first that the first output beat takes: one when more than 15 of view words 13
+    to 31 are deleted, two when more than 31 of view words 13 to 47, three when more than 47 of view
+    words 13 to 63 (Specification, section 2.2)."""
     kind, info = model.parse(frame)
     if tables is None or kind != model.KIND_GENEVE or model.rewrite(frame, user, tables)[0] != model.KIND_GENEVE:
-        return False
+        return 0
     first_view_word = (info.option_start + 2) // 4
-    deleted = 0
+    deleted = [0, 0, 0]
     for start, option_class, option_type, data_words in info.options:
         if tables.lookup(option_class, option_type)[0] == model.ACTION_DELETE:
             for word in range(start, start + 1 + data_words):
-                deleted += first_view_word + word <= 31
-    return deleted > 15
+                for extra in range(3):
+                    deleted[extra] += first_view_word + word <= 31 + 16 * extra
+    late = 0
+    for extra in range(3):
+        if deleted[extra] > 15 + 16 * extra:
+            late = extra + 1
+    return late
 
 
 class Run:
@@ -376,7 +383,7 @@ class Run:
                     expected_lines.append("%0192x" % value)
             value = first_beat | (len(packet.beats) << 24) | (packet.header_beat << 36) \
                 | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80) \
-                | (packet.hold << 88) | (packet.group << 96) | (int(packet.late_first_beat) << 104)
+                | (packet.hold << 88) | (packet.group << 96) | (packet.late_first_beat << 104)
             packet_lines.append("%032x" % value)
         apb_lines = []
         for operation, address, value, mask, error, version in self.apb:
@@ -532,6 +539,7 @@ GROUP_APPEND_TRAIN = 9
 GROUP_WRITE_SAME_ROW = 10
 GROUP_WRITE_OTHER_ROW = 11
 GROUP_WRITE_NO_APPEND = 12
+GROUP_PAIR_STREAM = 13
 
 # Rules of the latency run's delete cases, and the templates of its growing frames and of its
 # appending stream
@@ -637,6 +645,62 @@ def add_delete_cases(run, tables):
         assert packet.late_first_beat and packet.alternatives[0][1] == model.KIND_GENEVE
         kept_beats += len(packet.alternatives[0][2]) == len(packet.beats)
     assert kept_beats >= 10
+
+
+def add_late_cases(run, tables):
+    """Spaced frames whose first output beat takes a third or fourth chunk, and a stream of pairs.
+
+    Each pair is a frame whose last output beat holds 63 or 64 bytes, then a frame that appends an
+    8-word template, loses more than 15 of view words 13 to 31 and keeps its beat count, so that its
+    first output beat takes a second chunk right behind that last beat.
+    """
+    rng = run.rng
+    shapes = [(0, [31, 7]), (0, [31, 15]), (0, [31, 30]), (2, [31, 28])]
+    frames = []
+    for vlans, data_words in shapes:
+        options = word_options(rng, [DELETE_PAIR] * len(data_words), data_words)
+        frame = build_frame(rng, False, vlans, options, total=header_size(False, vlans)
+                            + 4 * option_words(options) + 150)
+        frames.append(frame)
+        packet = run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40, measure=True,
+                         group=GROUP_DELETE_SPACED)
+        assert packet.late_first_beat >= 2
+    for frame in frames[1:3]:
+        run.add(deepest_keep_frame(rng, 343), random_user(rng, 0, 0), tables=tables, gaps=60, measure=True,
+                group=GROUP_DELETE_BEHIND)
+        run.add(frame, random_user(rng, 0, 0), tables=tables, measure=True, group=GROUP_DELETE_BEHIND)
+
+    # Frames ahead: unchanged ones of 2 to 4 beats that end in 63 or 64 bytes, and some that lose
+    # an option and leave with such a last beat from a shorter one
+    for index in range(60):
+        while True:
+            if index % 4 == 3:
+                vlans = rng.randrange(3)
+                options = word_options(rng, [DELETE_PAIR], [rng.randrange(0, 4)])
+                size = rng.randrange(100, 250)
+                frame = build_frame(rng, False, vlans, options, total=size)
+            else:
+                frame = shallow_frame(rng, 64 * rng.randrange(2, 5) - rng.randrange(2))
+            user = random_user(rng, 0, 0)
+            kind, output = model.rewrite(frame, user, tables)
+            if kind == model.KIND_GENEVE and len(output) % 64 in (0, 63):
+                break
+        run.add(frame, user, tables=tables, gaps=40 if index == 0 else 0, measure=True, group=GROUP_PAIR_STREAM)
+        while True:
+            beats = rng.randrange(3, 7)
+            vlans = rng.randrange(3)
+            pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
+            data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
+            options = word_options(rng, pairs, data_words)
+            size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
+                       header_size(False, vlans) + 4 * option_words(options))
+            frame = build_frame(rng, False, vlans, options, total=size)
+            user = random_user(rng, STREAM_ROW, 1)
+            kind, output = model.rewrite(frame, user, tables)
+            if kind == model.KIND_GENEVE and (len(output) + 63) // 64 == (size + 63) // 64 \
+                    and late_first_beat(frame, user, tables):
+                break
+        run.add(frame, user, tables=tables, measure=True, group=GROUP_PAIR_STREAM)
 
 
 def add_growing_trains(run, tables):
@@ -809,6 +873,7 @@ def run_latency():
     add_growing_trains(run, tables)
     add_command_trains(run, tables)
     add_template_write_trains(run, tables, contents)
+    add_late_cases(run, tables)
     run.watchdog = 160000
     return run
 
@@ -1745,7 +1810,8 @@ with +test=NAME. Every field is a hexadecimal number, most significant digit fir
             [79:56] first alternative, [80] latency is measured, [95:88] cycles of
             m_axis_tready held low from the packet's first beat, [103:96] group of
             the run's checks (latency and template runs, 0 for any other packet),
-            [104] more than 15 of view words 13 to 31 deleted
+            [105:104] chunks past the first that the first output beat takes, from the
+            deletes in view words 13 to 31, 47 and 63
   alt.hex   64-bit expected outputs: [23:0] first expected beat, [35:24] beats,
             [43:36] version (0xFF: any), [47:44] kind (0 GENEVE, 1 NOT_GENEVE,
             2 ERROR, 3 BYPASS)
