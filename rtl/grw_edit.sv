@@ -48,21 +48,20 @@ module grw_edit
   // The first chunk of a frame is the 32 view words of its first two beats, so that the first
   // output beat, which needs 17 words, comes from the first chunk alone unless more than 15 of
   // view words 13 to 31 are deleted. Every later chunk takes the next beat's 16 words, so the
-  // compaction runs a beat ahead of the output and deleted words cost the output no cycle. A first
-  // chunk that cannot make the first beat goes into the accumulator a beat early, above the last
-  // beat of the frame before, so its second chunk is in when that beat has left.
+  // compaction runs a beat ahead of the output and deleted words cost the output no cycle. A chunk
+  // whose head beat ends the frame with 63 or 64 bytes also takes the tail word of those last two
+  // bytes, so a frame of n beats takes n - 1 chunks. A first chunk that cannot make the first beat
+  // goes into the accumulator a beat early, above the last beat of the frame before, so its second
+  // chunk is in when that beat has left.
   localparam int CHUNK          = 32;
+  localparam int TAIL           = 32;
+  localparam int STAGE_WORDS    = 33;
   localparam int FIRST_DELETE   = 13;
   localparam int STEP_WORDS     = 16;
   localparam int WINDOW_WORDS   = 32;
   localparam int TEMPLATE_WORDS = 8;
-  localparam int ACCUMULATOR    = 40;
+  localparam int ACCUMULATOR    = 41;
   localparam int WORD_W         = 32;
-
-  // Chunk after the first: a beat chunk of the head's 16 words, or a tail chunk of the two bytes
-  // that a last beat of 63 or 64 bytes leaves in its last view word
-  localparam logic STEP_BEAT = 1'b0;
-  localparam logic STEP_TAIL = 1'b1;
 
   typedef logic [WORD_W-1:0] word_t;
 
@@ -169,8 +168,8 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   // The slot holds the beat of the chunk. The beat buffer's head, not yet taken, serves as the next
-  // beat. Every chunk but a tail chunk reads all of it, a later chunk with the last two bytes of the
-  // slot, which then holds the beat before.
+  // beat. Every chunk reads all of it, a later chunk with the last two bytes of the slot, which then
+  // holds the beat before.
   logic [DATA_W-1:0]  window_data  [2];
   logic               window_valid [2];
   logic               window_last  [2];
@@ -206,7 +205,6 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   logic               frame_active;
-  logic               frame_step;
   logic [9:0]         window_beat;
   logic [6:0]         frame_end;
   logic [3:0]         frame_tlen;
@@ -228,15 +226,13 @@ module grw_edit
   logic               first;
   logic               frame_active_copy;
 
-  // A chunk needs the next beat at the head unless the slot ends the frame. A beat chunk takes no
-  // word of the slot but its last two bytes, and a tail chunk takes only those.
+  // A chunk needs the next beat at the head unless the slot ends the frame. A later chunk takes no
+  // word of the slot but its last two bytes, and its slot never ends the frame.
   always_comb begin
     if (!frame_active_copy) begin
       window_ready = window_valid[0] && (window_last[0] || window_valid[1]);
-    end else if (frame_step == STEP_BEAT) begin
-      window_ready = window_valid[1];
     end else begin
-      window_ready = 1'b1;
+      window_ready = window_valid[1];
     end
   end
 
@@ -281,6 +277,7 @@ module grw_edit
   // bytes before the slot are read only by a first chunk, whose view starts with two zero bytes.
   logic [7:0]  window_byte [WINDOW_WORDS*4];
   word_t       chunk_word  [WINDOW_WORDS];
+  word_t       tail_word;
 
   always_comb begin
     window_byte[0] = 8'd0;
@@ -294,10 +291,12 @@ module grw_edit
     for (int k = 0; k < WINDOW_WORDS; k++) begin
       chunk_word[k] = {window_byte[4*k], window_byte[4*k+1], window_byte[4*k+2], window_byte[4*k+3]};
     end
+    tail_word = {window_data[1][8*62 +: 8], window_data[1][8*63 +: 8], 16'd0};
   end
 
   // Valid words and edit controls
   logic                    last_chunk;
+  logic                    tail_valid;
   logic [CHUNK-1:0]        word_valid;
   logic [CHUNK-1:0]        first_delete;
   logic [STEP_WORDS-1:0]   chunk_delete;
@@ -305,19 +304,23 @@ module grw_edit
   logic [5:0]              window_count_words;
 
   always_comb begin
-    // A chunk ends the frame when the head holds no more than the 62 bytes of its sixteen words in
-    // the chunk
-    last_chunk = beat_is_last || (next_is_last && (window_count[1] <= 7'd62));
+    // A chunk ends the frame when the slot or the head is the last beat. A head of 63 or 64 bytes
+    // leaves its last two bytes to the tail word.
+    last_chunk = beat_is_last || next_is_last;
+    tail_valid = next_is_last && (window_count[1] >= 7'd63);
 
-    // Bytes of the frame from the first byte of the slot on, when its end is in the window
+    // Words of the frame from the first byte of the slot on, up to the tail word, when its end is
+    // in the window, and the 32 whole words of the window otherwise
     if (beat_is_last) begin
       bytes_present = 8'(window_count[0]);
-    end else if (next_is_last) begin
-      bytes_present = 8'd64 + 8'(window_count[1]);
     end else begin
-      bytes_present = 8'd128;
+      bytes_present = 8'd64 + 8'(window_count[1]);
     end
-    window_count_words = 6'((10'(bytes_present) + 10'd5) >> 2);
+    if (last_chunk) begin
+      window_count_words = 6'((10'(bytes_present) + 10'd5) >> 2);
+    end else begin
+      window_count_words = 6'(WINDOW_WORDS);
+    end
 
     // Words of the first chunk inside the frame: those of a last slot beat were decoded as it
     // loaded, and the head beat's words past the slot beat's own 17 need only its count
@@ -344,7 +347,8 @@ module grw_edit
   // Kept words move to the bottom of the chunk, one shift bit per level from bit 0 up. Shifts never
   // fall along the chunk, so no two live words meet at any level. The first chunk of a frame is
   // compacted apart, because its deletes come late from the descriptor and only its words 13 to 31
-  // can be deleted: each of those positions picks the one word whose shift lands it there.
+  // can be deleted: each of those positions picks the one word whose shift lands it there. The tail
+  // word is never an option word, and it follows the chunk's last kept word.
   word_t       first_word  [CHUNK];
   logic        first_alive [CHUNK];
   logic        first_kept  [CHUNK];
@@ -352,8 +356,9 @@ module grw_edit
   word_t       compact_word  [5][STEP_WORDS];
   logic        compact_alive [5][STEP_WORDS];
   logic [4:0]  compact_shift [5][STEP_WORDS];
-  word_t       chunk_q     [CHUNK];
-  logic [CHUNK-1:0] chunk_alive;
+  word_t       chunk_q     [STAGE_WORDS];
+  logic [STAGE_WORDS-1:0] chunk_alive;
+  logic [4:0]  tail_shift;
   logic [5:0]  chunk_count;
   logic [5:0]  chunk_full_count;
   logic [5:0]  first_valid;
@@ -370,6 +375,7 @@ module grw_edit
       first_kept[k] = word_valid[k] && !first_delete[k];
       first_data[k] = overwritten(chunk_word[k], first_control[k][2:1], desc.user[95:0]);
     end
+    tail_shift = desc_geneve ? desc.first_deleted : 5'd0;
     for (int x = 0; x < CHUNK; x++) begin
       if (x < FIRST_DELETE) begin
         first_word[x]  = chunk_word[x];
@@ -382,6 +388,10 @@ module grw_edit
             first_word[x]  = first_word[x] | first_data[k];
             first_alive[x] = 1'b1;
           end
+        end
+        if (tail_valid && (tail_shift == 5'(TAIL - x))) begin
+          first_word[x]  = first_word[x] | tail_word;
+          first_alive[x] = 1'b1;
         end
       end
     end
@@ -413,12 +423,12 @@ module grw_edit
     // Kept words are the words in the frame less the deleted ones, which all lie inside it. A later
     // chunk's count is formed apart from the descriptor, and its deletes are the shift of its last
     // position and that position's own delete.
-    later_valid   = 5'((window_count_words > 6'(2 * STEP_WORDS)) ? 6'(STEP_WORDS) : window_count_words - 6'(STEP_WORDS));
+    later_valid   = 5'(window_count_words - 6'(STEP_WORDS));
     later_deletes = shift_reg[STEP_WORDS-1] + 5'(chunk_delete[STEP_WORDS-1]);
     later_count   = later_valid - later_deletes;
 
-    first_valid = (window_count_words > 6'(CHUNK)) ? 6'(CHUNK) : window_count_words;
-    first_deletes = desc_geneve ? 6'(desc.first_deleted) : 6'd0;
+    first_valid = window_count_words;
+    first_deletes = 6'(tail_shift);
     chunk_count = first ? first_valid - first_deletes : 6'(later_count);
 
     // A chunk that is not its frame's last holds whole words only, so its count for the template
@@ -427,19 +437,30 @@ module grw_edit
     chunk_full_count = first ? 6'(CHUNK) - first_deletes : 6'(STEP_WORDS) - 6'(later_deletes);
 
     // A frame that is not rewritten passes its first chunk unchanged. A later chunk's kept words
-    // are the bottom ones.
+    // are the bottom ones, with the tail word after them.
     for (int k = 0; k < CHUNK; k++) begin
       if (first && desc_geneve) begin
         chunk_q[k]     = first_word[k];
         chunk_alive[k] = first_alive[k];
-      end else if (first || (k >= STEP_WORDS)) begin
+      end else if (first) begin
         chunk_q[k]     = chunk_word[k];
-        chunk_alive[k] = first && word_valid[k];
-      end else begin
-        chunk_q[k]     = compact_word[4][k];
+        chunk_alive[k] = word_valid[k];
+      end else if (k <= STEP_WORDS) begin
+        if (tail_valid && (later_deletes == 5'(STEP_WORDS - k))) begin
+          chunk_q[k] = tail_word;
+        end else if (k < STEP_WORDS) begin
+          chunk_q[k] = compact_word[4][k];
+        end else begin
+          chunk_q[k] = chunk_word[k];
+        end
         chunk_alive[k] = (5'(k) < later_count);
+      end else begin
+        chunk_q[k]     = chunk_word[k];
+        chunk_alive[k] = 1'b0;
       end
     end
+    chunk_q[TAIL]     = tail_word;
+    chunk_alive[TAIL] = first && tail_valid && (tail_shift == 5'd0);
 
     // Kept words of this chunk before the option end are the template position less the words
     // that earlier chunks of the frame have already sent, none for the first chunk
@@ -459,11 +480,12 @@ module grw_edit
     chunk_template = current_template_pending && ((14'(current_end) < chunk_view_end) || last_chunk);
   end
 
-  // Every kept word of a later chunk is a live word after the network
+  // Every kept word of a later chunk is a live word after the network, or the tail word
   always_ff @(posedge clk) begin
     if (rst_n && stage1_go && !first) begin
       for (int k = 0; k < STEP_WORDS; k++) begin
-        assert ((5'(k) >= later_count) || compact_alive[4][k]);
+        assert ((5'(k) >= later_count) || compact_alive[4][k] ||
+                (tail_valid && (later_deletes == 5'(STEP_WORDS - k))));
       end
     end
   end
@@ -535,17 +557,10 @@ module grw_edit
     end
   end
 
-  // Kind of the next chunk: a tail chunk when the head is a last beat that this chunk leaves two
-  // bytes of
-  logic step_next;
-
-  assign step_next = next_is_last ? STEP_TAIL : STEP_BEAT;
-
   // Packet registers of the first stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active           <= 1'b0;
-      frame_step             <= STEP_BEAT;
       window_beat            <= '0;
       frame_template_pending <= 1'b0;
       frame_words_sent       <= '0;
@@ -554,7 +569,6 @@ module grw_edit
       window_beat            <= chunk_beat + 10'd1;
       frame_template_pending <= current_template_pending && !chunk_template;
       frame_words_sent       <= current_words_sent + 7'(chunk_full_count);
-      frame_step             <= step_next;
     end
   end
 
@@ -666,7 +680,7 @@ module grw_edit
   // Second stage register
   // --------------------------------------------------------------------------
 
-  word_t       stage2_word [CHUNK];
+  word_t       stage2_word [STAGE_WORDS];
   logic [5:0]  stage2_count;
   logic        stage2_first;
   logic        stage2_last;
@@ -695,7 +709,7 @@ module grw_edit
   );
 
   always_ff @(posedge stage2_clk) begin
-    for (int k = 0; k < CHUNK; k++) begin
+    for (int k = 0; k < STAGE_WORDS; k++) begin
       stage2_word[k] <= chunk_q[k];
     end
     stage2_count      <= chunk_count;
@@ -711,14 +725,14 @@ module grw_edit
 
   // The alive and post masks have one copy for the words that stay at the first expansion level and
   // one for the words that move up by 16, each kept through synthesis
-  logic [1:0][CHUNK-1:0] stage2_alive;
-  logic [1:0][CHUNK-1:0] stage2_post;
+  logic [1:0][STAGE_WORDS-1:0] stage2_alive;
+  logic [1:0][STAGE_WORDS-1:0] stage2_post;
 
   for (genvar c = 0; c < 2; c++) begin : g_stage2_mask
     (* keep *)
     always_ff @(posedge stage2_clk) begin
       stage2_alive[c] <= chunk_alive;
-      for (int k = 0; k < CHUNK; k++) begin
+      for (int k = 0; k < STAGE_WORDS; k++) begin
         stage2_post[c][k] <= chunk_template && (6'(k) >= chunk_before_end);
       end
     end
@@ -728,7 +742,7 @@ module grw_edit
     if (rst_n && stage2_valid) begin
       assert (stage2_alive[1] == stage2_alive[0]);
       assert (stage2_post[1] == stage2_post[0]);
-      assert (stage2_first || (stage2_alive[0][CHUNK-1:STEP_WORDS] == '0));
+      assert (stage2_first || (stage2_alive[0][STAGE_WORDS-1:STEP_WORDS+1] == '0));
     end
   end
 
@@ -905,10 +919,12 @@ module grw_edit
   //
   // A frame's first chunk goes in when the frame before leaves with its last beat, or a beat
   // earlier, above that last beat, if the chunk holds no more than 16 words and so cannot make the
-  // first beat alone. It then waits from word 16 while the last beat, of at most 16 words and 62
-  // bytes, leaves below it, and the frame's second chunk goes in with that beat. The output state
-  // stays with the frame before until its last beat has left, and the new frame's takes over then.
-  // Such a chunk is not its frame's last, so the new frame's length comes only after that.
+  // first beat alone. It then waits from word 16 while the last beat leaves below it, and the
+  // frame's second chunk goes in with that beat. A last beat of 63 or 64 bytes reaches into word 16
+  // with its last two bytes, whose lower half, the two zero bytes in front of the view, the chunk
+  // leaves to the new frame's first two bytes. The output state stays with the frame before until
+  // its last beat has left, and the new frame's takes over then. Such a chunk is not its frame's
+  // last, so the new frame's length comes only after that.
   logic        beat_last;
   logic        emit;
   logic        fill_high;
@@ -943,9 +959,8 @@ module grw_edit
 
     append_ready = stage2_valid && (!stage2_template || template_ready);
 
-    // The frame in the accumulator is all in, and its last beat, of at most 62 bytes and so at most
-    // 16 words, comes after the current one, as registered a cycle ahead. The waiting first chunk is
-    // short and not its frame's last.
+    // The frame in the accumulator is all in, and its last beat comes after the current one, as
+    // registered a cycle ahead. The waiting first chunk is short and not its frame's last.
     overlap_ready = overlap_ready_q && stage2_short && !stage2_last;
 
     for (int r = 0; r < 2; r++) begin
@@ -1021,7 +1036,7 @@ module grw_edit
 
   always_comb begin
     for (int p = 0; p < ACCUMULATOR; p++) begin
-      if (p < CHUNK) begin
+      if (p < STAGE_WORDS) begin
         expand_word[0][p] = stage2_word[p];
         pre_alive[0][p]   = stage2_alive[0][p] && !stage2_post[0][p];
         post_alive[0][p]  = stage2_alive[0][p] && stage2_post[0][p];
@@ -1030,7 +1045,7 @@ module grw_edit
         pre_alive[0][p]   = 1'b0;
         post_alive[0][p]  = 1'b0;
       end
-      if ((p >= 16) && (p < CHUNK + 16)) begin
+      if ((p >= 16) && (p < STAGE_WORDS + 16)) begin
         pre_moving[p]  = stage2_alive[1][p - 16] && !stage2_post[1][p - 16];
         post_moving[p] = stage2_alive[1][p - 16] && stage2_post[1][p - 16];
       end else begin
@@ -1107,6 +1122,10 @@ module grw_edit
           accumulator_next[r][p] = accumulator[p];
         end
       end
+      // Last two bytes of a last beat below a first chunk
+      if (overlap_answer[r]) begin
+        accumulator_next[r][STEP_WORDS][31:16] = accumulator[2 * STEP_WORDS][31:16];
+      end
     end
   end
 
@@ -1130,6 +1149,8 @@ module grw_edit
   logic [9:0]  frame_beat_next  [2];
   logic        overlap_next     [2];
   logic        overlap_ready_next [2];
+  logic        two_left_next      [2];
+  logic        more_left_next     [2];
   logic [5:0]  fill_appended;
 
   always_comb begin
@@ -1195,15 +1216,23 @@ module grw_edit
       high_next[r]      = (fill_next[r] >= 6'd17);
       out_valid_next[r] = active_next[r] && (high_next[r] || (all_in_next[r] && (fill_next[r] != 6'd0)));
 
-      overlap_ready_next[r] = all_in_next[r] && !overlap_next[r] && high_next[r] && (fill_next[r] <= 6'd32) &&
-                              !last_keep_next[r][62];
+      // Beats left of a frame that is all in, from the fill and the words of its last beat: 17 for
+      // 63 or 64 bytes, and at most 16 otherwise
+      if (last_keep_next[r][62]) begin
+        more_left_next[r] = (fill_next[r] >= 6'd18);
+        two_left_next[r]  = (fill_next[r] == 6'd33);
+      end else begin
+        more_left_next[r] = high_next[r];
+        two_left_next[r]  = high_next[r] && (fill_next[r] <= 6'd32);
+      end
+      overlap_ready_next[r] = all_in_next[r] && !overlap_next[r] && two_left_next[r];
 
       // A frame that is all in takes the next frame's first chunk at word 0 after its last beat, or
-      // at word 16 above it while more than its last beat of at most 62 bytes is left
+      // at word 16 above it while more than its last beat is left
       if (!active_next[r]) begin
         base = 6'd0;
       end else if (all_in_next[r]) begin
-        base = (high_next[r] && !last_keep_next[r][62]) ? 6'd16 : 6'd0;
+        base = more_left_next[r] ? 6'd16 : 6'd0;
       end else if (high_next[r]) begin
         base = fill_next[r] - 6'd16;
       end else begin
@@ -1264,11 +1293,11 @@ module grw_edit
   end
 
   // Both shifts stay below 32 and the fill within the accumulator. A first chunk of more than 16
-  // words goes in at word 0 and comes to at most 40 words with its template, and one that goes in
-  // above a last beat holds at most 16 words with its template. A later chunk holds at most 16
-  // words, or 24 with the template, and goes in at most 16 words up while the template is still to
-  // come, or 24 words up after it, so the fill stays within 40 words. The shifts matter only for a
-  // chunk that is in the stage register in the next cycle.
+  // words goes in at word 0 and comes to at most 41 words with its template and tail word, and one
+  // that goes in above a last beat holds at most 16 words with its template. A later chunk holds at
+  // most 16 words, or 24 with the template, and one more with the tail word, and goes in at most 16
+  // words up while the template is still to come, or 24 words up after it, so the fill stays within
+  // 41 words. The shifts matter only for a chunk that is in the stage register in the next cycle.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((post_wide[out_ready] <= 6'd31) || !(stage1_go || (stage2_valid && !append_answer[out_ready])));
@@ -1280,14 +1309,14 @@ module grw_edit
   // comes meanwhile
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (overlap_ready_q == (out_frame_all_in && !out_overlap && (fill_level >= 6'd17) &&
-                                  (fill_level <= 6'd32) && !last_keep[62]));
+      assert (overlap_ready_q == (out_frame_all_in && !out_overlap &&
+                                  (last_keep[62] ? (fill_level == 6'd33) :
+                                                   ((fill_level >= 6'd17) && (fill_level <= 6'd32)))));
     end
     if (rst_n && out_overlap) begin
       assert (out_valid && beat_last && out_frame_active && !out_frame_all_in);
       assert (!(stage2_valid && stage2_first));
       assert ((fill_level >= 6'd29) && (fill_level <= 6'd32));
-      assert (!last_keep[62]);
     end
   end
 
