@@ -540,6 +540,7 @@ GROUP_WRITE_SAME_ROW = 10
 GROUP_WRITE_OTHER_ROW = 11
 GROUP_WRITE_NO_APPEND = 12
 GROUP_PAIR_STREAM = 13
+GROUP_ONE_BEAT_PAIRS = 14
 
 # Rules of the latency run's delete cases, and the templates of its growing frames and of its
 # appending stream
@@ -647,12 +648,31 @@ def add_delete_cases(run, tables):
     assert kept_beats >= 10
 
 
-def add_late_cases(run, tables):
-    """Spaced frames whose first output beat takes a third or fourth chunk, and a stream of pairs.
+def late_behind_frame(rng, tables):
+    """A frame that appends an 8-word template, loses more than 15 of view words 13 to 31 and keeps
+    its beat count, so that its first output beat takes a second chunk."""
+    while True:
+        beats = rng.randrange(3, 7)
+        vlans = rng.randrange(3)
+        pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
+        data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
+        options = word_options(rng, pairs, data_words)
+        size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
+                   header_size(False, vlans) + 4 * option_words(options))
+        frame = build_frame(rng, False, vlans, options, total=size)
+        user = random_user(rng, STREAM_ROW, 1)
+        kind, output = model.rewrite(frame, user, tables)
+        if kind == model.KIND_GENEVE and (len(output) + 63) // 64 == (size + 63) // 64 \
+                and late_first_beat(frame, user, tables):
+            return frame, user
 
-    Each pair is a frame whose last output beat holds 63 or 64 bytes, then a frame that appends an
-    8-word template, loses more than 15 of view words 13 to 31 and keeps its beat count, so that its
-    first output beat takes a second chunk right behind that last beat.
+
+def add_late_cases(run, tables):
+    """Spaced frames whose first output beat takes a third or fourth chunk, and streams of pairs.
+
+    Each pair is a frame ahead, then a frame whose first output beat takes a second chunk right
+    behind the frame ahead's last beat. The frames ahead of the first stream leave with a last beat
+    of 63 or 64 bytes, those of the second are one-beat frames.
     """
     rng = run.rng
     shapes = [(0, [31, 7]), (0, [31, 15]), (0, [31, 30]), (2, [31, 28])]
@@ -686,21 +706,12 @@ def add_late_cases(run, tables):
             if kind == model.KIND_GENEVE and len(output) % 64 in (0, 63):
                 break
         run.add(frame, user, tables=tables, gaps=40 if index == 0 else 0, measure=True, group=GROUP_PAIR_STREAM)
-        while True:
-            beats = rng.randrange(3, 7)
-            vlans = rng.randrange(3)
-            pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
-            data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
-            options = word_options(rng, pairs, data_words)
-            size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
-                       header_size(False, vlans) + 4 * option_words(options))
-            frame = build_frame(rng, False, vlans, options, total=size)
-            user = random_user(rng, STREAM_ROW, 1)
-            kind, output = model.rewrite(frame, user, tables)
-            if kind == model.KIND_GENEVE and (len(output) + 63) // 64 == (size + 63) // 64 \
-                    and late_first_beat(frame, user, tables):
-                break
-        run.add(frame, user, tables=tables, measure=True, group=GROUP_PAIR_STREAM)
+        run.add(*late_behind_frame(rng, tables), tables=tables, measure=True, group=GROUP_PAIR_STREAM)
+
+    for index in range(30):
+        run.add(shallow_frame(rng, rng.randrange(50, 65)), random_user(rng, 0, 0), tables=tables,
+                gaps=40 if index == 0 else 0, measure=True, group=GROUP_ONE_BEAT_PAIRS)
+        run.add(*late_behind_frame(rng, tables), tables=tables, measure=True, group=GROUP_ONE_BEAT_PAIRS)
 
 
 def add_growing_trains(run, tables):

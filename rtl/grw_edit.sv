@@ -167,9 +167,14 @@ module grw_edit
   // Window
   // --------------------------------------------------------------------------
 
-  // The slot holds the beat of the chunk. The beat buffer's head, not yet taken, serves as the next
-  // beat. Every chunk reads all of it, a later chunk with the last two bytes of the slot, which then
-  // holds the beat before.
+  // The slot holds the beat of the chunk. The next beat is the spare register's, or else the beat
+  // buffer's head, not yet taken. Every chunk reads all of it, a later chunk with the last two bytes
+  // of the slot, which then holds the beat before.
+  //
+  // The spare register takes the head while the slot waits, so that a chunk that ends its frame
+  // with the slot and the next beat leaves the head to refill the slot at once. Without it the slot
+  // would stay empty for a cycle after every frame of two beats or more, and the next frame's first
+  // chunk would come too late to enter above the last beat.
   logic [DATA_W-1:0]  window_data  [2];
   logic               window_valid [2];
   logic               window_last  [2];
@@ -179,16 +184,20 @@ module grw_edit
   logic               slot_last;
   logic [COUNT_W-1:0] slot_count;
   logic [16:0]        slot_words;
+  logic [DATA_W-1:0]  spare_data;
+  logic               spare_valid;
+  logic               spare_last;
+  logic [COUNT_W-1:0] spare_count;
 
   always_comb begin
     window_data[0]  = slot_data;
     window_valid[0] = slot_valid;
     window_last[0]  = slot_last;
     window_count[0] = slot_count;
-    window_data[1]  = rd_data;
-    window_valid[1] = rd_valid;
-    window_last[1]  = rd_last;
-    window_count[1] = rd_count;
+    window_data[1]  = spare_valid ? spare_data : rd_data;
+    window_valid[1] = spare_valid || rd_valid;
+    window_last[1]  = spare_valid ? spare_last : rd_last;
+    window_count[1] = spare_valid ? spare_count : rd_count;
   end
 
   logic               beat_is_last;
@@ -510,31 +519,52 @@ module grw_edit
     end
   end
 
-  // The head beat moves into the slot after each chunk, or is dropped with the slot when the chunk
-  // used it as the frame's last beat
-  logic       drop_slot;
+  // The next beat moves into the slot after each chunk, or both go when the chunk used the next
+  // beat as the frame's last, and the head then refills the slot if the next beat was the spare.
+  // The head is taken with every chunk and whenever the slot or the spare register is empty.
+  logic       both_used;
+  logic       slot_from_spare;
   logic       slot_load;
+  logic       spare_load;
   logic [1:0] rd_ready_answer;
   logic [1:0] slot_load_answer;
+  logic [1:0] spare_load_answer;
 
   always_comb begin
+    both_used       = last_chunk && next_is_last;
+    slot_from_spare = spare_valid && !both_used;
     for (int r = 0; r < 2; r++) begin
-      rd_ready_answer[r]  = stage1_go_answer[r] || !slot_valid;
-      slot_load_answer[r] = !(stage1_go_answer[r] && last_chunk && next_is_last) && rd_ready_answer[r];
+      rd_ready_answer[r]   = stage1_go_answer[r] || !slot_valid || !spare_valid;
+      slot_load_answer[r]  = (stage1_go_answer[r] || !slot_valid) &&
+                             !(stage1_go_answer[r] && both_used && !spare_valid);
+      spare_load_answer[r] = spare_valid ? (stage1_go_answer[r] && !both_used) :
+                                           (!stage1_go_answer[r] && slot_valid);
     end
-    drop_slot = stage1_go && last_chunk && next_is_last;
   end
 
   // Whether rd_ready can rise in this cycle, from flops for the beat buffer's macro port
-  assign rd_possible = !slot_valid || frame_active_copy || desc_valid;
+  assign rd_possible = !slot_valid || !spare_valid || frame_active_copy || desc_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= 1'b0;
-    end else if (drop_slot) begin
-      slot_valid <= 1'b0;
-    end else if (stage1_go || !slot_valid) begin
-      slot_valid <= rd_valid;
+      slot_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (stage1_go && both_used) begin
+      slot_valid  <= spare_valid && rd_valid;
+      spare_valid <= 1'b0;
+    end else if (stage1_go) begin
+      slot_valid  <= spare_valid || rd_valid;
+      spare_valid <= spare_valid && rd_valid;
+    end else if (!slot_valid) begin
+      slot_valid  <= rd_valid;
+    end else if (!spare_valid) begin
+      spare_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (slot_valid || !spare_valid);
     end
   end
 
@@ -549,12 +579,27 @@ module grw_edit
   );
 
   always_ff @(posedge slot_clk) begin
-    slot_data  <= rd_data;
-    slot_last  <= rd_last;
-    slot_count <= rd_count;
+    slot_data  <= slot_from_spare ? spare_data : rd_data;
+    slot_last  <= slot_from_spare ? spare_last : rd_last;
+    slot_count <= slot_from_spare ? spare_count : rd_count;
     for (int k = 0; k < 17; k++) begin
-      slot_words[k] <= (8'(4 * k) < 8'(rd_count) + 8'd2);
+      slot_words[k] <= (8'(4 * k) < 8'(slot_from_spare ? spare_count : rd_count) + 8'd2);
     end
+  end
+
+  logic spare_clk;
+
+  grw_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data  <= rd_data;
+    spare_last  <= rd_last;
+    spare_count <= rd_count;
   end
 
   // Packet registers of the first stage
@@ -981,17 +1026,17 @@ module grw_edit
   end
 
   // Controls that follow out_ready
-  grw_late_select #(.WIDTH(9)) u_ready_select (
+  grw_late_select #(.WIDTH(10)) u_ready_select (
     .select    (out_ready),
     .when_low  ({stage2_ready_answer[0], stage1_go_answer[0], accept_answer[0], desc_ready_answer[0],
-                 rd_ready_answer[0], slot_load_answer[0], template_head_answer[0], template_next_answer[0],
-                 out_frame_answer[0]}),
+                 rd_ready_answer[0], slot_load_answer[0], spare_load_answer[0], template_head_answer[0],
+                 template_next_answer[0], out_frame_answer[0]}),
     .when_high ({stage2_ready_answer[1], stage1_go_answer[1], accept_answer[1], desc_ready_answer[1],
-                 rd_ready_answer[1], slot_load_answer[1], template_head_answer[1], template_next_answer[1],
-                 out_frame_answer[1]}),
+                 rd_ready_answer[1], slot_load_answer[1], spare_load_answer[1], template_head_answer[1],
+                 template_next_answer[1], out_frame_answer[1]}),
     .chosen    ({stage2_ready, stage1_go, accept, desc_ready,
-                 rd_ready, slot_load, template_head_load, template_next_load,
-                 out_frame_load})
+                 rd_ready, slot_load, spare_load, template_head_load,
+                 template_next_load, out_frame_load})
   );
 
   // The template shift drives every word of the accumulator, so each pair of words has its own
@@ -1543,7 +1588,7 @@ module grw_edit
     ev_kind  = (out_valid && beat_last) ? out_frame_kind : 2'd0;
   end
 
-  assign payload_empty = bb_empty && !slot_valid && !frame_active && !stage2_valid && !out_frame_active &&
+  assign payload_empty = bb_empty && !slot_valid && !spare_valid && !frame_active && !stage2_valid && !out_frame_active &&
                          (template_count == 2'd0) && (template_skip == 4'd0);
 
 endmodule
