@@ -189,12 +189,22 @@ module grw_edit
   logic               spare_last;
   logic [COUNT_W-1:0] spare_count;
 
+  // The data select has a copy of the valid flag for each 64 bits, kept through synthesis, so that
+  // the count and the end flag see a flop with few loads
+  localparam int SPARE_COPIES = 8;
+  localparam int SPARE_BITS   = DATA_W / SPARE_COPIES;
+
+  logic [SPARE_COPIES-1:0] spare_select;
+
   always_comb begin
     window_data[0]  = slot_data;
     window_valid[0] = slot_valid;
     window_last[0]  = slot_last;
     window_count[0] = slot_count;
-    window_data[1]  = spare_valid ? spare_data : rd_data;
+    for (int c = 0; c < SPARE_COPIES; c++) begin
+      window_data[1][SPARE_BITS*c +: SPARE_BITS] = spare_select[c] ? spare_data[SPARE_BITS*c +: SPARE_BITS] :
+                                                                     rd_data[SPARE_BITS*c +: SPARE_BITS];
+    end
     window_valid[1] = spare_valid || rd_valid;
     window_last[1]  = spare_valid ? spare_last : rd_last;
     window_count[1] = spare_valid ? spare_count : rd_count;
@@ -545,26 +555,49 @@ module grw_edit
   // Whether rd_ready can rise in this cycle, from flops for the beat buffer's macro port
   assign rd_possible = !slot_valid || !spare_valid || frame_active_copy || desc_valid;
 
+  logic spare_valid_next;
+
+  always_comb begin
+    if (stage1_go && both_used) begin
+      spare_valid_next = 1'b0;
+    end else if (stage1_go || !spare_valid) begin
+      spare_valid_next = spare_valid ? rd_valid : (!stage1_go && slot_valid && rd_valid);
+    end else begin
+      spare_valid_next = spare_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid  <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (stage1_go && both_used) begin
-      slot_valid  <= spare_valid && rd_valid;
-      spare_valid <= 1'b0;
-    end else if (stage1_go) begin
-      slot_valid  <= spare_valid || rd_valid;
-      spare_valid <= spare_valid && rd_valid;
-    end else if (!slot_valid) begin
-      slot_valid  <= rd_valid;
-    end else if (!spare_valid) begin
-      spare_valid <= rd_valid;
+    end else begin
+      spare_valid <= spare_valid_next;
+      if (stage1_go && both_used) begin
+        slot_valid <= spare_valid && rd_valid;
+      end else if (stage1_go) begin
+        slot_valid <= spare_valid || rd_valid;
+      end else if (!slot_valid) begin
+        slot_valid <= rd_valid;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < SPARE_COPIES; c++) begin : g_spare_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_select[c] <= 1'b0;
+      end else begin
+        spare_select[c] <= spare_valid_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (slot_valid || !spare_valid);
+      assert (spare_select == {SPARE_COPIES{spare_valid}});
     end
   end
 
