@@ -567,12 +567,20 @@ module grw_edit
     end
   end
 
+  // Kept apart from its copies, which synthesis would otherwise merge with it
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
       if (stage1_go && both_used) begin
         slot_valid <= spare_valid && rd_valid;
       end else if (stage1_go) begin
@@ -759,7 +767,7 @@ module grw_edit
   // --------------------------------------------------------------------------
 
   word_t       stage2_word [STAGE_WORDS];
-  logic [5:0]  stage2_count;
+  logic [5:0]  stage2_splice;
   logic        stage2_first;
   logic        stage2_last;
   logic        stage2_template;
@@ -790,7 +798,7 @@ module grw_edit
     for (int k = 0; k < STAGE_WORDS; k++) begin
       stage2_word[k] <= chunk_q[k];
     end
-    stage2_count      <= chunk_count;
+    stage2_splice     <= chunk_count + (chunk_template ? 6'(current_tlen) : 6'd0);
     stage2_first      <= first;
     stage2_last       <= last_chunk;
     stage2_template   <= chunk_template;
@@ -1110,7 +1118,6 @@ module grw_edit
   logic [ACCUMULATOR-1:0] expand_alive;
   logic [31:0]            template_moved [7][ACCUMULATOR];
   logic                   template_present [7][ACCUMULATOR];
-  logic [5:0]             splice_count;
 
   always_comb begin
     for (int p = 0; p < ACCUMULATOR; p++) begin
@@ -1175,8 +1182,6 @@ module grw_edit
         end
       end
     end
-
-    splice_count = 6'(stage2_count) + (stage2_template ? 6'(stage2_tlen) : 6'd0);
   end
 
   // The words to write are formed from registers alone, and the accumulator's next value for
@@ -1233,7 +1238,7 @@ module grw_edit
 
   always_comb begin
     // An appended chunk goes in at the base, so the fill after it is known from registers
-    fill_appended = 6'(base_q) + splice_count;
+    fill_appended = 6'(base_q) + stage2_splice;
 
     for (int r = 0; r < 2; r++) begin
       logic       last_leaves;
