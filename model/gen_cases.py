@@ -237,7 +237,7 @@ def input_beats(rng, frame, user, garbage=False):
 
 class Packet:
     def __init__(self, beats, alternatives, header_beat, measure=False, gaps=None, hold=0, group=0,
-                 late_first_beat=0):
+                 late_chunks=0):
         self.beats = beats
         self.alternatives = alternatives
         self.header_beat = header_beat
@@ -245,7 +245,7 @@ class Packet:
         self.gaps = gaps if gaps is not None else [0] * len(beats)
         self.hold = hold
         self.group = group
-        self.late_first_beat = late_first_beat
+        self.late_chunks = late_chunks
 
 
 def header_beat_of(frame):
@@ -253,7 +253,7 @@ def header_beat_of(frame):
     return NO_HEADER if last is None else last // 64
 
 
-def late_first_beat(frame, user, tables):
+def late_chunks(frame, user, tables):
     """Chunks past the first that the first output beat takes: one when more than 15 of view words 13
     to 31 are deleted, two when more than 31 of view words 13 to 47, three when more than 47 of view
     words 13 to 63 (Specification, section 2.2)."""
@@ -316,7 +316,7 @@ class Run:
         elif isinstance(gaps, int):
             gaps = [gaps] + [0] * (len(beats) - 1)
         packet = Packet(beats, alternatives, header_beat_of(frame), measure, gaps, hold, group,
-                        late_first_beat(frame, user, tables))
+                        late_chunks(frame, user, tables))
         self.packets.append(packet)
         return packet
 
@@ -383,7 +383,7 @@ class Run:
                     expected_lines.append("%0192x" % value)
             value = first_beat | (len(packet.beats) << 24) | (packet.header_beat << 36) \
                 | (len(packet.alternatives) << 48) | (first_alternative << 56) | (int(packet.measure) << 80) \
-                | (packet.hold << 88) | (packet.group << 96) | (packet.late_first_beat << 104)
+                | (packet.hold << 88) | (packet.group << 96) | (packet.late_chunks << 104)
             packet_lines.append("%032x" % value)
         apb_lines = []
         for operation, address, value, mask, error, version in self.apb:
@@ -643,7 +643,7 @@ def add_delete_cases(run, tables):
         frame = build_frame(rng, False, vlans, options, total=size)
         packet = run.add(frame, random_user(rng, STREAM_ROW, 1), tables=tables, measure=True,
                          group=GROUP_DELETE_STREAM)
-        assert packet.late_first_beat and packet.alternatives[0][1] == model.KIND_GENEVE
+        assert packet.late_chunks and packet.alternatives[0][1] == model.KIND_GENEVE
         kept_beats += len(packet.alternatives[0][2]) == len(packet.beats)
     assert kept_beats >= 10
 
@@ -663,7 +663,7 @@ def late_behind_frame(rng, tables):
         user = random_user(rng, STREAM_ROW, 1)
         kind, output = model.rewrite(frame, user, tables)
         if kind == model.KIND_GENEVE and (len(output) + 63) // 64 == (size + 63) // 64 \
-                and late_first_beat(frame, user, tables):
+                and late_chunks(frame, user, tables):
             return frame, user
 
 
@@ -684,7 +684,7 @@ def add_late_cases(run, tables):
         frames.append(frame)
         packet = run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40, measure=True,
                          group=GROUP_DELETE_SPACED)
-        assert packet.late_first_beat >= 2
+        assert packet.late_chunks >= 2
     for frame in frames[1:3]:
         run.add(deepest_keep_frame(rng, 343), random_user(rng, 0, 0), tables=tables, gaps=60, measure=True,
                 group=GROUP_DELETE_BEHIND)

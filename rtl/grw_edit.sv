@@ -49,7 +49,7 @@ module grw_edit
   // output beat, which needs 17 words, comes from the first chunk alone unless more than 15 of
   // view words 13 to 31 are deleted. Every later chunk takes the next beat's 16 words, so the
   // compaction runs a beat ahead of the output and deleted words cost the output no cycle. A chunk
-  // whose head beat ends the frame with 63 or 64 bytes also takes the tail word of those last two
+  // whose next beat ends the frame with 63 or 64 bytes also takes the tail word of those last two
   // bytes, so a frame of n beats takes n - 1 chunks. A first chunk that cannot make the first beat
   // goes into the accumulator a beat early, above the last beat of the frame before, so its second
   // chunk is in when that beat has left.
@@ -245,7 +245,7 @@ module grw_edit
   logic               first;
   logic               frame_active_copy;
 
-  // A chunk needs the next beat at the head unless the slot ends the frame. A later chunk takes no
+  // A chunk needs the next beat unless the slot ends the frame. A later chunk takes no
   // word of the slot but its last two bytes, and its slot never ends the frame.
   always_comb begin
     if (!frame_active_copy) begin
@@ -323,8 +323,8 @@ module grw_edit
   logic [5:0]              window_count_words;
 
   always_comb begin
-    // A chunk ends the frame when the slot or the head is the last beat. A head of 63 or 64 bytes
-    // leaves its last two bytes to the tail word.
+    // A chunk ends the frame when the slot or the next beat is the last beat. A next beat of 63 or
+    // 64 bytes leaves its last two bytes to the tail word.
     last_chunk = beat_is_last || next_is_last;
     tail_valid = next_is_last && (window_count[1] >= 7'd63);
 
@@ -1007,10 +1007,11 @@ module grw_edit
   // earlier, above that last beat, if the chunk holds no more than 16 words and so cannot make the
   // first beat alone. It then waits from word 16 while the last beat leaves below it, and the
   // frame's second chunk goes in with that beat. A last beat of 63 or 64 bytes reaches into word 16
-  // with its last two bytes, whose lower half, the two zero bytes in front of the view, the chunk
-  // leaves to the new frame's first two bytes. The output state stays with the frame before until
-  // its last beat has left, and the new frame's takes over then. Such a chunk is not its frame's
-  // last, so the new frame's length comes only after that.
+  // with its bytes 62 and 63, so that word takes its upper half from the beat and its lower half
+  // from the chunk's view word 0, whose upper half holds only the two zero bytes in front of the
+  // view. The output state stays with the frame before until its last beat has left, and the new
+  // frame's takes over then. Such a chunk is not its frame's last, so the new frame's length comes
+  // only after that.
   logic        beat_last;
   logic        emit;
   logic        fill_high;
@@ -1626,7 +1627,7 @@ module grw_edit
     ev_kind  = (out_valid && beat_last) ? out_frame_kind : 2'd0;
   end
 
-  assign payload_empty = bb_empty && !slot_valid && !spare_valid && !frame_active && !stage2_valid && !out_frame_active &&
-                         (template_count == 2'd0) && (template_skip == 4'd0);
+  assign payload_empty = bb_empty && !slot_valid && !spare_valid && !frame_active && !stage2_valid &&
+                         !out_frame_active && (template_count == 2'd0) && (template_skip == 4'd0);
 
 endmodule

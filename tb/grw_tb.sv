@@ -1041,21 +1041,21 @@ module grw_tb;
 
   function automatic string group_name(int group);
     case (group)
-      GROUP_PLAIN:         return "header shapes and deep-then-shallow trains";
-      GROUP_DELETE_TRAIN:  return "deep frame losing every third option, then shallow frames";
-      GROUP_DELETE_SPACED: return "spaced frame losing words of its first chunk";
-      GROUP_DELETE_BEHIND: return "frame losing words of its first chunk behind the deepest header";
-      GROUP_DELETE_STREAM: return "stream of frames losing options";
-      GROUP_GROWING:       return "train behind a frame that leaves with one beat more";
-      GROUP_RULE_READ:     return "train with a rule read";
-      GROUP_RULE_WRITE:    return "train with a rule write";
-      GROUP_TEMPLATE_READ: return "train with a template read";
-      GROUP_WRITE_SAME:    return "train appending the row of a template write";
-      GROUP_WRITE_OTHER:   return "train appending another row than that of a template write";
-      GROUP_WRITE_NONE:    return "train without append, with a template write";
-      GROUP_PAIR_STREAM:   return "stream of pairs behind a last beat of 63 or 64 bytes";
+      GROUP_PLAIN:          return "header shapes and deep-then-shallow trains";
+      GROUP_DELETE_TRAIN:   return "deep frame losing every third option, then shallow frames";
+      GROUP_DELETE_SPACED:  return "spaced frame losing words of its first chunk";
+      GROUP_DELETE_BEHIND:  return "frame losing words of its first chunk behind the deepest header";
+      GROUP_DELETE_STREAM:  return "stream of frames losing options";
+      GROUP_GROWING:        return "train behind a frame that leaves with one beat more";
+      GROUP_RULE_READ:      return "train with a rule read";
+      GROUP_RULE_WRITE:     return "train with a rule write";
+      GROUP_TEMPLATE_READ:  return "train with a template read";
+      GROUP_WRITE_SAME:     return "train appending the row of a template write";
+      GROUP_WRITE_OTHER:    return "train appending another row than that of a template write";
+      GROUP_WRITE_NONE:     return "train without append, with a template write";
+      GROUP_PAIR_STREAM:    return "stream of pairs behind a last beat of 63 or 64 bytes";
       GROUP_ONE_BEAT_PAIRS: return "stream of pairs behind one-beat frames";
-      default:             return "one-beat appending frames";
+      default:              return "one-beat appending frames";
     endcase
   endfunction
 
@@ -1254,8 +1254,8 @@ module grw_tb;
           spaced_high = latency > spaced_high ? latency : spaced_high;
           spaced_count = spaced_count + 1;
           if (latency > LATENCY_SPACED && latency <= LATENCY_SPACED + pkt_late_chunks(p)) begin
-            listed_miss($sformatf("packet %0d (%s), spaced, first output beat %0d chunks past the first: %0d, expected %0d",
-                                  p, group_name(group), pkt_late_chunks(p), latency, LATENCY_SPACED));
+            listed_miss($sformatf("packet %0d (%s), spaced, first output beat from chunk %0d: %0d, expected %0d",
+                                  p, group_name(group), 1 + pkt_late_chunks(p), latency, LATENCY_SPACED));
           end else if (latency != LATENCY_SPACED) begin
             latency_miss($sformatf("packet %0d (%s), spaced: %0d cycles from its last header beat, expected %0d", p,
                                    group_name(group), latency, LATENCY_SPACED));
