@@ -6,10 +6,9 @@
 r28, r29  Layouts of the repaired RTL and the fanout limit
 ==========================================================
 
-Runs r28 and r29 are the first layouts of the RTL after the repairs F3 to F6
-(runs/b01_rtl_repairs.rst). Both ran from synthesis at eight threads, each in
-a worktree of its own, with the beat buffer channel widened from 23.76 to
-28.08 um (33250ab).
+Runs r28 to r31 are the first layouts of the RTL after the repairs F3 to F6
+(runs/b01_rtl_repairs.rst), each in a worktree of its own, with the beat
+buffer channel widened from 23.76 to 28.08 um (33250ab).
 
 ==========  ===========================  ======================================
 Run         Commit                       What it is
@@ -20,10 +19,15 @@ r28         33250ab                      RTL of aff441f, synthesis to timing
 r28f        33250ab, repair with limit   r28's placement repaired again with a
                                          fanout limit of 24, three threads
 r29         99cd3b3 (RTL of 5b8ba58)     two-beat first chunk; synthesis to
-                                         timing repair with the limit, then the
-                                         tree stage and global route
-r29t        99cd3b3, placement probe     r29's scan database placed again with
+                                         timing repair with the limit; tree
+                                         stage stopped for r30
+r29t        640269f (RTL of 5b8ba58)     r29's scan database placed again with
                                          timing-driven global placement, three
+                                         threads
+r30         640269f                      r29t's repaired database through the
+                                         tree stage and global route, six
+                                         threads
+r31         fedb604                      RTL of fedb604 from synthesis, eight
                                          threads
 ==========  ===========================  ======================================
 
@@ -58,8 +62,7 @@ Fix
 
 The placement repair sets a fanout limit of 24 before the electrical repair
 (99cd3b3), which then found 1,546 nets over the limit in r28f (1,516 in
-r29) and built trees for
-them. The constraint is the flow's own; sign-off's constraints are unchanged.
+r29) and built trees for them. The constraint is the flow's own; sign-off's constraints are unchanged.
 
 =================================  ================  ================  ================
 Placement repair, SS, ideal        r28               r28f              r29
@@ -99,6 +102,36 @@ The edit unit spreads over 220 um, from the north rule macros' east side to
 the east fence, around both beat buffer pairs; the beat buffer's logic lies
 in the channels between its macros and along the south macros' north edge
 to the west.
+
+Timing-driven placement (r29t)
+==============================
+
+r29t placed r29's scan database again with timing-driven global placement,
+the fanout limit set before it (640269f), at three threads. The placer ran
+the electrical repair twice inside placement and kept its buffers (9,121 and
+8,473 buffers, 1,513 nets over the fanout limit in the first), so the
+placement repair that followed found only 39 slew and 6 fanout violations.
+Placement took 1,963 s and its repair 2,375 s at three threads.
+
+=================================  ================  ================
+Placement repair, SS, ideal        r29               r29t
+clocks, placement parasitics       (not timing       (timing driven)
+                                   driven)
+=================================  ================  ================
+after setup repair (ps)            -88.9             -51.4
+TNS (ns)                           -195.2            -50.2
+endpoints that miss                5,552             2,875
+design area (um2)                  35,063            34,553
+=================================  ================  ================
+
+The worst paths are again the edit unit's accumulator position (``base_q``
+to ``accumulator``, -51.4 ps) and the steer stage's late pass into the
+ingress (-49.8 ps). Placement is timing driven in the flow from 640269f on.
+
+Run r30 takes r29t's repaired database through the tree stage and global
+route at six threads (checkout of 640269f). Run r31 builds the RTL of
+fedb604 (the edit unit's spare beat register) from synthesis with the flow
+of fedb604, at eight threads.
 
 Not run
 =======

@@ -69,6 +69,7 @@ r27    a27c9cc     timing repair   -0.107       -189.9         --      --       
 r28    33250ab     timing repair   -0.248       -690.0         --      --        --    34,036      r28_fanout_limit
 r28f   99cd3b3     timing repair   -0.152       -401.0         --      --        --    34,351      r28_fanout_limit
 r29    99cd3b3     timing repair   -0.089       -195.2         --      --        --    35,063      r28_fanout_limit
+r29t   640269f     timing repair   -0.051       -50.2          --      --        --    34,553      r28_fanout_limit
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -89,4 +90,4 @@ r21's misses by cause, the RTL change F1 and runs r24 and r25 (synthesis buffers
 Survivors 31 and 109 of the mutant group on a539369 are answered in m07_survivor_31.
 The bench runs of the RTL repairs F3 to F5 and of the template row queue are recorded in b01_rtl_repairs.
 Run r27 (the clock pin split put back, r25's power simulation failure traced to a race of the zero-delay models) is recorded in r27_clock_split.
-Runs r28 and r29, the first layouts of the repaired RTL, and the fanout limit of the placement repair are recorded in r28_fanout_limit.
+Runs r28 to r31, the first layouts of the repaired RTL, the fanout limit of the placement repair and timing-driven placement are recorded in r28_fanout_limit.
