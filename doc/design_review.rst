@@ -482,16 +482,21 @@ in the following table.
        later chunk one beat, so compaction runs a beat ahead of the output,
        and the action unit keeps the first chunk's controls in each slot by
        view word. A first chunk that cannot make a beat alone enters above the
-       previous frame's last beat. Appending trains behind a deep frame also
-       needed a third template row in the edit unit.
+       previous frame's last beat. The chunk before a last beat of 63 or 64
+       bytes takes that beat's bytes 62 and 63 in place of a chunk of their
+       own, and a short first chunk also enters above such a beat, sharing
+       word 16 with it. A spare beat register refills the slot in the cycle
+       in which a frame's last chunk goes. Appending trains behind a deep
+       frame also needed a third template row in the edit unit.
      - partly fixed: a spaced IPv4 frame that loses more than 15 of view
-       words 13 to 31 leaves at 11 to 13 cycles, and an appending frame that
-       loses that many words and keeps its beat count starts a cycle late
-       behind a last output beat of 63 or 64 bytes, so a stream of such
-       pairs falls behind (signoff/pending). The latency run's stream of 140
-       frames stays within 12 cycles.
+       words 13 to 31 leaves at 11 to 13 cycles, and a stream of pairs of a
+       one-beat frame and a frame whose first output beat takes a second
+       chunk falls behind (signoff/pending). The latency run's stream of
+       pairs behind last beats of 63 or 64 bytes stays within 13 cycles, and
+       its stream of 140 frames within 11.
      - the latency run (deep and shallow trains at 15, spaced frames, the
-       stream, appending and template command trains held to 15)
+       stream, the pairs behind last beats of 63 or 64 bytes, appending and
+       template command trains held to 15)
 
 4.1  Review of F1
 -----------------

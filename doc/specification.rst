@@ -211,8 +211,9 @@ synthesis.
      - 1,500
    * - ``grw_edit``
      - SW
-     - one-beat slot, a first chunk of two beats and then a beat, delete,
-       overwrite, template append, 32-bit compaction, 2-byte realignment
+     - one-beat slot and spare beat register, a first chunk of two beats and
+       then a beat, delete, overwrite, template append, 32-bit compaction,
+       2-byte realignment
      - 4,800
      - 11,000
    * - ``grw_length``
@@ -232,6 +233,10 @@ synthesis.
      - 20,100
      - 54,200
 
+The edit unit synthesized alone holds 5,160 flops, more than its estimate,
+and 529 of them are the spare beat register with its byte count, last flag,
+valid flag and eight copies of the valid flag.
+
 Wrappers hold the kit cells that the RTL names: ``grw_sram_256x64``,
 ``grw_sram_64x256``, ``grw_clock_gate`` (an ICGx1), ``grw_sync`` (two flops),
 ``grw_reset_sync`` and ``grw_iso_clamp`` (one AND2 per bit, kept through
@@ -250,25 +255,37 @@ the parser, the walker, the steer stage, the lanes and the action stage, which
 turn the frame's options into option records and a descriptor. The descriptor
 carries the edits and the sideband but not the frame length.
 
-The edit unit holds one beat in its slot register and uses the beat buffer's
-head, not yet taken, as the next beat. A frame's first beat waits in the slot
-for the descriptor (section 3.3). The unit then compacts one chunk a cycle.
-The first chunk is the 32 view words of the slot beat and the next, so that
-the first output beat, which needs 17 words, comes from the first chunk alone
-unless more than 15 of view words 13 to 31 are deleted. Each later chunk is
-one beat, so that compaction runs a beat ahead of the output. Kept words,
-metadata words and template words collect in a 40-word accumulator. An output
-beat leaves from it once it holds 17 words, because a chunk before a frame's
-last holds only whole words, or the frame's last words. A first chunk that
-cannot make the first beat alone enters above the previous frame's last beat
-when that beat holds at most 62 bytes, so the next chunk follows as the beat
-leaves. A first output beat that the first chunk cannot make takes a second
-chunk, a third when more than 31 of view words 13 to 47 are deleted, and a
-fourth when more than 47 of view words 13 to 63 are deleted. A frame streams
-out before its last beat has arrived if need be. A frame's descriptor is
-complete by its sixth beat or its last, whichever comes first, because the
-option area of any frame ends by byte 329. No frame waits for its end, and no
-length is limited.
+The edit unit holds one beat in its slot register. The next beat is the one
+in its spare register, or the beat buffer's head, not yet taken, while the
+spare register is empty. The spare register takes the head while the slot
+waits, and when a chunk ends a frame with the slot's beat and the spare
+register's, the head refills the slot in the same cycle. A frame's first beat
+waits in the slot for the descriptor (section 3.3). The unit then compacts
+one chunk a cycle. The first chunk is the 32 view words of the slot beat and
+the next, so that the first output beat, which needs 17 words, comes from the
+first chunk alone unless more than 15 of view words 13 to 31 are deleted.
+Each later chunk is one beat, so that compaction runs a beat ahead of the
+output. A chunk whose next beat ends the frame with 63 or 64 bytes also takes
+that beat's bytes 62 and 63, so a frame of n beats takes n - 1 chunks when n
+is 2 or more. Kept words, metadata words and template words collect in a
+41-word accumulator. An output beat leaves from it once it holds 17 words,
+because a chunk before a frame's last holds only whole words, or the frame's
+last words.
+
+A first output beat that the first chunk cannot make takes a second chunk, a
+third when more than 31 of view words 13 to 47 are deleted, and a fourth when
+more than 47 of view words 13 to 63 are deleted. A first chunk that cannot
+make the first beat alone enters a beat early, above the previous frame's last
+beat, so the next chunk follows as that beat leaves. This needs at least two
+beats of the previous frame still to leave once its last chunk is in, which is
+not the case behind a frame that leaves as one beat or with fewer beats than
+it entered. There the first chunk enters as the last beat leaves, and the
+output waits a cycle for the next chunk (Interface, section 5.3).
+
+A frame streams out before its last beat has arrived if need be. A frame's
+descriptor is complete by its sixth beat or its last, whichever comes first,
+because the option area of any frame ends by byte 329. No frame waits for its
+end, and no length is limited.
 
 In an Ethernet II frame the Geneve header begins at an offset of 2 modulo 4.
 The header path and the edit unit therefore work on a view of the frame shifted
@@ -543,10 +560,10 @@ at that edge. Otherwise its outcome and checksum are written into its slot,
 and the descriptor follows in frame order. A frame with the append bit set
 also waits until its template sum is at the head of the sum FIFO. The edit
 unit takes the descriptor when it has finished the frame before, the frame's
-first beat is in its slot and either ends the frame or has the next beat at
-the buffer head, and its second stage can move on. The register is
-loaded again in the cycle in which it is taken, so at most seven descriptors
-are owed, six in slots and one in the register.
+first beat is in its slot and either ends the frame or has the next beat in
+the spare register or at the buffer head, and its second stage can move on.
+The register is loaded again in the cycle in which it is taken, so at most
+seven descriptors are owed, six in slots and one in the register.
 
 Back-to-back one-beat frames at full rate hold five slots, and the ingress is
 not held. Frames behind a frame with a deeper header complete first and wait
@@ -1291,16 +1308,22 @@ The testbench runs are listed in the following table.
        spaced 1500-byte frames, frames that lose option words spaced and
        behind deeper ones, a stream of 100 such frames followed by 40
        appending frames whose first output beat takes a second chunk, trains
-       behind a frame that leaves with one beat more, and trains of the
-       deepest header with a rule read, rule write, template read or template
-       write at each of 41 cycle offsets
+       behind a frame that leaves with one beat more, trains of the deepest
+       header with a rule read, rule write, template read or template write
+       at each of 41 cycle offsets, and two streams of pairs, each pair a
+       frame and then an appending frame that keeps its beat count and whose
+       first output beat takes a second chunk: 60 pairs behind frames whose
+       last output beat holds 63 or 64 bytes, and 30 pairs behind one-beat
+       frames
      - the worst ``header_latency_cycles`` over every frame, 10 cycles for a
-       spaced frame and 15 behind a deeper one, ``s_axis_tready`` never low
-       in the stream, no frame of the stream at ``m_axis`` for more cycles
-       than its beats in or out, whichever are more, and one template
-       version per frame. A spaced frame that loses more than 15 of view
-       words 13 to 31 is listed, not failed, when it takes more than 10
-       cycles
+       spaced frame and 15 behind a deeper one or in the first stream of
+       pairs, ``s_axis_tready`` never low in the stream of 140 frames and in
+       the first stream of pairs, no frame of the three streams at
+       ``m_axis`` for more cycles than its beats in or out, whichever are
+       more, and one template version per frame. A spaced frame whose first
+       output beat takes k chunks past the first is listed, not failed, up
+       to 10 + k cycles. The pairs behind one-beat frames are listed up to
+       28 cycles and 17 cycles of ``s_axis_tready`` low
    * - mixed
      - back-to-back frames of 64, 192 and 1500 bytes, Geneve and not, VLAN and
        IPv6 shapes, IPv4 first, middle and last fragments, a frame over 128

@@ -88,19 +88,20 @@ stream of 100 frames that lose four options each. For 5b8ba58 the spaced
 frames also lose 15, 16 and 32 words, each shape also behind the deepest
 header, and the stream goes on with 40 frames that append an 8-word template
 and lose more than 15 of view words 13 to 31. The following table gives the
-figures of the run, the same at ``LANES`` = 6 and 8.
+figures of the run, the same at ``LANES`` = 6 and 8. The run of fedb604 also
+sends the cases described further below, and its listed misses count them.
 
-=========================================  ===========  ===========  ===========
-Case                                       1923dfe      aff441f      5b8ba58
-=========================================  ===========  ===========  ===========
-behind a deep frame that loses words       16           15           15
-behind the deepest header                  16           15           15
-spaced, E = 62 and like shapes             11           10 or 11     10
-spaced, 16 and 32 words lost               not sent     not sent     11 and 12
-stream: worst latency                      46 to 48     21           12
-stream: cycles of ``s_axis_tready`` low    15 to 17     0            0
-listed misses of the run                   125          53           2
-=========================================  ===========  ===========  ===========
+=========================================  ===========  ===========  ===========  ===========
+Case                                       1923dfe      aff441f      5b8ba58      fedb604
+=========================================  ===========  ===========  ===========  ===========
+behind a deep frame that loses words       16           15           15           15
+behind the deepest header                  16           15           15           15
+spaced, E = 62 and like shapes             11           10 or 11     10           10
+spaced, 16 and 32 words lost               not sent     not sent     11 and 12    11 and 12
+stream: worst latency                      46 to 48     21           12           11
+stream: cycles of ``s_axis_tready`` low    15 to 17     0            0            0
+listed misses of the run                   125          53           2            7
+=========================================  ===========  ===========  ===========  ===========
 
 An output beat now leaves at 17 words, compaction runs a beat ahead of the
 output from the third chunk on, and a first chunk that cannot make a beat
@@ -154,8 +155,8 @@ figure moves by about 45 ps between netlists. The metadata sums of
 new netlist, were not touched either. ``grw_action`` was synthesized at
 ``LANES`` = 6.
 
-Still missed: a spaced IPv4 frame that loses more than 15 of view words 13
-to 31 leaves at 11 cycles, since its first output beat takes a second chunk,
+Still missed at 5b8ba58: a spaced IPv4 frame that loses more than 15 of view
+words 13 to 31 leaves at 11 cycles, since its first output beat takes a second chunk,
 and at 12 when it loses more than 31 of view words 13 to 47. The run lists
 packets 120 and 121 at 11 and 12 in signoff/pending, and its figure, 16, comes
 from the growing-frame and rule command trains. A probe outside the run at
@@ -183,18 +184,152 @@ more than 15, and ``s_axis_tready`` was low for 52 cycles::
   BENCH FAIL: 114 latency checks failed (test latency, time 3772000)
 
 With frames of 125 or 126 bytes ahead, the same stream stayed within 14
-cycles. The latency run sends no such stream.
+cycles. The latency run of 5b8ba58 sends no such stream.
+
+For fedb604 the latency run also sends four spaced IPv4 frames that lose 40
+to 63 option words, two of them also behind the deepest header, and two
+streams of back-to-back pairs. Each pair is a frame and then an appending
+frame that loses more than 15 of view words 13 to 31 and keeps its beat
+count. In the first stream (60 pairs) the frame ahead leaves with a last beat
+of 63 or 64 bytes: an unchanged frame of 2 to 4 beats, or in every fourth pair
+a frame that loses an option. In the second (30 pairs) the frame ahead is an
+unchanged one-beat frame of 50 to 64 bytes. Bits 105:104 of pkt.hex give the
+number k of chunks past the first that a frame's first output beat takes, and
+a listed spaced frame fails the run above 10 + k cycles. The first stream is
+held to 15 cycles, to no more cycles at ``m_axis`` than beats, and to
+``s_axis_tready`` never low. The second is a listed miss up to 28 cycles and
+17 cycles of ``s_axis_tready`` low, and takes the same check of cycles at
+``m_axis``.
+
+The following table gives the figures of these cases on the RTL of fa048f1,
+of bcf801f (the first of the two repairs below) and of fedb604, all with the
+case files of fedb604. The runs were made at ``LANES`` = 6, and at 8 for
+fedb604 with the same log.
+
+=============================================  ===========  ===========  ===========
+Case                                           fa048f1      bcf801f      fedb604
+=============================================  ===========  ===========  ===========
+spaced, 40 to 63 words lost                    12 and 13    12 and 13    12 and 13
+behind the deepest header                      15           15           15
+pairs behind 63 or 64 bytes: worst latency     36           34           13
+pairs behind 63 or 64 bytes: frames over 15    114          112          0
+pairs behind 63 or 64 bytes: cycles low        51           30           0
+pairs behind one-beat frames: worst latency    27           27           28
+pairs behind one-beat frames: frames over 15   51           51           51
+pairs behind one-beat frames: cycles low       17           17           16
+stream of 140 frames: worst latency            12           12           11
+failed checks of the run                       115          113          0
+``header_latency_cycles``                      36           34           28
+=============================================  ===========  ===========  ===========
+
+On the RTL of fa048f1 the run ends::
+
+  latency check failed: s_axis_tready low for 51 cycles in the stream of pairs behind a last beat of 63 or 64 bytes
+  header latency, stream of pairs behind a last beat of 63 or 64 bytes: worst 36 cycles at packet 1386
+  BENCH FAIL: 115 latency checks failed (test latency, time 45790000)
+
+and on fedb604::
+
+  latency miss, listed in signoff/pending: stream of pairs behind one-beat frames: 51 frames over 15 cycles, worst 28, s_axis_tready low for 16 cycles
+  header latency, stream of pairs behind a last beat of 63 or 64 bytes: worst 13 cycles at packet 1300
+  FIGURE header_latency_cycles 28
+  BENCH PASS
+
+The first stream lost its cycles at two places. At fa048f1 a frame whose last
+beat held 63 or 64 bytes took a tail chunk of its own for that beat's bytes 62
+and 63, so a frame of n beats took n chunks. Behind an unchanged frame of 127
+or 128 bytes the tail chunk took stage 2 in the cycle of the frame's first
+output beat, and the last beat, of 17 words, left in the next cycle. The next
+frame's short first chunk could not enter above that beat, which reaches into
+word 16, so it went in at word 0, and its second chunk went in a cycle later
+with nothing to send. In the run on fa048f1 ``m_axis`` was idle in cycles
+52980 and 52981 behind packet 1302, such a frame. bcf801f lets the chunk whose
+next beat ends the frame with 63 or 64 bytes take those two bytes as a tail
+word after its last kept word, so a frame of n beats takes n - 1 chunks, and
+the stage register holds 33 words and the accumulator 41. A short first chunk
+also enters above a last beat of 63 or 64 bytes. Word 16 then takes its upper
+half from that beat and its lower half from the new frame's view word 0,
+whose upper half holds only the two zero bytes in front of the view. On
+bcf801f no cycle is lost behind packet 1302.
+
+The second place remained. The chunk that ends a frame of two beats or more
+uses the slot and the next beat, and the slot stayed empty for the following
+cycle while it took the beat buffer's head, so the next frame's first chunk
+reached stage 2 a cycle too late to enter above the last beat. In the run on
+bcf801f this cost a cycle or more behind each of the 24 frames ahead of 3 or 4
+beats that keep their beat count, and none behind the 20 of 2 beats. There
+``m_axis`` was idle in cycles 52998 and 52999 behind packet 1306, an unchanged
+frame of 255 or 256 bytes. In fedb604 a spare register (512 bits with the byte
+count and last flag, behind its own clock gate) takes the head while the slot
+waits, the next beat is the spare register's when it holds one, and a chunk
+that ends a frame with the slot's and the spare register's beats refills the
+slot from the head in the same cycle. ``rd_ready`` and ``rd_possible`` also
+rise while the spare register is empty. Two timing changes followed: eight
+copies of the spare register's valid flag, kept through synthesis, drive the
+data select (ed9d778), and the chunk's count plus its template length is
+registered in stage 1 as ``stage2_splice`` (6e036c8). On fedb604 ``m_axis`` is
+idle in the first stream, after its first pair, only behind the 15 frames
+ahead that leave with a beat fewer than they entered, one cycle each, which
+the lost beat makes up.
+
+``grw_edit`` was synthesized alone at each step (Yosys with ABC, ASAP7 LVT at
+SS, ideal clocks, no wires, 853 ps), with the figures of the following table.
+e7661da, the last commit of fedb604's edit unit, changes only its comments
+and line breaks, so the column of 6e036c8 holds for fedb604.
+
+=============================  ============  ============
+Path or figure                 fa048f1       6e036c8
+=============================  ============  ============
+worst path (template_offset)   732.6 ps      718.3 ps
+stage2_word                    570.3 ps      645.1 ps
+stage2_alive                   664.1 ps      628.7 ps
+accumulator                    686.5 ps      640.6 ps
+base_q                         612.7 ps      552.3 ps
+post_q                         622.5 ps      609.5 ps
+area without flops             1,514 um2     1,597 um2
+flops                          4,574         5,160
+=============================  ============  ============
+
+The worst path ends in template_offset from the template queue's count, as at
+fa048f1. The netlists of bcf801f, 3a43c5f and ed9d778 read 709.8, 737.8 and
+796.2 ps on that path, and a single figure carries about 60 ps of spread from
+one netlist to the next. A generic Yosys synthesis without ABC or kit cells
+counts 4,597 and 5,183 flops for the two versions, 586 more, by the same
+difference as the netlists above. Of the 586, the spare register with its
+valid flag and the flag's eight copies takes 529, the upper half of stage-2
+word 32 takes 16 (its lower half is always 0), bit 32 of the two copies of
+the alive and post masks 4, accumulator word 40 takes 32 and the 21st copy of
+the template offset 6, less the tail chunk's state flag.
+
+Still missed at fedb604: behind a one-beat frame the second frame's first
+chunk can enter only as that frame's beat leaves, because a first chunk enters
+above a last beat in the cycle of the beat before it, which a one-beat frame
+does not have. The second frame's first output beat then waits a cycle for
+its second chunk. A frame that keeps its beat count never makes that cycle up, so
+the latency grows by a cycle a pair until ``s_axis_tready`` falls. In the run
+the second frames of the first 13 pairs leave at 11 to 23 cycles, one more
+with each pair. From the 14th pair on ``s_axis_tready`` falls for 1 to 4
+cycles at a time, and the frames leave at 20 to 28 cycles. A repair would let
+a one-beat chunk of at most 16 words enter above the current last beat, with
+its output state held aside (about 270 flops, an estimate). It has not been
+started.
 
 Not run
 =======
 
-No synthesis of the block, layout, gate-level simulation or timing run has
-been made of this RTL. The mutant check ran only in the CI dry run on aff441f
-(27 of 30, 19 of 20), and no new draw has been run since. Its survivors 30
-and 100 in the edit unit are now caught by tests. On hand-made copies of the
+No synthesis of the whole block, layout, gate-level simulation or timing run
+has been made of the RTL of fedb604, whose edit unit was synthesized only
+alone. Coverage and the mutant check were not run on fedb604 for this record,
+and the last draw is that of 5b8ba58. Survivors 30 and 100 of the draw on
+aff441f, in the edit unit, are caught by tests. On hand-made copies of the
 RTL of 5b8ba58, ``overlap_ready_q`` inverted fails the latency run (20 checks
 in the stream of frames that lose options, worst 25 cycles), and
 ``append_answer`` of a first chunk held at 0 for ``out_ready`` at 0 fails the
 backpressure run (``m_axis_tvalid`` fell behind a hold at output packet 284),
 at ``LANES`` = 6 and 8. On the RTL of db86f8c mutant 30 also failed the
-backpressure run, which at 5b8ba58 no longer catches it.
+backpressure run, which at 5b8ba58 no longer catches it. On copies of the RTL
+of fedb604 at ``LANES`` = 6, ``overlap_ready_q`` with its next value inverted
+stops the latency and backpressure runs at the edit unit's assertion on that
+flag, and with assertions off (``--no-assert``) the latency run fails on the
+data of output packet 255. ``append_answer`` held as above fails the
+backpressure run at output packet 284 again, and the latency run passes.
