@@ -278,9 +278,10 @@ more than 47 of view words 13 to 63 are deleted. A first chunk that cannot
 make the first beat alone enters a beat early, above the previous frame's last
 beat, so the next chunk follows as that beat leaves. This needs at least two
 beats of the previous frame still to leave once its last chunk is in, which is
-not the case behind a frame that leaves as one beat or with fewer beats than
-it entered. There the first chunk enters as the last beat leaves, and the
-output waits a cycle for the next chunk (Interface, section 5.3).
+not the case behind a frame that leaves as one beat or, with
+``m_axis_tready`` at 1, with fewer beats than it entered. There the first
+chunk enters as the last beat leaves, and the output waits a cycle for the
+next chunk (Interface, section 5.3).
 
 A frame streams out before its last beat has arrived if need be. A frame's
 descriptor is complete by its sixth beat or its last, whichever comes first,
