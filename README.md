@@ -55,10 +55,10 @@ runs named, not of a release.
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
 | `header_latency_cycles` | at most 15 | 28: in a stream of back-to-back pairs of a one-beat frame and an appending frame that loses more than 15 of view words 13 to 31 but keeps its beat count (Interface, section 5.3); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path; a spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves at 11 against 10, at 12 past 31 of view words 13 to 47 and at 13 past 47 of view words 13 to 63; every other train, deep frames, the stream of 140 frames that lose option words, the stream of pairs behind last beats of 63 or 64 bytes and template reads and writes among them, within 15; fails (signoff/pending). r16t's 15 was measured without those trains | `signoff run --only lock,design,bench`, fedb604; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
-| Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, 5b8ba58; r16t, 3af2dff |
-| Mutants | 85% caught, 70% in control | on the RTL of 5b8ba58 (a new draw): 28 of 30 (93.3%), 20 of 20 in control (100%); survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03; earlier draws and their survivors in runs/m01 to m07 and b01; 30 and 100 of the draw on aff441f are caught by the latency and backpressure runs | `signoff run --only mutants`, 5b8ba58; earlier draws as recorded |
+| Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, fedb604; r16t, 3af2dff |
+| Mutants | 85% caught, 70% in control | on the RTL of fedb604: 28 of 30 (93.3%), 20 of 20 in control (100%), as on 5b8ba58; survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03; earlier draws and their survivors in runs/m01 to m07 and b01; 30 and 100 of the draw on aff441f are caught by the latency and backpressure runs | `signoff run --only mutants`, fedb604 and 5b8ba58; earlier draws as recorded |
 | Cells at the chosen `LANES` = 6 | about 50,000 | 130,924 instances after synthesis of the RTL of 5b8ba58 (r29); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r29, 99cd3b3; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.089 ns (TNS -195.2 ns, 5,552 endpoints) on the RTL of 5b8ba58 with a fanout limit of 24 in the placement repair; fails. r15 on the frozen RTL: -0.034 ns (TNS -7.3 ns) | r29, 99cd3b3 (runs/r28_fanout_limit.rst); r15, ba0784a |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.051 ns (TNS -50.2 ns, 2,875 endpoints) on the RTL of 5b8ba58 with timing-driven placement and a fanout limit of 24; fails. Without timing-driven placement -0.089 ns (r29). r15 on the frozen RTL: -0.034 ns (TNS -7.3 ns) | r29t, 640269f; r29, 99cd3b3 (runs/r28_fanout_limit.rst); r15, ba0784a |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, with HB4xp67 delay cells (the kit's delay cell); r18: +0.010 ns with 3,048 delay cells (r17: 5,198) | r16t, 6cf124d; r18, fae9aa5 |
 | Global routing overflow | none | none | r16t, 6cf124d |
@@ -96,7 +96,7 @@ runs named, not of a release.
 
 ## Status
 
-The README's figures for the testbench and the latency come from fedb604, those for coverage and the last mutant draw from 5b8ba58, and the layout figures from the runs and commits named in the table.
+The README's figures for the testbench, the latency, coverage and the last mutant draw come from fedb604, and the layout figures from the runs and commits named in the table.
 
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
@@ -178,8 +178,13 @@ Open, each with its figure and cause in signoff/pending:
   frame that leaves with one beat more, and 16 when a rule read or write
   holds the steer stage under a deep header (Interface, section 5.3),
   besides the spaced frames above.
-- No layout of the RTL after a539369: the repairs above, and the sign-off
-  of the block with them, wait for a new run from synthesis.
+- Layout of the repaired RTL (`slack` and every check of the layout): runs
+  r28 to r31 (runs/r28_fanout_limit.rst). With a fanout limit of 24 in
+  placement and its repair, and timing-driven placement, r29t (RTL of
+  5b8ba58) repaired to -0.051 ns (TNS -50.2 ns) at placement with ideal
+  clocks, worst on the edit unit's accumulator position (`base_q` into
+  `accumulator`). No run of the repaired RTL has been routed or signed
+  off, so the repairs are not yet in a signed-off layout.
 
 - Setup (`slack`): -0.150 ns at SS on r16t, -0.147 ns (TNS -58.6 ns) on
   r16y. Repair now meets a wire estimate that matches global routing from
@@ -207,8 +212,11 @@ Open, each with its figure and cause in signoff/pending:
   such loads to the cell's input (6d0e0c9, -96.8 to -60.0 ps on that
   path). r24 and r25 read -0.094 and -0.107 ns (TNS -169.9 and -189.9 ns)
   after placement repair with ideal clocks, against r21's -0.051 ns (TNS
-  -37.2 ns), with more misses in `u_edit` and `u_action`, whose cause was
-  not traced: placement is not timing driven. ABC's buffer chains (ten
+  -37.2 ns), with more misses in `u_edit` and `u_action`. Two causes were
+  found in r28 and r29: without a fanout limit the electrical repair
+  buffered nets of several hundred loads as chains along their wires, and
+  placement was not timing driven; the flow now has both (99cd3b3,
+  640269f; runs/r28_fanout_limit.rst). ABC's buffer chains (ten
   BUFx2 in series on `u_action` `next_q[1]`) are now removed at the
   floorplan (d68d64e); r25, the first run with it, repaired no better than
   r24.
@@ -261,8 +269,9 @@ Open, each with its figure and cause in signoff/pending:
   was stopped by the end of a session in its fourth. r21's route (eight
   threads, at most 23.1 GB) fell to 632 violations by its fourth pass but
   kept 27 to 151 from its 21st pass on, all at the same pin edge, and was
-  stopped at its 45th (runs/r24_structure.rst). That pin edge needs a
-  floorplan fix.
+  stopped at its 45th (runs/r24_structure.rst). The beat buffer's
+  channel is now 28.08 um against 23.76 (33250ab), for the read data that
+  climbs to M6 at that pin edge; no run has routed it yet.
 - Register correspondence (`rtl`): 188 registers and 9 macro inputs on
   r16t; the change of d5aa4da has not been judged by a full run. (r16y's
   sign-off run judged r16t's netlist against the changed RTL, so its 308
