@@ -317,10 +317,11 @@ started.
 Not run
 =======
 
-No synthesis of the whole block, layout, gate-level simulation or timing run
-has been made of the RTL of fedb604, whose edit unit was synthesized only
-alone. Coverage and the mutant check were not run on fedb604 for this record,
-and the last draw is that of 5b8ba58. Survivors 30 and 100 of the draw on
+The layouts of this RTL are recorded in r28_fanout_limit; no gate-level
+simulation has been run of it. Coverage at fedb604 reads 99.96% of lines and
+99.88% of branches. The mutant check drew 28 of 30 caught and 20 of 20 in
+control logic at 5b8ba58 and again at fedb604, with survivors 9 and 11, those
+of m01 and m03, for the reasons given there. Survivors 30 and 100 of the draw on
 aff441f, in the edit unit, are caught by tests. On hand-made copies of the
 RTL of 5b8ba58, ``overlap_ready_q`` inverted fails the latency run (20 checks
 in the stream of frames that lose options, worst 25 cycles), and
