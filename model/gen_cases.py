@@ -633,14 +633,7 @@ def add_delete_cases(run, tables):
     # chunk, and some keep their beat count
     kept_beats = 0
     for index in range(40):
-        beats = rng.randrange(3, 7)
-        vlans = rng.randrange(3)
-        pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
-        data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
-        options = word_options(rng, pairs, data_words)
-        size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
-                   header_size(False, vlans) + 4 * option_words(options))
-        frame = build_frame(rng, False, vlans, options, total=size)
+        frame, size = late_frame(rng)
         packet = run.add(frame, random_user(rng, STREAM_ROW, 1), tables=tables, measure=True,
                          group=GROUP_DELETE_STREAM)
         assert packet.late_chunks and packet.alternatives[0][1] == model.KIND_GENEVE
@@ -648,18 +641,24 @@ def add_delete_cases(run, tables):
     assert kept_beats >= 10
 
 
+def late_frame(rng):
+    """A frame of 3 to 6 beats whose first option, deleted, holds 15 to 19 data words, with one or
+    two kept options after it; returns the frame and its size."""
+    beats = rng.randrange(3, 7)
+    vlans = rng.randrange(3)
+    pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
+    data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
+    options = word_options(rng, pairs, data_words)
+    size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
+               header_size(False, vlans) + 4 * option_words(options))
+    return build_frame(rng, False, vlans, options, total=size), size
+
+
 def late_behind_frame(rng, tables):
     """A frame that appends an 8-word template, loses more than 15 of view words 13 to 31 and keeps
     its beat count, so that its first output beat takes a second chunk."""
     while True:
-        beats = rng.randrange(3, 7)
-        vlans = rng.randrange(3)
-        pairs = [DELETE_PAIR] + [KEEP_PAIR] * rng.randrange(1, 3)
-        data_words = [rng.randrange(15, 20)] + [rng.randrange(1, 4) for _ in pairs[1:]]
-        options = word_options(rng, pairs, data_words)
-        size = max(rng.randrange(64 * beats - 63, 64 * beats + 1),
-                   header_size(False, vlans) + 4 * option_words(options))
-        frame = build_frame(rng, False, vlans, options, total=size)
+        frame, size = late_frame(rng)
         user = random_user(rng, STREAM_ROW, 1)
         kind, output = model.rewrite(frame, user, tables)
         if kind == model.KIND_GENEVE and (len(output) + 63) // 64 == (size + 63) // 64 \
