@@ -46,7 +46,9 @@ global-route parasitics. Run r19 (the grid of f27f8c1) was placed from
 Runs r24 and r25 took the RTL changed after freeze (F1 of the design review)
 from synthesis; r25 also takes the removal of synthesis buffers, the clock
 pin split of the tree stage and the hold cells' load bypass
-(runs/r24_structure.rst). The figures are those of the flow and sign-off
+(runs/r24_structure.rst). Runs r28 to r31 took the RTL of the repairs from
+synthesis with the fanout limit and timing-driven placement
+(runs/r28_fanout_limit.rst). The figures are those of the flow and sign-off
 runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
