@@ -532,11 +532,12 @@ copy of its four flops for each 32-bit word of the beat, so that no select
 fans out to all 512 bits.
 
 With ``m_axis_tready`` high and no frame growing, a beat waits at most 15
-cycles between acceptance and output. That is the first beat of a frame with
-six header beats, or of a shallow frame behind it (section 2.5). At most 16
-beats are then inside the block, and the buffer holds no more. The remaining
-112 entries of the 128, seven times that need, absorb back-pressure at
-``m_axis`` for long frames and the extra beats of growing frames. A train of
+cycles between acceptance and output, and up to 28 in the cases that
+Interface, section 5.3, lists. Fifteen cycles is the first beat of a frame
+with six header beats, or of a shallow frame behind it (section 2.5). At most
+16 beats, or 29 at 28 cycles, are then inside the block, and the buffer holds
+no more. The remaining entries of the 128 absorb back-pressure at ``m_axis``
+for long frames and the extra beats of growing frames. A train of
 short frames stops the ingress first at the six descriptor slots (section 3.3).
 The buffer's ready flag falls before a write could overflow it, and the ingress
 then holds ``s_axis_tready`` at 0.
