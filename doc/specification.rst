@@ -650,11 +650,16 @@ most 14 rows wait, and the edit unit's 4-bit count of rows to skip cannot
 overflow.
 
 Two assertions in the template unit check that no row is pushed into a full
-row queue and no sum is written into a full sum FIFO. The other assertions of
-the RTL check that the register copies kept for fanout in the edit unit and
-the beat buffer agree with their originals, that the table controller's
-access flag equals the OR of its rule write and read strobes, and that the
-egress sees the core's frame event with each last beat from the core.
+row queue and no sum is written into a full sum FIFO. Those of the edit unit
+check that every kept word of a later chunk survives the compaction network,
+that the spare register holds a beat only behind a full slot, that no
+template row is pushed into its full three-row queue, that the accumulator
+never holds more than 41 words, and that a first chunk waits above a last
+beat only while that beat is still to leave. The other assertions of the RTL
+check that the register copies kept for fanout in the edit unit and the beat
+buffer agree with their originals, that the table controller's access flag
+equals the OR of its rule write and read strobes, and that the egress sees
+the core's frame event with each last beat from the core.
 
 3.4  Tables after power-up
 --------------------------
