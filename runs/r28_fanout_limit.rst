@@ -27,8 +27,8 @@ r29t        640269f (RTL of 5b8ba58)     r29's scan database placed again with
 r30         640269f                      r29t's repaired database through the
                                          tree stage and global route, six
                                          threads
-r31         fedb604                      RTL of fedb604 from synthesis, eight
-                                         threads
+r31         fedb604                      RTL of fedb604 from synthesis to
+                                         timing repair, eight threads
 ==========  ===========================  ======================================
 
 Chains of load buffers
@@ -128,14 +128,30 @@ The worst paths are again the edit unit's accumulator position (``base_q``
 to ``accumulator``, -51.4 ps) and the steer stage's late pass into the
 ingress (-49.8 ps). Placement is timing driven in the flow from 640269f on.
 
+r30 and r31
+===========
+
 Run r30 takes r29t's repaired database through the tree stage and global
-route at six threads (checkout of 640269f). Run r31 builds the RTL of
-fedb604 (the edit unit's spare beat register) from synthesis with the flow
-of fedb604, at eight threads.
+route at six threads (checkout of 640269f). The tree stage took 1,621 s; the
+second level was balanced to 393.6 ps (r29: 459.0 ps), and the tree's setup
+repair (``cts_setup``) ended at -70.9 ps (TNS -75.0 ns, 3,088 endpoints),
+from -267.1 ps. Its hold repair and global route were still running when
+this record was written.
+
+Run r31 builds the RTL of fedb604 (the edit unit's spare beat register) from
+synthesis with the flow of fedb604 (timing-driven placement, the fanout
+limit), at eight threads: 134,440 instances after synthesis. Placement took
+1,828 s (r29, not timing driven: 1,241 s), and check_floorplan and the early
+sign-off run (``signoff run --early``, 4 items passed: placement,
+constrained, exceptions, sdc) pass on it. Its timing repair (2,334 s) ended
+at -16.1 ps (TNS -0.9 ns, 580 endpoints), design area 35,113 um2 (62%). The
+worst paths run from the beat buffer's ``head_hold`` and the action unit's
+descriptor into the edit unit's ``stage2_word``.
 
 Not run
 =======
 
-Detailed routing, the eco stage, sign-off and the gate-level simulations of
-r28 and r29. Whether the wider beat buffer channel clears the detailed
+The tree stage of r31, the hold repair and global route of r30 (stopped
+with the session), detailed routing, the eco stage, sign-off and the
+gate-level simulations of r28 to r31. Whether the wider beat buffer channel clears the detailed
 router's last violations at ``g_macro[2]``'s pin edge is not yet known.

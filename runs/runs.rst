@@ -70,6 +70,8 @@ r28    33250ab     timing repair   -0.248       -690.0         --      --       
 r28f   99cd3b3     timing repair   -0.152       -401.0         --      --        --    34,351      r28_fanout_limit
 r29    99cd3b3     timing repair   -0.089       -195.2         --      --        --    35,063      r28_fanout_limit
 r29t   640269f     timing repair   -0.051       -50.2          --      --        --    34,553      r28_fanout_limit
+r30    640269f     tree repair     -0.071       -75.0          --      --        --    --          r28_fanout_limit
+r31    fedb604     timing repair   -0.016       -0.9           --      --        --    35,113      r28_fanout_limit
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares

@@ -59,8 +59,8 @@ runs named, not of a release.
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, fedb604; r16t, 3af2dff |
 | Mutants | 85% caught, 70% in control | on the RTL of fedb604: 28 of 30 (93.3%), 20 of 20 in control (100%), as on 5b8ba58; survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03; earlier draws and their survivors in runs/m01 to m07 and b01; 30 and 100 of the draw on aff441f are caught by the latency and backpressure runs | `signoff run --only mutants`, fedb604 and 5b8ba58; earlier draws as recorded |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 130,924 instances after synthesis of the RTL of 5b8ba58 (r29); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r29, 99cd3b3; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.051 ns (TNS -50.2 ns, 2,875 endpoints) on the RTL of 5b8ba58 with timing-driven placement and a fanout limit of 24; fails. Without timing-driven placement -0.089 ns (r29). r15 on the frozen RTL: -0.034 ns (TNS -7.3 ns) | r29t, 640269f; r29, 99cd3b3 (runs/r28_fanout_limit.rst); r15, ba0784a |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 134,440 instances after synthesis of the RTL of fedb604 (r31); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r31, fedb604; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.016 ns (TNS -0.9 ns, 580 endpoints) on the RTL of fedb604 with timing-driven placement and a fanout limit of 24; r29t on the RTL of 5b8ba58: -0.051 ns; without timing-driven placement -0.089 ns (r29) | r31, fedb604; r29t, 640269f; r29, 99cd3b3 (runs/r28_fanout_limit.rst) |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, with HB4xp67 delay cells (the kit's delay cell); r18: +0.010 ns with 3,048 delay cells (r17: 5,198) | r16t, 6cf124d; r18, fae9aa5 |
 | Global routing overflow | none | none | r16t, 6cf124d |
@@ -94,7 +94,7 @@ runs named, not of a release.
 | Static IR at 1.25 times peak, VSS | at most 3% | 4.20% (29.4 mV in the top rows of the band's west end); fails. The grid of f27f8c1 put into r18's placed database: VDD 1.34%, VDD_SW 2.09%, VSS 2.19%, bypass VDD 1.37% (estimates from placement) | `make check-ir`, r16t routed, 3af2dff; r18 placed, f27f8c1 |
 | Static IR in `bypass`, VDD | at most 3% | 2.67% (38.5 mW taken 1.25 times) | `make check-ir`, r16t routed, 3af2dff |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for r16t by `make handoff`: GDS, abstract LEF with VDD, VDD_SW and VSS on M8 and M9, Liberty at SS, TT and FF with related power pins, netlists with and without supplies, SPEF, the SDC of each mode, the UPF and a manifest; `make check-liberty`: every port group within 0.2 ps of the routed block at each corner | `make handoff check-liberty`, r16t, ebe6cde |
-| CI run | about 20 minutes | 41.3 minutes, passes; a dry run of `.ci/run` in a clean clone with an empty HOME on aff441f: 40.0 minutes, passes | CI on deffab3; dry run, aff441f |
+| CI run | about 20 minutes | 36.3 minutes, passes (CI of the landing of db86f8c); placement is now timing driven, which took r31's placement from 1,241 s to 1,828 s at eight threads, so the flow stage of CI is expected to take about ten minutes more (an estimate; no CI run has been made of it) | CI, db86f8c; r31, fedb604 |
 
 ## Status
 
@@ -182,11 +182,13 @@ Open, each with its figure and cause in signoff/pending:
   besides the spaced frames above.
 - Layout of the repaired RTL (`slack` and every check of the layout): runs
   r28 to r31 (runs/r28_fanout_limit.rst). With a fanout limit of 24 in
-  placement and its repair, and timing-driven placement, r29t (RTL of
-  5b8ba58) repaired to -0.051 ns (TNS -50.2 ns) at placement with ideal
-  clocks, worst on the edit unit's accumulator position (`base_q` into
-  `accumulator`). No run of the repaired RTL has been routed or signed
-  off, so the repairs are not yet in a signed-off layout.
+  placement and its repair, and timing-driven placement, r31 (RTL of
+  fedb604) repaired to -0.016 ns (TNS -0.9 ns) at placement with ideal
+  clocks, worst from the beat buffer's `head_hold` into the edit unit's
+  `stage2_word`. r30 (r29t's placement, RTL of 5b8ba58) read -0.071 ns
+  (TNS -75.0 ns) after the tree's setup repair. No run of the repaired RTL
+  has been routed or signed off, so the repairs are not yet in a
+  signed-off layout.
 
 - Setup (`slack`): -0.150 ns at SS on r16t, -0.147 ns (TNS -58.6 ns) on
   r16y. Repair now meets a wire estimate that matches global routing from
@@ -282,8 +284,9 @@ Open, each with its figure and cause in signoff/pending:
   58,603 um2).
 - The strips north of the side columns, outside both fences, hold only the
   grid: 2,297 um2, 4.1% of the core (specification, section 5.2).
-- CI took 41.3 minutes on deffab3 against its aim of 20: the mutant run
-  and the flow through global placement run side by side.
+- CI took 36.3 minutes on db86f8c against its aim of 20: the mutant run
+  and the flow through global placement run side by side, and timing-driven
+  placement adds about ten minutes to the flow.
 
 ## Using the repository
 
