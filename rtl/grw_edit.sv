@@ -775,7 +775,7 @@ module grw_edit
   logic [3:0]  stage2_tlen;
   logic [15:0] stage2_length;
   logic        stage2_unused;
-  logic        stage2_short;
+  logic        stage2_early;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -806,7 +806,8 @@ module grw_edit
     stage2_tlen       <= current_tlen;
     stage2_length     <= length_out;
     stage2_unused     <= first && desc.taken && (desc.tmpl_len != 4'd0) && !desc_append;
-    stage2_short      <= (chunk_full_count + (chunk_template ? 6'(current_tlen) : 6'd0) <= 6'd16);
+    stage2_early      <= ((chunk_full_count + (chunk_template ? 6'(current_tlen) : 6'd0) <= 6'd16) && !last_chunk) ||
+                         (first && last_chunk && (length_out <= 16'd64));
   end
 
   // The alive and post masks have one copy for the words that stay at the first expansion level and
@@ -983,19 +984,40 @@ module grw_edit
   logic [15:0] out_frame_ip_csum;
   logic [15:0] out_frame_udp_len;
   logic [15:0] out_frame_udp_csum;
+  logic [1:0]  aside_kind;
+  logic        aside_ipv6;
+  logic [1:0]  aside_vlans;
+  logic [USER_W-1:0] aside_user;
+  logic [7:0]  aside_geneve;
+  logic [15:0] aside_ip_len;
+  logic [15:0] aside_ip_csum;
+  logic [15:0] aside_udp_len;
+  logic [15:0] aside_udp_csum;
 
   // Every beat but the last is full, and the last one holds the frame length modulo 64 bytes, so its
   // byte enables are decoded from the length as the last chunk comes in
   logic [KEEP_W-1:0] last_keep;
   logic [KEEP_W-1:0] last_keep_new;
+  logic [KEEP_W-1:0] last_keep_aside;
   logic [KEEP_W-1:0] last_keep_next [2];
+  logic [1:0]        emit_answer;
+  logic [1:0]        overlap_answer;
+  logic              out_aside;
+  logic [5:0]        aside_bytes;
 
   always_comb begin
     for (int i = 0; i < KEEP_W; i++) begin
-      last_keep_new[i] = (stage2_length[5:0] == 6'd0) || (6'(i) < stage2_length[5:0]);
+      last_keep_new[i]   = (stage2_length[5:0] == 6'd0) || (6'(i) < stage2_length[5:0]);
+      last_keep_aside[i] = (aside_bytes == 6'd0) || (6'(i) < aside_bytes);
     end
     for (int r = 0; r < 2; r++) begin
-      last_keep_next[r] = (append_answer[r] && stage2_last) ? last_keep_new : last_keep;
+      if (out_aside && emit_answer[r]) begin
+        last_keep_next[r] = last_keep_aside;
+      end else if (append_answer[r] && stage2_last && !overlap_answer[r]) begin
+        last_keep_next[r] = last_keep_new;
+      end else begin
+        last_keep_next[r] = last_keep;
+      end
     end
   end
 
@@ -1005,13 +1027,18 @@ module grw_edit
   //
   // A frame's first chunk goes in when the frame before leaves with its last beat, or a beat
   // earlier, above that last beat, if the chunk holds no more than 16 words and so cannot make the
-  // first beat alone. It then waits from word 16 while the last beat leaves below it, and the
-  // frame's second chunk goes in with that beat. A last beat of 63 or 64 bytes reaches into word 16
-  // with its bytes 62 and 63, so that word takes its upper half from the beat and its lower half
-  // from the chunk's view word 0, whose upper half holds only the two zero bytes in front of the
-  // view. The output state stays with the frame before until its last beat has left, and the new
-  // frame's takes over then. Such a chunk is not its frame's last, so the new frame's length comes
-  // only after that.
+  // first beat alone, or if it is the whole of a one-beat frame. It then waits from word 16 while
+  // the last beat leaves below it, and the frame's second chunk goes in with that beat. A last beat
+  // of 63 or 64 bytes reaches into word 16 with its bytes 62 and 63, so that word takes its upper
+  // half from the beat and its lower half from the chunk's view word 0, whose upper half holds only
+  // the two zero bytes in front of the view. The output state stays with the frame before until its
+  // last beat has left, and the new frame's takes over then.
+  //
+  // A one-beat frame that waits above the last beat is held aside (out_aside): its output fields
+  // wait in the aside registers, since the first stage has moved on to the next frame. Its beat is
+  // the last beat after the current one, so the next frame's first chunk can enter above it in the
+  // same way, with the current beat. Without this, a first chunk behind a one-beat frame could
+  // enter only as that frame's beat left, and the output would wait a cycle for its second chunk.
   logic        beat_last;
   logic        emit;
   logic        fill_high;
@@ -1019,12 +1046,11 @@ module grw_edit
   logic [4:0]  pre_shift;
   logic [4:0]  post_shift;
   logic        append_ready;
-  logic        overlap_ready;
-  logic [1:0]  emit_answer;
-  logic [1:0]  overlap_answer;
   logic [1:0]  start_answer;
   logic [1:0]  out_frame_answer;
+  logic [1:0]  aside_answer;
   logic        out_frame_load;
+  logic        aside_load;
 
   logic        out_valid_q;
   logic        fill_high_q;
@@ -1046,39 +1072,39 @@ module grw_edit
 
     append_ready = stage2_valid && (!stage2_template || template_ready);
 
-    // The frame in the accumulator is all in, and its last beat comes after the current one, as
-    // registered a cycle ahead. The waiting first chunk is short and not its frame's last.
-    overlap_ready = overlap_ready_q && stage2_short && !stage2_last;
-
+    // With overlap_ready_q, registered a cycle ahead, the last beat in the accumulator comes after
+    // the current one, and only a first chunk that may enter early goes in, above that last beat.
+    // Otherwise a first chunk goes in as the last beat leaves.
     for (int r = 0; r < 2; r++) begin
       emit_answer[r] = out_valid && 1'(r);
       if (stage2_first) begin
         append_answer[r] = append_ready &&
-                           (!out_frame_active || (emit_answer[r] && (beat_last || overlap_ready)));
+                           (!out_frame_active || (emit_answer[r] && (overlap_ready_q ? stage2_early : beat_last)));
       end else if (fill_high) begin
         append_answer[r] = append_ready && emit_answer[r];
       end else begin
         append_answer[r] = append_ready;
       end
-      overlap_answer[r]   = append_answer[r] && stage2_first && out_frame_active && !beat_last;
+      overlap_answer[r]   = append_answer[r] && stage2_first && overlap_ready_q;
       start_answer[r]     = (append_answer[r] && stage2_first && !overlap_answer[r]) ||
                             (out_overlap && emit_answer[r]);
       out_frame_answer[r] = start_answer[r];
+      aside_answer[r]     = overlap_answer[r] && stage2_last;
     end
   end
 
   // Controls that follow out_ready
-  grw_late_select #(.WIDTH(10)) u_ready_select (
+  grw_late_select #(.WIDTH(11)) u_ready_select (
     .select    (out_ready),
     .when_low  ({stage2_ready_answer[0], stage1_go_answer[0], accept_answer[0], desc_ready_answer[0],
                  rd_ready_answer[0], slot_load_answer[0], spare_load_answer[0], template_head_answer[0],
-                 template_next_answer[0], out_frame_answer[0]}),
+                 template_next_answer[0], out_frame_answer[0], aside_answer[0]}),
     .when_high ({stage2_ready_answer[1], stage1_go_answer[1], accept_answer[1], desc_ready_answer[1],
                  rd_ready_answer[1], slot_load_answer[1], spare_load_answer[1], template_head_answer[1],
-                 template_next_answer[1], out_frame_answer[1]}),
+                 template_next_answer[1], out_frame_answer[1], aside_answer[1]}),
     .chosen    ({stage2_ready, stage1_go, accept, desc_ready,
                  rd_ready, slot_load, spare_load, template_head_load,
-                 template_next_load, out_frame_load})
+                 template_next_load, out_frame_load, aside_load})
   );
 
   // The template shift drives every word of the accumulator, so each pair of words has its own
@@ -1232,6 +1258,7 @@ module grw_edit
   logic [5:0]  post_wide        [2];
   logic [9:0]  frame_beat_next  [2];
   logic        overlap_next     [2];
+  logic        aside_next       [2];
   logic        overlap_ready_next [2];
   logic        two_left_next      [2];
   logic        more_left_next     [2];
@@ -1278,10 +1305,13 @@ module grw_edit
 
       if (overlap_answer[r]) begin
         overlap_next[r] = 1'b1;
+        aside_next[r]   = stage2_last;
       end else if (emit_answer[r]) begin
         overlap_next[r] = 1'b0;
+        aside_next[r]   = 1'b0;
       end else begin
         overlap_next[r] = out_overlap;
+        aside_next[r]   = out_aside;
       end
 
       if (start_answer[r]) begin
@@ -1309,14 +1339,15 @@ module grw_edit
         more_left_next[r] = high_next[r];
         two_left_next[r]  = high_next[r] && (fill_next[r] <= 6'd32);
       end
-      overlap_ready_next[r] = all_in_next[r] && !overlap_next[r] && two_left_next[r];
+      overlap_ready_next[r] = (all_in_next[r] && !overlap_next[r] && two_left_next[r]) || aside_next[r];
 
       // A frame that is all in takes the next frame's first chunk at word 0 after its last beat, or
-      // at word 16 above it while more than its last beat is left
+      // at word 16 above it while more than its last beat is left. A one-beat frame held aside is
+      // all in and leaves its last beat after the current one.
       if (!active_next[r]) begin
         base = 6'd0;
       end else if (all_in_next[r]) begin
-        base = more_left_next[r] ? 6'd16 : 6'd0;
+        base = (more_left_next[r] || aside_next[r]) ? 6'd16 : 6'd0;
       end else if (high_next[r]) begin
         base = fill_next[r] - 6'd16;
       end else begin
@@ -1355,6 +1386,7 @@ module grw_edit
       out_first_beat    <= 1'b0;
       out_early_beats   <= 1'b0;
       out_overlap       <= 1'b0;
+      out_aside         <= 1'b0;
       overlap_ready_q   <= 1'b0;
       out_valid_q       <= 1'b0;
       fill_high_q       <= 1'b0;
@@ -1368,6 +1400,7 @@ module grw_edit
       out_first_beat    <= first_beat_next[out_ready];
       out_early_beats   <= early_beats_next[out_ready];
       out_overlap       <= overlap_next[out_ready];
+      out_aside         <= aside_next[out_ready];
       overlap_ready_q   <= overlap_ready_next[out_ready];
       out_valid_q       <= out_valid_next[out_ready];
       fill_high_q       <= high_next[out_ready];
@@ -1378,7 +1411,8 @@ module grw_edit
 
   // Both shifts stay below 32 and the fill within the accumulator. A first chunk of more than 16
   // words goes in at word 0 and comes to at most 41 words with its template and tail word, and one
-  // that goes in above a last beat holds at most 16 words with its template. A later chunk holds at
+  // that goes in above a last beat holds at most 16 words with its template, or 17 for a one-beat
+  // frame, and reaches at most word 32. A later chunk holds at
   // most 16 words, or 24 with the template, and one more with the tail word, and goes in at most 16
   // words up while the template is still to come, or 24 words up after it, so the fill stays within
   // 41 words. The shifts matter only for a chunk that is in the stage register in the next cycle.
@@ -1389,18 +1423,20 @@ module grw_edit
     end
   end
 
-  // A first chunk waits above a last beat only until that beat leaves, and no other first chunk
-  // comes meanwhile
+  // A first chunk waits above a last beat only until that beat leaves. Only a one-beat frame held
+  // aside is followed by another first chunk meanwhile.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (overlap_ready_q == (out_frame_all_in && !out_overlap &&
+      assert (overlap_ready_q == (out_aside || (out_frame_all_in && !out_overlap &&
                                   (last_keep[62] ? (fill_level == 6'd33) :
-                                                   ((fill_level >= 6'd17) && (fill_level <= 6'd32)))));
+                                                   ((fill_level >= 6'd17) && (fill_level <= 6'd32))))));
+      assert (out_overlap || !out_aside);
     end
     if (rst_n && out_overlap) begin
-      assert (out_valid && beat_last && out_frame_active && !out_frame_all_in);
-      assert (!(stage2_valid && stage2_first));
-      assert ((fill_level >= 6'd29) && (fill_level <= 6'd32));
+      assert (out_valid && beat_last && out_frame_active && (out_frame_all_in == out_aside));
+      assert (out_aside || !(stage2_valid && stage2_first));
+      assert (out_aside ? ((fill_level >= 6'd17) && (fill_level <= 6'd33)) :
+                          ((fill_level >= 6'd29) && (fill_level <= 6'd32)));
     end
   end
 
@@ -1419,7 +1455,7 @@ module grw_edit
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       remaining_next[r] = remaining;
-      if (append_answer[r] && stage2_last) begin
+      if (append_answer[r] && stage2_last && !overlap_answer[r]) begin
         if (stage2_first || out_overlap) begin
           remaining_next[r] = stage2_length;
         end else if (emit_answer[r]) begin
@@ -1445,7 +1481,7 @@ module grw_edit
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       beat_last_next[r] = beat_last;
-      if (append_answer[r] && stage2_last) begin
+      if (append_answer[r] && stage2_last && !overlap_answer[r]) begin
         if (stage2_first || out_overlap) begin
           beat_last_next[r] = (stage2_length <= 16'd64);
         end else if (emit_answer[r]) begin
@@ -1453,6 +1489,8 @@ module grw_edit
         end else begin
           beat_last_next[r] = (length_from_beat <= 16'd64);
         end
+      end else if (emit_answer[r] && out_aside) begin
+        beat_last_next[r] = 1'b1;
       end else if (emit_answer[r] && beat_last) begin
         beat_last_next[r] = 1'b0;
       end else if (emit_answer[r]) begin
@@ -1489,15 +1527,51 @@ module grw_edit
   );
 
   always_ff @(posedge out_frame_clk) begin
-    out_frame_kind     <= frame_kind;
-    out_frame_ipv6     <= frame_ipv6;
-    out_frame_vlans    <= frame_vlans;
-    out_frame_user     <= frame_user;
-    out_frame_geneve   <= len_geneve;
-    out_frame_ip_len   <= len_ip_len;
-    out_frame_ip_csum  <= len_ip_csum;
-    out_frame_udp_len  <= len_udp_len;
-    out_frame_udp_csum <= len_udp_csum;
+    if (out_aside) begin
+      out_frame_kind     <= aside_kind;
+      out_frame_ipv6     <= aside_ipv6;
+      out_frame_vlans    <= aside_vlans;
+      out_frame_user     <= aside_user;
+      out_frame_geneve   <= aside_geneve;
+      out_frame_ip_len   <= aside_ip_len;
+      out_frame_ip_csum  <= aside_ip_csum;
+      out_frame_udp_len  <= aside_udp_len;
+      out_frame_udp_csum <= aside_udp_csum;
+    end else begin
+      out_frame_kind     <= frame_kind;
+      out_frame_ipv6     <= frame_ipv6;
+      out_frame_vlans    <= frame_vlans;
+      out_frame_user     <= frame_user;
+      out_frame_geneve   <= len_geneve;
+      out_frame_ip_len   <= len_ip_len;
+      out_frame_ip_csum  <= len_ip_csum;
+      out_frame_udp_len  <= len_udp_len;
+      out_frame_udp_csum <= len_udp_csum;
+    end
+  end
+
+  // Output fields of a one-beat frame held aside, taken as its chunk goes in, while the first stage
+  // still holds that frame
+  logic aside_clk;
+
+  grw_clock_gate u_aside_gate (
+    .clk         (clk),
+    .enable      (aside_load),
+    .test_enable (scan_en),
+    .gated_clk   (aside_clk)
+  );
+
+  always_ff @(posedge aside_clk) begin
+    aside_kind     <= frame_kind;
+    aside_ipv6     <= frame_ipv6;
+    aside_vlans    <= frame_vlans;
+    aside_user     <= frame_user;
+    aside_geneve   <= len_geneve;
+    aside_ip_len   <= len_ip_len;
+    aside_ip_csum  <= len_ip_csum;
+    aside_udp_len  <= len_udp_len;
+    aside_udp_csum <= len_udp_csum;
+    aside_bytes    <= stage2_length[5:0];
   end
 
   // Output with realign by two bytes, length patch and byte enables
@@ -1555,7 +1629,12 @@ module grw_edit
       logic [1:0] vlans_next;
       logic       parity_next;
 
-      if (start_answer[r]) begin
+      if (start_answer[r] && out_aside) begin
+        kind_next   = aside_kind;
+        ipv6_next   = aside_ipv6;
+        vlans_next  = aside_vlans;
+        parity_next = 1'b0;
+      end else if (start_answer[r]) begin
         kind_next   = frame_kind;
         ipv6_next   = frame_ipv6;
         vlans_next  = frame_vlans;
