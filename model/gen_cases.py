@@ -541,6 +541,7 @@ GROUP_WRITE_OTHER_ROW = 11
 GROUP_WRITE_NO_APPEND = 12
 GROUP_PAIR_STREAM = 13
 GROUP_ONE_BEAT_PAIRS = 14
+GROUP_ONE_BEAT_RUNS = 15
 
 # Rules of the latency run's delete cases, and the templates of its growing frames and of its
 # appending stream
@@ -671,7 +672,8 @@ def add_late_cases(run, tables):
 
     Each pair is a frame ahead, then a frame whose first output beat takes a second chunk right
     behind the frame ahead's last beat. The frames ahead of the first stream leave with a last beat
-    of 63 or 64 bytes, those of the second are one-beat frames.
+    of 63 or 64 bytes, those of the second are one-beat frames. The third stream has runs of one to
+    three one-beat frames ahead, some of them shorter than 14 bytes.
     """
     rng = run.rng
     shapes = [(0, [31, 7]), (0, [31, 15]), (0, [31, 30]), (2, [31, 28])]
@@ -711,6 +713,16 @@ def add_late_cases(run, tables):
         run.add(shallow_frame(rng, rng.randrange(50, 65)), random_user(rng, 0, 0), tables=tables,
                 gaps=40 if index == 0 else 0, measure=True, group=GROUP_ONE_BEAT_PAIRS)
         run.add(*late_behind_frame(rng, tables), tables=tables, measure=True, group=GROUP_ONE_BEAT_PAIRS)
+
+    for index in range(30):
+        for ahead in range(rng.randrange(1, 4)):
+            if rng.randrange(4) == 0:
+                frame = bytes(rng.getrandbits(8) for _ in range(rng.randrange(1, 14)))
+            else:
+                frame = shallow_frame(rng, rng.randrange(50, 65))
+            run.add(frame, random_user(rng, 0, 0), tables=tables, gaps=40 if index == 0 and ahead == 0 else 0,
+                    measure=True, group=GROUP_ONE_BEAT_RUNS)
+        run.add(*late_behind_frame(rng, tables), tables=tables, measure=True, group=GROUP_ONE_BEAT_RUNS)
 
 
 def add_growing_trains(run, tables):

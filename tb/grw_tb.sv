@@ -1030,7 +1030,8 @@ module grw_tb;
   localparam int GROUP_WRITE_NONE     = 12;
   localparam int GROUP_PAIR_STREAM    = 13;
   localparam int GROUP_ONE_BEAT_PAIRS = 14;
-  localparam int GROUPS               = 15;
+  localparam int GROUP_ONE_BEAT_RUNS  = 15;
+  localparam int GROUPS               = 16;
 
   localparam int LATENCY_LIMIT  = 15;
   localparam int LATENCY_SPACED = 10;
@@ -1055,6 +1056,7 @@ module grw_tb;
       GROUP_WRITE_NONE:     return "train without append, with a template write";
       GROUP_PAIR_STREAM:    return "stream of pairs behind a last beat of 63 or 64 bytes";
       GROUP_ONE_BEAT_PAIRS: return "stream of pairs behind one-beat frames";
+      GROUP_ONE_BEAT_RUNS:  return "stream behind runs of one to three one-beat frames";
       default:              return "one-beat appending frames";
     endcase
   endfunction
@@ -1111,11 +1113,7 @@ module grw_tb;
 
   // A spaced frame whose first output beat takes more chunks than the first still leaves later
   // than Specification, section 2.3, allows, a cycle for each chunk. Its check prints the miss,
-  // which signoff/pending lists, and stops the run only above that figure. The stream of pairs
-  // behind one-beat frames is listed in the same way up to the figures below.
-  localparam int ONE_BEAT_LISTED_LATENCY = 28;
-  localparam int ONE_BEAT_LISTED_LOW     = 17;
-
+  // which signoff/pending lists, and stops the run only above that figure.
   int listed_misses = 0;
 
   function automatic void listed_miss(string message);
@@ -1203,8 +1201,8 @@ module grw_tb;
     int spaced_high;
     int spaced_count;
     bit spaced;
+    bit stream;
     int stream_low [GROUPS];
-    int one_beat_over;
     int span;
     int busier;
     int overall;
@@ -1218,12 +1216,13 @@ module grw_tb;
     spaced_low = 1000;
     spaced_high = -1;
     spaced_count = 0;
-    one_beat_over = 0;
     overall = -1;
     overall_packet = -1;
     for (int p = 0; p < n_pkt; p++) begin
       latency = packet_latency(p);
       group = pkt_group(p);
+      stream = group == GROUP_DELETE_STREAM || group == GROUP_PAIR_STREAM || group == GROUP_ONE_BEAT_PAIRS ||
+               group == GROUP_ONE_BEAT_RUNS;
       if (latency >= 0) begin
         if (latency > worst[group]) begin
           worst[group] = latency;
@@ -1237,7 +1236,7 @@ module grw_tb;
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
                                  group_name(group), latency, LATENCY_LIMIT));
         end
-        if (((group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM) || group == GROUP_PAIR_STREAM) &&
+        if (((group >= GROUP_DELETE_TRAIN && group <= GROUP_DELETE_STREAM) || group >= GROUP_PAIR_STREAM) &&
             latency > LATENCY_LIMIT) begin
           latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, limit %0d", p,
                                  group_name(group), latency, LATENCY_LIMIT));
@@ -1264,14 +1263,8 @@ module grw_tb;
         if (group == GROUP_DELETE_SPACED && !spaced) begin
           latency_miss($sformatf("packet %0d (%s) entered before the frame ahead had left", p, group_name(group)));
         end
-        if (group == GROUP_ONE_BEAT_PAIRS && latency > ONE_BEAT_LISTED_LATENCY) begin
-          latency_miss($sformatf("packet %0d (%s): %0d cycles from its last header beat, listed up to %0d", p,
-                                 group_name(group), latency, ONE_BEAT_LISTED_LATENCY));
-        end else if (group == GROUP_ONE_BEAT_PAIRS && latency > LATENCY_LIMIT) begin
-          one_beat_over = one_beat_over + 1;
-        end
       end
-      if (group == GROUP_DELETE_STREAM || group == GROUP_PAIR_STREAM || group == GROUP_ONE_BEAT_PAIRS) begin
+      if (stream) begin
         stream_low[group] = stream_low[group] + in_low_cycles[p];
         span = out_end_time[p] - out_start_time[p] + 1;
         busier = pkt_beats(p) > out_beats(p) ? pkt_beats(p) : out_beats(p);
@@ -1281,22 +1274,10 @@ module grw_tb;
         end
       end
     end
-    if (stream_low[GROUP_DELETE_STREAM] > 0) begin
-      latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s", stream_low[GROUP_DELETE_STREAM],
-                             group_name(GROUP_DELETE_STREAM)));
-    end
-    if (stream_low[GROUP_PAIR_STREAM] > 0) begin
-      latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s", stream_low[GROUP_PAIR_STREAM],
-                             group_name(GROUP_PAIR_STREAM)));
-    end
-    if (stream_low[GROUP_ONE_BEAT_PAIRS] > ONE_BEAT_LISTED_LOW) begin
-      latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s, listed up to %0d",
-                             stream_low[GROUP_ONE_BEAT_PAIRS], group_name(GROUP_ONE_BEAT_PAIRS), ONE_BEAT_LISTED_LOW));
-    end
-    if (one_beat_over > 0 || stream_low[GROUP_ONE_BEAT_PAIRS] > 0) begin
-      listed_miss($sformatf("%s: %0d frames over %0d cycles, worst %0d, s_axis_tready low for %0d cycles",
-                            group_name(GROUP_ONE_BEAT_PAIRS), one_beat_over, LATENCY_LIMIT,
-                            worst[GROUP_ONE_BEAT_PAIRS], stream_low[GROUP_ONE_BEAT_PAIRS]));
+    for (int g = 0; g < GROUPS; g++) begin
+      if (stream_low[g] > 0) begin
+        latency_miss($sformatf("s_axis_tready low for %0d cycles in the %s", stream_low[g], group_name(g)));
+      end
     end
     if (overall < 0) begin
       fail("no packet was measured");
