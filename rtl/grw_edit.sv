@@ -52,7 +52,8 @@ module grw_edit
   // whose next beat ends the frame with 63 or 64 bytes also takes the tail word of those last two
   // bytes, so a frame of n beats takes n - 1 chunks. A first chunk that cannot make the first beat
   // goes into the accumulator a beat early, above the last beat of the frame before, so its second
-  // chunk is in when that beat has left.
+  // chunk is in when that beat has left. A one-beat frame goes in early in the same way, so that the
+  // frame behind it can do so too.
   localparam int CHUNK          = 32;
   localparam int TAIL           = 32;
   localparam int STAGE_WORDS    = 33;
@@ -1034,11 +1035,10 @@ module grw_edit
   // the two zero bytes in front of the view. The output state stays with the frame before until its
   // last beat has left, and the new frame's takes over then.
   //
-  // A one-beat frame that waits above the last beat is held aside (out_aside): its output fields
+  // A one-beat frame that waits above the last beat is held aside (out_aside). Its output fields
   // wait in the aside registers, since the first stage has moved on to the next frame. Its beat is
-  // the last beat after the current one, so the next frame's first chunk can enter above it in the
-  // same way, with the current beat. Without this, a first chunk behind a one-beat frame could
-  // enter only as that frame's beat left, and the output would wait a cycle for its second chunk.
+  // the last beat after the current one, so the next frame's first chunk can enter above it with
+  // the current beat, and the output need not wait for that frame's second chunk.
   logic        beat_last;
   logic        emit;
   logic        fill_high;
@@ -1412,10 +1412,10 @@ module grw_edit
   // Both shifts stay below 32 and the fill within the accumulator. A first chunk of more than 16
   // words goes in at word 0 and comes to at most 41 words with its template and tail word, and one
   // that goes in above a last beat holds at most 16 words with its template, or 17 for a one-beat
-  // frame, and reaches at most word 32. A later chunk holds at
-  // most 16 words, or 24 with the template, and one more with the tail word, and goes in at most 16
-  // words up while the template is still to come, or 24 words up after it, so the fill stays within
-  // 41 words. The shifts matter only for a chunk that is in the stage register in the next cycle.
+  // frame, so it reaches at most word 32. A later chunk holds at most 16 words, or 24 with the
+  // template, and one more with the tail word, and goes in at most 16 words up while the template
+  // is still to come, or 24 words up after it, so the fill stays within 41 words. The shifts matter
+  // only for a chunk that is in the stage register in the next cycle.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((post_wide[out_ready] <= 6'd31) || !(stage1_go || (stage2_valid && !append_answer[out_ready])));
@@ -1427,9 +1427,10 @@ module grw_edit
   // aside is followed by another first chunk meanwhile.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (overlap_ready_q == (out_aside || (out_frame_all_in && !out_overlap &&
-                                  (last_keep[62] ? (fill_level == 6'd33) :
-                                                   ((fill_level >= 6'd17) && (fill_level <= 6'd32))))));
+      assert (overlap_ready_q == (out_aside ||
+                                  (out_frame_all_in && !out_overlap &&
+                                   (last_keep[62] ? (fill_level == 6'd33) :
+                                                    ((fill_level >= 6'd17) && (fill_level <= 6'd32))))));
       assert (out_overlap || !out_aside);
     end
     if (rst_n && out_overlap) begin
@@ -1452,6 +1453,7 @@ module grw_edit
   logic [15:0] remaining;
   logic [15:0] remaining_next [2];
 
+  // A one-beat frame that goes in above the last beat leaves the current frame's count alone
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       remaining_next[r] = remaining;
