@@ -486,16 +486,19 @@ in the following table.
        bytes takes that beat's bytes 62 and 63 in place of a chunk of their
        own, and a short first chunk also enters above such a beat, sharing
        word 16 with it. A spare beat register refills the slot in the cycle
-       in which a frame's last chunk goes. Appending trains behind a deep
-       frame also needed a third template row in the edit unit.
+       in which a frame's last chunk goes. A one-beat frame also enters
+       above the last beat ahead, with its output fields held aside, so that
+       the first chunk behind it can do the same. Appending trains behind a
+       deep frame also needed a third template row in the edit unit.
      - partly fixed: a spaced IPv4 frame that loses more than 15 of view
-       words 13 to 31 leaves at 11 to 13 cycles, and a stream of pairs of a
-       one-beat frame and a frame whose first output beat takes a second
-       chunk falls behind (signoff/pending). The latency run's stream of
-       pairs behind last beats of 63 or 64 bytes stays within 13 cycles, and
-       its stream of 140 frames within 11.
+       words 13 to 31 leaves at 11 to 13 cycles (signoff/pending). The
+       latency run's streams behind last beats of 63 or 64 bytes, behind
+       one-beat frames and behind runs of one to three of them stay within
+       13 cycles with ``s_axis_tready`` at 1, and its stream of 140 frames
+       within 11.
      - the latency run (deep and shallow trains at 15, spaced frames, the
-       stream, the pairs behind last beats of 63 or 64 bytes, appending and
+       stream of 140 frames, the streams behind last beats of 63 or 64
+       bytes, behind one-beat frames and behind runs of them, appending and
        template command trains held to 15)
 
 4.1  Review of F1

@@ -649,7 +649,7 @@ entered, and trains of the deepest header with a rule read, a rule write, a
 template read or a template write at each of 41 cycle offsets.
 
 The limit is missed in the cases of the following table. The latency run
-sends all three, so its figure is 28.
+sends both, so its figure is 16.
 
 .. list-table::
    :header-rows: 1
@@ -665,11 +665,6 @@ sends all three, so its figure is 28.
        cycle of the lanes (section 9.1)
      - 16 cycles
      - the command holds the steer stage for that cycle
-   * - back-to-back pairs of a one-beat frame and a frame that keeps its
-       beat count and whose first output beat takes a second chunk
-     - a cycle more with each pair, until ``s_axis_tready`` falls
-     - the second frame's first chunk can enter only as the one-beat frame's
-       beat leaves, and its first beat waits a cycle for its second chunk
 
 A spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves 11
 cycles after its last header beat, because its first output beat takes a

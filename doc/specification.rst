@@ -213,7 +213,7 @@ synthesis.
      - SW
      - one-beat slot and spare beat register, a first chunk of two beats and
        then a beat, delete, overwrite, template append, 32-bit compaction,
-       2-byte realignment
+       2-byte realignment, output fields of a one-beat frame held aside
      - 4,800
      - 11,000
    * - ``grw_length``
@@ -233,9 +233,11 @@ synthesis.
      - 20,100
      - 54,200
 
-The edit unit synthesized alone holds 5,160 flops, more than its estimate,
-and 529 of them are the spare beat register with its byte count, last flag,
-valid flag and eight copies of the valid flag.
+The edit unit synthesized alone holds 5,372 flops, more than its estimate.
+Of these, 529 are the spare beat register with its byte count, last flag,
+valid flag and eight copies of the valid flag, and 212 hold the output
+fields and last-beat byte count of a one-beat frame held aside (section 2.2),
+with its flag.
 
 Wrappers hold the kit cells that the RTL names: ``grw_sram_256x64``,
 ``grw_sram_64x256``, ``grw_clock_gate`` (an ICGx1), ``grw_sync`` (two flops),
@@ -276,12 +278,17 @@ A first output beat that the first chunk cannot make takes a second chunk, a
 third when more than 31 of view words 13 to 47 are deleted, and a fourth when
 more than 47 of view words 13 to 63 are deleted. A first chunk that cannot
 make the first beat alone enters a beat early, above the previous frame's last
-beat, so the next chunk follows as that beat leaves. This needs at least two
-beats of the previous frame still to leave once its last chunk is in, which is
-not the case behind a frame that leaves as one beat or, with
-``m_axis_tready`` at 1, with fewer beats than it entered. There the first
-chunk enters as the last beat leaves, and the output waits a cycle for the
-next chunk (Interface, section 5.3).
+beat, so the next chunk follows as that beat leaves. A frame that leaves as
+one beat and whose first chunk is also its last enters early in the same
+way. It is then held aside until the beat ahead has left, with its output
+fields in aside registers, because the first stage has moved on to the next
+frame. Its beat is the last beat after the current one, so the next frame's
+first chunk can enter above it in turn. Entering early needs the last beat
+ahead and the beat before it still to leave. This is not the case behind a
+frame that, with ``m_axis_tready`` at 1, leaves with fewer beats than it
+entered, or behind a one-beat frame that was not held aside, such as the
+first frame after an idle gap. There the first chunk enters as the last beat
+leaves, and the output waits a cycle for the next chunk.
 
 A frame streams out before its last beat has arrived if need be. A frame's
 descriptor is complete by its sixth beat or its last, whichever comes first,
@@ -532,10 +539,10 @@ copy of its four flops for each 32-bit word of the beat, so that no select
 fans out to all 512 bits.
 
 With ``m_axis_tready`` high and no frame growing, a beat waits at most 15
-cycles between acceptance and output, and up to 28 in the cases that
-Interface, section 5.3, lists. Fifteen cycles is the first beat of a frame
-with six header beats, or of a shallow frame behind it (section 2.5). At most
-16 beats, or 29 at 28 cycles, are then inside the block, and the buffer holds
+cycles between acceptance and output, and 16 in the cases that Interface,
+section 5.3, lists. Fifteen cycles is the first beat of a frame with six
+header beats, or of a shallow frame behind it (section 2.5). At most 16
+beats, or 17 at 16 cycles, are then inside the block, and the buffer holds
 no more. The remaining entries of the 128 absorb back-pressure at ``m_axis``
 for long frames and the extra beats of growing frames. A train of
 short frames stops the ingress first at the six descriptor slots (section 3.3).
@@ -654,12 +661,13 @@ row queue and no sum is written into a full sum FIFO. Those of the edit unit
 check that every kept word of a later chunk survives the compaction network,
 that the spare register holds a beat only behind a full slot, that no
 template row is pushed into its full three-row queue, that the accumulator
-never holds more than 41 words, and that a first chunk waits above a last
-beat only while that beat is still to leave. The other assertions of the RTL
-check that the register copies kept for fanout in the edit unit and the beat
-buffer agree with their originals, that the table controller's access flag
-equals the OR of its rule write and read strobes, and that the egress sees
-the core's frame event with each last beat from the core.
+never holds more than 41 words, that a first chunk waits above a last beat
+only while that beat is still to leave, and that only a one-beat frame held
+aside is followed by another first chunk while it waits. The other assertions
+of the RTL check that the register copies kept for fanout in the edit unit
+and the beat buffer agree with their originals, that the table controller's
+access flag equals the OR of its rule write and read strobes, and that the
+egress sees the core's frame event with each last beat from the core.
 
 3.4  Tables after power-up
 --------------------------
@@ -1317,20 +1325,18 @@ The testbench runs are listed in the following table.
        appending frames whose first output beat takes a second chunk, trains
        behind a frame that leaves with one beat more, trains of the deepest
        header with a rule read, rule write, template read or template write
-       at each of 41 cycle offsets, and two streams of pairs, each pair a
-       frame and then an appending frame that keeps its beat count and whose
-       first output beat takes a second chunk: 60 pairs behind frames whose
-       last output beat holds 63 or 64 bytes, and 30 pairs behind one-beat
-       frames
+       at each of 41 cycle offsets, and three streams of appending frames
+       that keep their beat count and whose first output beat takes a second
+       chunk: 60 such frames each behind a frame whose last output beat
+       holds 63 or 64 bytes, 30 each behind a one-beat frame, and 30 each
+       behind a run of one to three one-beat frames, some of 1 to 13 bytes
      - the worst ``header_latency_cycles`` over every frame, 10 cycles for a
-       spaced frame and 15 behind a deeper one or in the first stream of
-       pairs, ``s_axis_tready`` never low in the stream of 140 frames and in
-       the first stream of pairs, no frame of the three streams at
-       ``m_axis`` for more cycles than its beats in or out, whichever are
-       more, and one template version per frame. A spaced frame whose first
-       output beat takes k chunks past the first is listed, not failed, up
-       to 10 + k cycles. The pairs behind one-beat frames are listed up to
-       28 cycles and 17 cycles of ``s_axis_tready`` low
+       spaced frame and 15 behind a deeper one, in the stream of 140 frames
+       and in the three streams, ``s_axis_tready`` never low in these four
+       streams, no frame of them at ``m_axis`` for more cycles than its beats
+       in or out, whichever are more, and one template version per frame. A
+       spaced frame whose first output beat takes k chunks past the first
+       is listed, not failed, up to 10 + k cycles
    * - mixed
      - back-to-back frames of 64, 192 and 1500 bytes, Geneve and not, VLAN and
        IPv6 shapes, IPv4 first, middle and last fragments, a frame over 128

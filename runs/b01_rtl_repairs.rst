@@ -311,8 +311,104 @@ the second frames of the first 13 pairs leave at 11 to 23 cycles, one more
 with each pair. From the 14th pair on ``s_axis_tready`` falls for 1 to 4
 cycles at a time, and the frames leave at 20 to 28 cycles. A repair would let
 a one-beat chunk of at most 16 words enter above the current last beat, with
-its output state held aside (about 270 flops, an estimate). It has not been
-started.
+its output state held aside (about 270 flops, an estimate).
+
+At 113361e the whole chunk of a frame that leaves as one beat, its first
+chunk and its last, enters above the last beat ahead like a short first
+chunk (``stage2_early`` replaces ``stage2_short``), and it may hold 17 words.
+Until the beat ahead leaves, the frame is held aside (``out_aside``). Its
+output fields (kind, IP version, tags, sideband, the patched Geneve byte and
+the four length and checksum fields) and its last-beat byte count wait in
+aside registers behind their own clock gate (``u_aside_gate``), because the
+first stage has moved on, and the output state loads from them when the beat
+ahead leaves. While a frame is held aside, ``overlap_ready_q`` is set, and
+the next first chunk that may enter early, a short one or the chunk of
+another one-beat frame, goes in above the held frame's beat in the cycle in
+which the current beat leaves. A run of one-beat frames passes the aside
+state on one frame at a time. The edit unit's assertions on the overlap
+allow a first chunk behind a frame held aside and nowhere else.
+
+The latency run of 113361e holds the stream of pairs behind one-beat frames
+to 15 cycles, to no more cycles at ``m_axis`` than beats and to
+``s_axis_tready`` never low, like the first stream, and the listed bounds of
+28 cycles and 17 cycles low are gone. It adds a third stream after all
+earlier packets, which keep their numbers: 30 appending frames of the same
+kind, each behind a run of one to three one-beat frames (7 runs of one, 12
+of two, 11 of three). Of those 64 frames, 19 are of 1 to 13 bytes and the
+rest unchanged Geneve frames of 50 to 64 bytes. The stream takes the same
+checks. The following table gives the figures of the run on the RTL of
+1d1e273 (that of fedb604) and of 113361e, both with the case files and
+testbench of 113361e, at ``LANES`` = 6.
+
+=============================================  ===========  ===========
+Case                                           1d1e273      113361e
+=============================================  ===========  ===========
+pairs behind one-beat frames: worst latency    28           13
+pairs behind one-beat frames: frames over 15   51           0
+pairs behind one-beat frames: cycles low       16           0
+runs of one-beat frames: worst latency         23           13
+runs of one-beat frames: frames over 15        55           0
+runs of one-beat frames: cycles low            24           0
+pairs behind 63 or 64 bytes: worst latency     13           13
+stream of 140 frames: worst latency            11           11
+listed misses of the run                       6            6
+failed checks of the run                       108          0
+``header_latency_cycles``                      28           16
+=============================================  ===========  ===========
+
+On the RTL of 1d1e273 the run ends::
+
+  latency check failed: s_axis_tready low for 16 cycles in the stream of pairs behind one-beat frames
+  latency check failed: s_axis_tready low for 24 cycles in the stream behind runs of one to three one-beat frames
+  header latency, stream of pairs behind one-beat frames: worst 28 cycles at packet 1462
+  header latency, stream behind runs of one to three one-beat frames: worst 23 cycles at packet 1515
+  FIGURE header_latency_cycles 28
+  BENCH FAIL: 108 latency checks failed (test latency, time 45955000)
+
+and on 113361e::
+
+  header latency, stream of pairs behind one-beat frames: worst 13 cycles at packet 1420
+  header latency, stream behind runs of one to three one-beat frames: worst 13 cycles at packet 1482
+  worst header latency at packet 279, 13 cycles after a gap, 16 back to back
+  FIGURE header_latency_cycles 16
+  6 latency misses listed in signoff/pending
+  BENCH PASS
+
+The six listed misses are the spaced frames, packets 120, 121 and 1290 to
+1293, at the same figures as on fedb604. The figure of 16 comes from the
+growing-frame and rule command trains. One cycle can still be lost behind a
+one-beat frame that is not held aside, as when a stream starts with a
+one-beat frame after an idle gap and the frame behind it takes a second
+chunk for its first output beat. The streams of the run start in this way
+and stay within 13 cycles.
+
+``grw_edit`` was synthesized alone as before (Yosys with ABC, ASAP7 LVT at
+SS, ideal clocks, no wires, 853 ps), at ced9a95, whose edit unit differs
+from that of 113361e only in comments and line breaks, with the figures of
+the following table.
+
+=============================  ============  ============
+Path or figure                 6e036c8       ced9a95
+=============================  ============  ============
+worst path                     718.3 ps      685.0 ps
+stage2_word                    645.1 ps      683.4 ps
+stage2_alive                   628.7 ps      685.0 ps
+accumulator                    640.6 ps      653.2 ps
+template_offset                718.3 ps      657.3 ps
+base_q                         552.3 ps      541.7 ps
+post_q                         609.5 ps      629.0 ps
+area without flops             1,597 um2     1,618 um2
+flops                          5,160         5,372
+=============================  ============  ============
+
+The worst path now ends in stage2_alive, whose input logic the change did
+not touch, and template_offset, the worst path before, reads 657.3 ps. Given
+the spread of about 60 ps from one netlist to the next, neither figure shows
+a cost or a gain of the change. A generic Yosys synthesis without ABC or kit
+cells counts 5,183 flops at 1d1e273 and 5,395 at 113361e, 212 more, as in
+the netlists. They are the aside registers, 211 bits (kind 2, IP version 1,
+tags 2, sideband 128, Geneve byte 8, lengths and checksums 64, byte count
+6), and the ``out_aside`` flag.
 
 Not run
 =======
@@ -334,3 +430,11 @@ stops the latency and backpressure runs at the edit unit's assertion on that
 flag, and with assertions off (``--no-assert``) the latency run fails on the
 data of output packet 255. ``append_answer`` held as above fails the
 backpressure run at output packet 284 again, and the latency run passes.
+
+At 113361e the bench passes at ``LANES`` = 6 (design 14 of 14, bench 16 of
+16) and all 12 runs pass at ``LANES`` = 8 (``make check-lanes``) with the
+same latency log, both with Verilator's assertions on. Coverage reads 99.96%
+of lines (2,415 of 2,416) and 99.88% of branches (856 of 857), and misses
+only line 517 of ``grw_action.sv``. No mutant check, gate-level simulation
+or layout has been run of the RTL of 113361e, and the edit unit's figures
+above come from its synthesis alone.

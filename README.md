@@ -53,9 +53,9 @@ runs named, not of a release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run prints 7 listed misses, six spaced frames that lose more than 15 of view words 13 to 31 and the stream of pairs behind one-beat frames (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, fedb604; r16t, 3af2dff |
+| Testbench runs | every run passes | bench 16 of 16 items, design 14 of 14; at `LANES` = 8 all 12 runs pass (`make check-lanes`); the latency run prints 6 listed misses, the spaced frames that lose more than 15 of view words 13 to 31 (signoff/pending) | `signoff run --only lock,design,bench` and `make check-lanes`, 113361e; r16t, 3af2dff |
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
-| `header_latency_cycles` | at most 15 | 28: in a stream of back-to-back pairs of a one-beat frame and an appending frame that loses more than 15 of view words 13 to 31 but keeps its beat count (Interface, section 5.3); 16 behind a frame that leaves with one beat more and with a rule read or write in the header path; a spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves at 11 against 10, at 12 past 31 of view words 13 to 47 and at 13 past 47 of view words 13 to 63; every other train, deep frames, the stream of 140 frames that lose option words, the stream of pairs behind last beats of 63 or 64 bytes and template reads and writes among them, within 15; fails (signoff/pending). r16t's 15 was measured without those trains | `signoff run --only lock,design,bench`, fedb604; r16t, 3af2dff |
+| `header_latency_cycles` | at most 15 | 16: behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); a spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves at 11 against 10, at 12 past 31 of view words 13 to 47 and at 13 past 47 of view words 13 to 63; every other train, deep frames, the stream of 140 frames that lose option words, the streams of appending frames behind last beats of 63 or 64 bytes, behind one-beat frames and behind runs of one to three of them, and template reads and writes among them, within 15; fails (signoff/pending). r16t's 15 was measured without those trains | `signoff run --only lock,design,bench`, 113361e; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, fedb604; r16t, 3af2dff |
 | Mutants | 85% caught, 70% in control | on the RTL of fedb604: 28 of 30 (93.3%), 20 of 20 in control (100%), as on 5b8ba58; survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03; earlier draws and their survivors in runs/m01 to m07 and b01; 30 and 100 of the draw on aff441f are caught by the latency and backpressure runs | `signoff run --only mutants`, fedb604 and 5b8ba58; earlier draws as recorded |
@@ -98,7 +98,7 @@ runs named, not of a release.
 
 ## Status
 
-The README's figures for the testbench, the latency, coverage and the last mutant draw come from fedb604, and the layout figures from the runs and commits named in the table.
+The README's figures for the testbench and the latency come from 113361e, those for coverage and the last mutant draw from fedb604, and the layout figures from the runs and commits named in the table.
 
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
@@ -125,9 +125,10 @@ action unit keeps the first chunk's controls in each slot by view word, and
 a short first chunk enters above the previous frame's last beat, also one of
 63 or 64 bytes, whose bytes 62 and 63 the chunk before takes. A spare beat
 register refills the edit unit's slot in the cycle in which a frame's last
-chunk goes (fedb604). Spaced frames that lose more than 15 of view words 13
-to 31 still leave late, and appending frames that lose that many words and
-keep their beat count fall behind one-beat frames (signoff/pending).
+chunk goes (fedb604). A one-beat frame also enters above the last beat
+ahead, with its output fields held aside, so that the first chunk behind it
+can do the same (113361e). Spaced frames that lose more than 15 of view
+words 13 to 31 still leave late (signoff/pending).
 Runs r28 (RTL of aff441f) and r29 (RTL of 5b8ba58) are the first layouts
 of the repaired RTL: the placement repair now sets a fanout limit of 24,
 without which it buffered nets of several hundred loads as chains along
@@ -164,22 +165,18 @@ caught by the latency and backpressure runs.
 
 Open, each with its figure and cause in signoff/pending:
 
-- Frames that lose option words (`latency_delete_spaced`,
-  `latency_delete_stream`): a spaced IPv4 frame that loses more than 15 of
-  view words 13 to 31 leaves at 11 cycles against 10, at 12 past 31 of view
-  words 13 to 47 and at 13 past 47 of view words 13 to 63, since its first
-  output beat takes later chunks. The latency run lists packets 120, 121 and
-  1290 to 1293 at 11, 12, 12, 13, 13 and 13. Its stream of 140 such frames
-  stays within 11 cycles, and its stream of 60 pairs behind last beats of 63
-  or 64 bytes within 13, both with `s_axis_tready` at 1. Its stream of 30
-  back-to-back pairs of a one-beat frame and an appending frame that loses
-  more than 15 of view words 13 to 31 and keeps its beat count falls behind,
-  to 28 cycles with `s_axis_tready` low for 16, since the second frame's
-  first chunk can enter only as the one-beat frame's beat leaves.
-- Latency limit (`goals`): 28 cycles in that stream of pairs, 16 behind a
-  frame that leaves with one beat more, and 16 when a rule read or write
-  holds the steer stage under a deep header (Interface, section 5.3),
-  besides the spaced frames above.
+- Frames that lose option words (`latency_delete_spaced`): a spaced IPv4
+  frame that loses more than 15 of view words 13 to 31 leaves at 11 cycles
+  against 10, at 12 past 31 of view words 13 to 47 and at 13 past 47 of view
+  words 13 to 63, since its first output beat takes later chunks. The
+  latency run lists packets 120, 121 and 1290 to 1293 at 11, 12, 12, 13, 13
+  and 13. Its stream of 140 such frames stays within 11 cycles, and its
+  streams of appending frames behind last beats of 63 or 64 bytes, behind
+  one-beat frames and behind runs of one to three of them within 13, all
+  with `s_axis_tready` at 1.
+- Latency limit (`goals`): 16 cycles behind a frame that leaves with one
+  beat more, and 16 when a rule read or write holds the steer stage under a
+  deep header (Interface, section 5.3), besides the spaced frames above.
 - Layout of the repaired RTL (`slack` and every check of the layout): runs
   r28 to r31 (runs/r28_fanout_limit.rst). With a fanout limit of 24 in
   placement and its repair, and timing-driven placement, r31 (RTL of
