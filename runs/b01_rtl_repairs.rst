@@ -376,11 +376,12 @@ and on 113361e::
 
 The six listed misses are the spaced frames, packets 120, 121 and 1290 to
 1293, at the same figures as on fedb604. The figure of 16 comes from the
-growing-frame and rule command trains. One cycle can still be lost behind a
-one-beat frame that is not held aside, as when a stream starts with a
-one-beat frame after an idle gap and the frame behind it takes a second
-chunk for its first output beat. The streams of the run start in this way
-and stay within 13 cycles.
+growing-frame and rule command trains. Behind a one-beat frame that is not
+held aside, as at the start of a stream after an idle gap, the next frame's
+first chunk still enters only as that frame's beat leaves, so a first output
+beat that takes a second chunk leaves a cycle late. This follows from the
+RTL and was not measured on its own. The two streams behind one-beat frames
+start in this way after a gap of 40 cycles and stay within 13 cycles.
 
 ``grw_edit`` was synthesized alone as before (Yosys with ABC, ASAP7 LVT at
 SS, ideal clocks, no wires, 853 ps), at ced9a95, whose edit unit differs
