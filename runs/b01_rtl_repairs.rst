@@ -384,12 +384,12 @@ RTL and was not measured on its own. The two streams behind one-beat frames
 start in this way after a gap of 40 cycles and stay within 13 cycles.
 
 ``grw_edit`` was synthesized alone as before (Yosys with ABC, ASAP7 LVT at
-SS, ideal clocks, no wires, 853 ps), at ced9a95, whose edit unit differs
-from that of 113361e only in comments and line breaks, with the figures of
-the following table.
+SS, ideal clocks, no wires, 853 ps), with the figures of the following
+table. The edit unit of ced9a95, which differs from that of 113361e only in
+comments and line breaks, gives the same figures.
 
 =============================  ============  ============
-Path or figure                 6e036c8       ced9a95
+Path or figure                 6e036c8       113361e
 =============================  ============  ============
 worst path                     718.3 ps      685.0 ps
 stage2_word                    645.1 ps      683.4 ps
