@@ -93,3 +93,4 @@ Survivors 31 and 109 of the mutant group on a539369 are answered in m07_survivor
 The bench runs of the RTL repairs F3 to F5 and of the template row queue are recorded in b01_rtl_repairs.
 Run r27 (the clock pin split put back, r25's power simulation failure traced to a race of the zero-delay models) is recorded in r27_clock_split.
 Runs r28 to r31, the first layouts of the repaired RTL, the fanout limit of the placement repair and timing-driven placement are recorded in r28_fanout_limit.
+Survivor 102 of the mutant group on 113361e is answered in m08_survivor_102.

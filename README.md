@@ -57,8 +57,8 @@ runs named, not of a release.
 | `throughput_pct` (peak load) | at least 100 | 100 | `signoff run`, r16t, 3af2dff |
 | `header_latency_cycles` | at most 15 | 16: behind a frame that leaves with one beat more and with a rule read or write in the header path (Interface, section 5.3); a spaced IPv4 frame that loses more than 15 of view words 13 to 31 leaves at 11 against 10, at 12 past 31 of view words 13 to 47 and at 13 past 47 of view words 13 to 63; every other train, deep frames, the stream of 140 frames that lose option words, the streams of appending frames behind last beats of 63 or 64 bytes, behind one-beat frames and behind runs of one to three of them, and template reads and writes among them, within 15; fails (signoff/pending). r16t's 15 was measured without those trains | `signoff run --only lock,design,bench`, 113361e; r16t, 3af2dff |
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
-| Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, fedb604; r16t, 3af2dff |
-| Mutants | 85% caught, 70% in control | on the RTL of fedb604: 28 of 30 (93.3%), 20 of 20 in control (100%), as on 5b8ba58; survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03; earlier draws and their survivors in runs/m01 to m07 and b01; 30 and 100 of the draw on aff441f are caught by the latency and backpressure runs | `signoff run --only mutants`, fedb604 and 5b8ba58; earlier draws as recorded |
+| Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, 113361e and fedb604; r16t, 3af2dff |
+| Mutants | 85% caught, 70% in control | on the RTL of 113361e: 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03, and 102 (the edit unit's early-entry answer with its first-chunk term stuck at 1, which `overlap_ready_q` already implies, so no input can show it), the reason of runs/m08, checked by a bench check and a proof on the edit unit; fedb604 and 5b8ba58: 28 of 30 and 20 of 20; earlier draws and their survivors in runs/m01 to m08 and b01 | `signoff run --only mutants`, 113361e; earlier draws as recorded |
 | Cells at the chosen `LANES` = 6 | about 50,000 | 134,440 instances after synthesis of the RTL of fedb604 (r31); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r31, fedb604; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
 | Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.016 ns (TNS -0.9 ns, 580 endpoints) on the RTL of fedb604 with timing-driven placement and a fanout limit of 24; r29t on the RTL of 5b8ba58: -0.051 ns; without timing-driven placement -0.089 ns (r29) | r31, fedb604; r29t, 640269f; r29, 99cd3b3 (runs/r28_fanout_limit.rst) |
 | Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
@@ -98,7 +98,7 @@ runs named, not of a release.
 
 ## Status
 
-The README's figures for the testbench and the latency come from 113361e, those for coverage and the last mutant draw from fedb604, and the layout figures from the runs and commits named in the table.
+The README's figures for the testbench, the latency and the last mutant draw come from 113361e, those for coverage from fedb604 and 113361e, and the layout figures from the runs and commits named in the table.
 
 The RTL was frozen at ba0784a. Since then two changes came from sign-off's
 `rtl` check: the walker's `chain_q` no longer registers its constant
