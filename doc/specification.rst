@@ -1432,8 +1432,9 @@ the following table.
 
 ``make check-lanes`` runs every testbench run at ``LANES`` = 8, from a copy of
 ``grw.sv`` whose default reads 8. A script in CI also holds the placed design
-and the flow's settings to the floorplan and scan targets (utilization, keep-
-outs, pin sides and layers, macro orientation, chains, routing layers).
+and the flow's settings to the floorplan and scan targets (utilization of 45
+to 64% of the core at global placement, keep-outs, pin sides and layers,
+macro orientation, chains, routing layers).
 
 6.4  Scan
 ---------

@@ -58,8 +58,11 @@ set core  [$block getCoreArea]
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-# 2:1, long edges north and south; about 50% for the trial, 56% at freeze
-set utilization_range {45.0 62.0}
+# 2:1, long edges north and south; about 50% for the trial, 56% at freeze.
+# The outline stays as fixed at freeze, so the RTL repairs after freeze
+# raise the utilization: the RTL of 113361e places at 62.4% (r32), that of
+# fedb604 at 62.0% (r31). The bound allows 8 points over the freeze figure.
+set utilization_range {45.0 64.0}
 set width  [um [$core dx]]
 set height [um [$core dy]]
 if {abs($width / $height - 2.0) > 0.01} {

@@ -73,7 +73,7 @@ runs named, not of a release.
 | Routing check | passes | passes (6 of 6 items) | `signoff run`, r16t, 3af2dff |
 | Antennas | none | none (`check_antennas` after detailed routing; the kit has no antenna rules, sign-off's check not applicable) | r16t, 6cf124d |
 | LVS | passes | passes: 0 shorts, 0 of 149,509 nets open, 0 of 1,570 port labels missing; metal and vias traced to the cells' pins, macros as black boxes | `signoff run`, r16t, 3af2dff |
-| Utilization | about 50% at the trial outline | 53% after repair (31,580 um2), 56% routed (33,211 um2) | r15, ba0784a; r16t, 6cf124d |
+| Utilization | about 50% at the trial outline, 56% at the freeze outline | freeze outline, RTL of 113361e: 62.4% at global placement (23,209 um2 of cells and taps, 11,994 um2 of macros), 63% after placement repair (35,380 um2); RTL of fedb604: 62.0% at global placement, 64% after the tree's hold repair (36,322 um2, r31); over the freeze figure, since the RTL repairs after freeze grew the cells and the outline stays fixed; the floorplan check's bound moved from 62% to 64% at global placement for this reason; trial outline: 53% after repair (31,580 um2), 56% routed (33,211 um2) | r32, 113361e; r31, fedb604; r15, ba0784a; r16t, 6cf124d |
 | Utilization by domain | reported | PD_AON 54.8%, PD_SW 58.5% | `make checks`, r16t routed, 3af2dff |
 | Switched signals into PD_AON outside the clamps | none: each output of `u_core` passes a clamp in PD_AON (specification, section 4.2) | 55 repair buffers in r16t's final database (59 in r19 after the tree's setup repair); 0 in r19b after the same stage with the flow's fix; fails on r16t | `make checks` (`check_domains`), r16t routed, 0b3d4c2; r19b, 086503b |
 | Core outline, trial | 2:1 | 345.6 x 172.8 um (59,720 um2) | r15, ba0784a |
