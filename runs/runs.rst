@@ -72,6 +72,9 @@ r29    99cd3b3     timing repair   -0.089       -195.2         --      --       
 r29t   640269f     timing repair   -0.051       -50.2          --      --        --    34,553      r28_fanout_limit
 r30    640269f     tree repair     -0.071       -75.0          --      --        --    --          r28_fanout_limit
 r31    fedb604     timing repair   -0.016       -0.9           --      --        --    35,113      r28_fanout_limit
+r31    fedb604     tree repair     -0.087       -25.1          +0.008  --        --    36,322      r31_global_route
+r31    fedb604     global route    --           --             --      77        --    --          r31_global_route
+r32    113361e     timing repair   -0.055       -8.2           --      --        --    35,380      r31_global_route
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -94,3 +97,4 @@ The bench runs of the RTL repairs F3 to F5 and of the template row queue are rec
 Run r27 (the clock pin split put back, r25's power simulation failure traced to a race of the zero-delay models) is recorded in r27_clock_split.
 Runs r28 to r31, the first layouts of the repaired RTL, the fanout limit of the placement repair and timing-driven placement are recorded in r28_fanout_limit.
 Survivor 102 of the mutant group on 113361e is answered in m08_survivor_102.
+Runs r31's tree stage and global route (stopped with 77 overflow at the beat buffer pair) and r32, the RTL of 113361e, are recorded in r31_global_route.

@@ -59,11 +59,11 @@ runs named, not of a release.
 | Bypass at full rate, VDD_SW off | one beat a cycle | 1.000 beats a cycle for 2,255 cycles, output as the model | bench bypass_peak, `signoff run`, r16t, 3af2dff |
 | Coverage, lines and branches | at least 90% each | 99.96% of lines and 99.88% of branches, 7 of 7 items; four unreachable case defaults excluded with reasons; r16t: 99.95% and 99.87% | `signoff run --only coverage`, 113361e and fedb604; r16t, 3af2dff |
 | Mutants | 85% caught, 70% in control | on the RTL of 113361e: 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 9 (`u_pwr_seq` core clock enable in REQUEST and OFF, where the core reset is held and every clamp closed) and 11 (a template length's reset, which the table clear after every core reset makes unobservable), the reasons of runs/m01 and m03, and 102 (the edit unit's early-entry answer with its first-chunk term stuck at 1, which `overlap_ready_q` already implies, so no input can show it), the reason of runs/m08, checked by a bench check and a proof on the edit unit; fedb604 and 5b8ba58: 28 of 30 and 20 of 20; earlier draws and their survivors in runs/m01 to m08 and b01 | `signoff run --only mutants`, 113361e; earlier draws as recorded |
-| Cells at the chosen `LANES` = 6 | about 50,000 | 134,440 instances after synthesis of the RTL of fedb604 (r31); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r31, fedb604; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
-| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.016 ns (TNS -0.9 ns, 580 endpoints) on the RTL of fedb604 with timing-driven placement and a fanout limit of 24; r29t on the RTL of 5b8ba58: -0.051 ns; without timing-driven placement -0.089 ns (r29) | r31, fedb604; r29t, 640269f; r29, 99cd3b3 (runs/r28_fanout_limit.rst) |
-| Setup after the tree, `func`, SS | 0 | -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
+| Cells at the chosen `LANES` = 6 | about 50,000 | 135,956 instances after synthesis of the RTL of 113361e (r32), 134,440 of fedb604 (r31); r16t: 130,448 synthesized; 149,050 routed, with the clock, repair and delay cells (LVT 36,401, RVT 79,130, SLVT 33,519), and 11 macros | r32, 113361e; r31, fedb604; `signoff run`, r16t, 3af2dff; `make checks`, r16t routed, 3af2dff |
+| Placed worst setup slack, `func`, SS, ideal clocks | at least -0.043 ns | -0.055 ns (TNS -8.2 ns) on the RTL of 113361e (r32), worst from the edit unit's `spare_valid` into `stage2_word`; fails; -0.016 ns (TNS -0.9 ns, 580 endpoints) on the RTL of fedb604 (r31) with timing-driven placement and a fanout limit of 24; r29t on the RTL of 5b8ba58: -0.051 ns; without timing-driven placement -0.089 ns (r29) | r32, 113361e (runs/r31_global_route.rst); r31, fedb604; r29t, 640269f; r29, 99cd3b3 (runs/r28_fanout_limit.rst) |
+| Setup after the tree, `func`, SS | 0 | RTL of fedb604 (r31): -0.087 ns (TNS -23.1 ns) after `cts_setup`, -0.087 ns (TNS -25.1 ns) and hold +0.008 ns after hold repair, placement parasitics; fails. Earlier: -0.049 ns (TNS -25.3 ns) after `cts_setup`; after hold repair with hold recovery -0.128 ns (TNS -63.4 ns), placement parasitics; fails. With the two-level clock structure in the freeze outline: -0.101 ns (TNS -2.0 ns) after `cts_setup`, -0.101 ns (TNS -11.4 ns) after hold repair; fails | r31, fedb604 (runs/r31_global_route.rst); r15, ba0784a; r16t, 6cf124d; r18, fae9aa5 |
 | Hold after the tree's repair, SS and FF | 0 | +0.004 ns, with HB4xp67 delay cells (the kit's delay cell); r18: +0.010 ns with 3,048 delay cells (r17: 5,198) | r16t, 6cf124d; r18, fae9aa5 |
-| Global routing overflow | none | none | r16t, 6cf124d |
+| Global routing overflow | none | 77 after 30 extra iterations (41 gcells, horizontal, along the pin edge of the west beat buffer macros at x = 200 to 220 um), so the stage stopped (GRT-0116); fails; r16t: none | r31, fedb604 (runs/r31_global_route.rst); r16t, 6cf124d |
 | Setup and hold at global route, `func` | 0 | after the stage's repairs, legalization and the touched nets' route: setup -0.150 ns (TNS -58.8 ns), hold -0.002 ns; fails; r18: no overflow, setup -0.137 ns (TNS -59.9 ns), hold -0.025 ns | r16t, 6cf124d; r18, fae9aa5 |
 | Detailed routing violations | none | none after 12 passes (108 minutes at ten threads, 47.3 GB peak); the eco stage's route of 3,338 released nets on the same block: none after 7 passes (82.5 minutes at six threads, 29.8 GB peak for the stage) | r16t, 6cf124d; r16y, 4de7f2e |
 | Setup and hold with extracted parasitics, `func` | 0 | setup -0.150 ns at SS (2,496 of 44,135 endpoints, TNS -75.5 ns), from `u_beat_buffer` rd_count through one delay cell and 17 gates to `u_edit` stage2_word; `m_axis_tuser[97]` 0.4 ps late at the port; hold -0.004 ns at FF (9 endpoints, `s_axis_tkeep[47]` to `u_ingress`); hold at SS +0.006 ns; setup at TT +0.053 ns and at FF +0.103 ns; fails; after one eco round on the same block (r16y): setup -0.147 ns at SS (1,889 endpoints, TNS -58.6 ns, worst `m_axis_tready` into `u_egress`), hold -0.023 ns at FF (4 endpoints) | `signoff run`, r16t, 3af2dff; `signoff run`, r16y, b6a5966 |
@@ -94,7 +94,7 @@ runs named, not of a release.
 | Static IR at 1.25 times peak, VSS | at most 3% | 4.20% (29.4 mV in the top rows of the band's west end); fails. The grid of f27f8c1 put into r18's placed database: VDD 1.34%, VDD_SW 2.09%, VSS 2.19%, bypass VDD 1.37% (estimates from placement) | `make check-ir`, r16t routed, 3af2dff; r18 placed, f27f8c1 |
 | Static IR in `bypass`, VDD | at most 3% | 2.67% (38.5 mW taken 1.25 times) | `make check-ir`, r16t routed, 3af2dff |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for r16t by `make handoff`: GDS, abstract LEF with VDD, VDD_SW and VSS on M8 and M9, Liberty at SS, TT and FF with related power pins, netlists with and without supplies, SPEF, the SDC of each mode, the UPF and a manifest; `make check-liberty`: every port group within 0.2 ps of the routed block at each corner | `make handoff check-liberty`, r16t, ebe6cde |
-| CI run | about 20 minutes | 36.3 minutes, passes (CI of the landing of db86f8c); placement is now timing driven, which took r31's placement from 1,241 s to 1,828 s at eight threads, so the flow stage of CI is expected to take about ten minutes more (an estimate; no CI run has been made of it) | CI, db86f8c; r31, fedb604 |
+| CI run | about 20 minutes | 57.1 minutes, passes (CI of the landing of 1d1e273, the first with timing-driven placement in its flow stage; 36.3 minutes for db86f8c without it); over the aim | CI, 1d1e273; CI, db86f8c |
 
 ## Status
 
@@ -178,14 +178,20 @@ Open, each with its figure and cause in signoff/pending:
   beat more, and 16 when a rule read or write holds the steer stage under a
   deep header (Interface, section 5.3), besides the spaced frames above.
 - Layout of the repaired RTL (`slack` and every check of the layout): runs
-  r28 to r31 (runs/r28_fanout_limit.rst). With a fanout limit of 24 in
-  placement and its repair, and timing-driven placement, r31 (RTL of
-  fedb604) repaired to -0.016 ns (TNS -0.9 ns) at placement with ideal
-  clocks, worst from the beat buffer's `head_hold` into the edit unit's
-  `stage2_word`. r30 (r29t's placement, RTL of 5b8ba58) read -0.071 ns
-  (TNS -75.0 ns) after the tree's setup repair. No run of the repaired RTL
-  has been routed or signed off, so the repairs are not yet in a
-  signed-off layout.
+  r28 to r32 (runs/r28_fanout_limit.rst, runs/r31_global_route.rst). r32
+  (RTL of 113361e) repaired to -0.055 ns (TNS -8.2 ns) at placement with
+  ideal clocks, worst from the edit unit's `spare_valid` into `stage2_word`,
+  and fills 62.4% of the freeze outline at global placement; its tree
+  stage was running at this writing. r31 (RTL of fedb604) read -0.087 ns
+  (TNS -25.1 ns) after the tree's repairs, and its global route stopped
+  with 77 overflow (GRT-0116) along the pin edge of the west beat buffer
+  macros, where r18 and r21 left their last detailed-routing violations:
+  the buses that cross the south pair and the read data that leave its
+  channel westward share M6 over the macros, the rows below them and the
+  band. A floorplan change there has not yet been routed; a trial with the
+  south pair 10.8 um higher stopped in legalization (DPL-0017, cause not
+  traced). No run of the repaired RTL has been routed or signed off, so
+  the repairs are not yet in a signed-off layout.
 
 - Setup (`slack`): -0.150 ns at SS on r16t, -0.147 ns (TNS -58.6 ns) on
   r16y. Repair now meets a wire estimate that matches global routing from
