@@ -131,6 +131,20 @@ buffer's ``head_hold``. The edit unit synthesized alone reads 683.4 ps on
 that path against 645.1 ps at fedb604 (runs/b01_rtl_repairs.rst), with the
 final compare mapped as five OR gates in series against three.
 
+The picture runs/figures/r32_units_placed.png (``make unit-picture`` on
+r32's repaired placement) shows the edit unit in blue, the action unit in
+green, the beat buffer's logic in purple, the egress in orange and the
+ingress in red. The beat buffer's logic lies in the channel between its
+macro pairs and in a block west of the south pair (x = 120 to 180 um, y = 30
+to 80 um). That block holds 1,252 of its registers, the per-beat byte counts
+and end flags (``beat_count``, ``beat_last``), with 4,520 logic cells and 454
+buffers, and few nets leave it. The edit unit surrounds the south pair on
+its north and east sides, and the egress lies at the band's east end and in
+the east column. Most nets of the congested gcells run from west to east:
+the egress, the bypass output along the band, the core output from the edit
+unit to the egress, the edit unit's chunk data, the table controller and the
+APB unit, besides the beat buffer's read and write data.
+
 Probes
 ======
 
