@@ -152,7 +152,10 @@ p0 routed r32's global placement alone, with the flow's layer adjustments,
 no pin access and no repair, at four threads. Its overflow lies where r31's
 does (after five iterations 1,438 horizontal, 456 of it at x = 260 to 280 um,
 y = 40 to 60 um, over g_macro[3]), so a floorplan change can be judged this
-way from global placement, without the tree stage.
+way from global placement, without the tree stage. Its overflow after 5, 10
+and 15 extra iterations was 1,467, 333 and 37, and 18 at the end (16
+gcells, all over the south pair; 2,620,719 um of wire), against r31's 2,887,
+663 and 335 with its tree, hold and repair cells, and 77 after 30.
 
 v1 placed r32's floorplan with the south beat buffer pair raised by 10.8 um
 (its macros from y = 43.2 um), for more horizontal tracks below them. Its
