@@ -162,7 +162,10 @@ v1 placed r32's floorplan with the south beat buffer pair raised by 10.8 um
 global placement ran (670 s), but the legalization after the scan stitch
 stopped with ``[ERROR DPL-0017] cannot place instance
 u_core/g_lane\[3\].u_lane/u_rules/u_macro``, a macro that had not moved and
-is FIRM in the database. The cause was not traced, and v1 was not routed.
+is FIRM in the database. A second placement, saving the database before
+legalization, stopped the same way; in that database 142 cells overlap the
+macro (x = 34.0 to 50.7 um, y = 32.4 to 74.4 um), which, like them, belongs
+to PD_SW's group. The cause was not traced, and v1 was not routed.
 
 Not run
 =======
