@@ -170,7 +170,8 @@ to PD_SW's group. The cause was not traced, and v1 was not routed.
 Not run
 =======
 
-Global route of r31 with more iterations or with its overflow kept
+A global route of r31 with 60 extra iterations was running at this
+writing, so its figures are not here. Global route with the overflow kept
 (``GRT_ALLOW_CONGESTION``), detailed routing, the eco stage and sign-off of
 r31 and r32; r32's tree repairs were running at this writing. No floorplan
 change for the beat buffer pair has been routed yet.
