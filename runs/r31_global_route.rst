@@ -107,7 +107,10 @@ global placement                2,171 s      62.4% of the core: cells and taps
                                              22,964 um2, 62.0%)
 timing repair                   4,453 s      -186.3 ps to -55.5 ps (TNS -8.2 ns),
                                              design area 35,380 um2 (63%)
-tree (``cts``)                  1,795 s
+tree (``cts``)                  1,795 s      second level 390.2 to 420.6 ps, target
+                                             403.3 ps; 2,734 delay buffers
+tree's setup repair             1,840 s      -300.8 ps (TNS -159.7 ns, 3,917
+(``cts_setup``)                              endpoints) to -132.1 ps (TNS -126.9 ns)
 ==============================  ===========  =========================================
 
 Of the cells and taps at global placement, 32,771 buffers that the
@@ -144,6 +147,16 @@ the east column. Most nets of the congested gcells run from west to east:
 the egress, the bypass output along the band, the core output from the edit
 unit to the egress, the edit unit's chunk data, the table controller and the
 APB unit, besides the beat buffer's read and write data.
+
+After the tree's setup repair r32's worst path again runs from
+``spare_valid`` to ``stage2_word[15][28]``, with 869 ps of data path, and the
+clocks take 93 ps from it: ``spare_valid`` is clocked at 435.6 ps, behind
+four delay buffers and a second-level buffer, and the register at 342.2 ps,
+behind three delay buffers and the stage-2 gate copy ``u_icg_copy174``,
+which lies below the second level's range (SS, placement parasitics,
+propagated clocks). r31's worst path after the same stage had the capture
+clock 76 ps early as well. Why the tree leaves that gate copy early was not
+traced.
 
 Probes
 ======

@@ -75,6 +75,7 @@ r31    fedb604     timing repair   -0.016       -0.9           --      --       
 r31    fedb604     tree repair     -0.087       -25.1          +0.008  --        --    36,322      r31_global_route
 r31    fedb604     global route    --           --             --      77        --    --          r31_global_route
 r32    113361e     timing repair   -0.055       -8.2           --      --        --    35,380      r31_global_route
+r32    113361e     tree setup      -0.132       -126.9         --      --        --    --          r31_global_route
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares
