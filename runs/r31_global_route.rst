@@ -155,8 +155,11 @@ four delay buffers and a second-level buffer, and the register at 342.2 ps,
 behind three delay buffers and the stage-2 gate copy ``u_icg_copy174``,
 which lies below the second level's range (SS, placement parasitics,
 propagated clocks). r31's worst path after the same stage had the capture
-clock 76 ps early as well. Why the tree leaves that gate copy early was not
-traced.
+clock 76 ps early as well. On r32's tree-stage database, timed the same
+way, the launch register's second-level buffer ``clk_level2_305`` switches
+at 451.0 ps and the gate copy at 368.7 ps, although the tree stage reported
+its second-level drivers within 390.2 to 420.6 ps. Why the two measures
+disagree, and why the tree leaves that gate copy early, was not traced.
 
 Probes
 ======
