@@ -111,6 +111,9 @@ tree (``cts``)                  1,795 s      second level 390.2 to 420.6 ps, tar
                                              403.3 ps; 2,734 delay buffers
 tree's setup repair             1,840 s      -300.8 ps (TNS -159.7 ns, 3,917
 (``cts_setup``)                              endpoints) to -132.1 ps (TNS -126.9 ns)
+hold repair (``cts_repair``)    1,629 s      3,681 hold buffers, hold +9.1 ps, setup
+                                             -133.2 ps (TNS -129.3 ns); design area
+                                             36,490 um2 (65%)
 ==============================  ===========  =========================================
 
 Of the cells and taps at global placement, 32,771 buffers that the
@@ -187,7 +190,7 @@ Not run
 =======
 
 A global route of r31 with 60 extra iterations was running at this
-writing, so its figures are not here. Global route with the overflow kept
+writing, so its figures are not here, and so was r32's global route. Global route with the overflow kept
 (``GRT_ALLOW_CONGESTION``), detailed routing, the eco stage and sign-off of
 r31 and r32; r32's tree repairs were running at this writing. No floorplan
 change for the beat buffer pair has been routed yet.

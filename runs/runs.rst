@@ -76,6 +76,7 @@ r31    fedb604     tree repair     -0.087       -25.1          +0.008  --       
 r31    fedb604     global route    --           --             --      77        --    --          r31_global_route
 r32    113361e     timing repair   -0.055       -8.2           --      --        --    35,380      r31_global_route
 r32    113361e     tree setup      -0.132       -126.9         --      --        --    --          r31_global_route
+r32    113361e     tree repair     -0.133       -129.3         +0.009  --        --    36,490      r31_global_route
 =====  ==========  ==============  ===========  =============  ======  ========  ====  ==========  ==================
 
 runs/signoff.csv holds the figures that sign-off's record check compares

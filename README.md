@@ -184,7 +184,8 @@ Open, each with its figure and cause in signoff/pending:
   and fills 62.4% of the freeze outline at global placement. After the
   tree's setup repair it reads -0.132 ns (TNS -126.9 ns): on its worst
   path, `spare_valid` to `stage2_word`, the edit unit's stage-2 gate copy
-  clocks the capture register 93 ps before the launch register. r31 (RTL of fedb604) read -0.087 ns
+  clocks the capture register 93 ps before the launch register; -0.133 ns
+  (TNS -129.3 ns) and hold +0.009 ns after hold repair. r31 (RTL of fedb604) read -0.087 ns
   (TNS -25.1 ns) after the tree's repairs, and its global route stopped
   with 77 overflow (GRT-0116) along the pin edge of the west beat buffer
   macros, where r18 and r21 left their last detailed-routing violations:
