@@ -94,7 +94,7 @@ runs named, not of a release.
 | Static IR at 1.25 times peak, VSS | at most 3% | 4.20% (29.4 mV in the top rows of the band's west end); fails. The grid of f27f8c1 put into r18's placed database: VDD 1.34%, VDD_SW 2.09%, VSS 2.19%, bypass VDD 1.37% (estimates from placement) | `make check-ir`, r16t routed, 3af2dff; r18 placed, f27f8c1 |
 | Static IR in `bypass`, VDD | at most 3% | 2.67% (38.5 mW taken 1.25 times) | `make check-ir`, r16t routed, 3af2dff |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for r16t by `make handoff`: GDS, abstract LEF with VDD, VDD_SW and VSS on M8 and M9, Liberty at SS, TT and FF with related power pins, netlists with and without supplies, SPEF, the SDC of each mode, the UPF and a manifest; `make check-liberty`: every port group within 0.2 ps of the routed block at each corner | `make handoff check-liberty`, r16t, ebe6cde |
-| CI run | about 20 minutes | 57.1 minutes, passes (CI of the landing of 1d1e273, the first with timing-driven placement in its flow stage; 36.3 minutes for db86f8c without it); over the aim | CI, 1d1e273; CI, db86f8c |
+| CI run | about 20 minutes | 56.6 minutes, passes (`.ci/run` in a clean clone of 9d23a47 with an empty HOME; the later commits change records and the README); 57.1 minutes for the landing of 1d1e273, the first with timing-driven placement in the flow stage, 36.3 for db86f8c without it; over the aim | CI dry run, 9d23a47; CI, 1d1e273; CI, db86f8c |
 
 ## Status
 
