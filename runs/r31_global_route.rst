@@ -189,8 +189,10 @@ to PD_SW's group. The cause was not traced, and v1 was not routed.
 Not run
 =======
 
-A global route of r31 with 60 extra iterations was running at this
-writing, so its figures are not here, and so was r32's global route. Global route with the overflow kept
+A global route of r31 from the same database with 60 extra iterations
+(``GRT_ITERATIONS=60``) repeated the first run's reports up to the 30th
+iteration and read 15 overflow after the 35th (15 gcells, horizontal); it
+was still running at this writing, as was r32's global route. Global route with the overflow kept
 (``GRT_ALLOW_CONGESTION``), detailed routing, the eco stage and sign-off of
 r31 and r32; r32's tree repairs were running at this writing. No floorplan
 change for the beat buffer pair has been routed yet.

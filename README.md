@@ -187,7 +187,8 @@ Open, each with its figure and cause in signoff/pending:
   clocks the capture register 93 ps before the launch register; -0.133 ns
   (TNS -129.3 ns) and hold +0.009 ns after hold repair. r31 (RTL of fedb604) read -0.087 ns
   (TNS -25.1 ns) after the tree's repairs, and its global route stopped
-  with 77 overflow (GRT-0116) along the pin edge of the west beat buffer
+  with 77 overflow (GRT-0116) after its 30 extra iterations (15 after 35
+  in a second route that allows 60) along the pin edge of the west beat buffer
   macros, where r18 and r21 left their last detailed-routing violations:
   the buses that cross the south pair and the read data that leave its
   channel westward share M6 over the macros, the rows below them and the
